@@ -1,0 +1,418 @@
+Tomball-RGD interface
+=====================
+
+The block has a syndrome input stream, a correction output stream, an APB
+configuration port, scan ports, and two clocks with their resets. All top ports
+are on the north edge. The decoding that joins input to output is specified in
+the plan document.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.4 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, low for at least 40 ``clk`` and 3 ``pclk`` cycles
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 100 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, low for at least 3 ``pclk`` cycles
+   * - ``syn_valid``
+     - in
+     - 1
+     - clk
+     - a syndrome beat is presented
+   * - ``syn_ready``
+     - out
+     - 1
+     - clk
+     - the beat is taken in this cycle if ``syn_valid`` is high
+   * - ``syn_data``
+     - in
+     - 128
+     - clk
+     - beat ``b`` of a round: checks ``128b`` to ``128b+127``
+   * - ``syn_slot``
+     - in
+     - 6
+     - clk
+     - slot of the round, read at beat 0
+   * - ``syn_last``
+     - in
+     - 1
+     - clk
+     - last beat of a round
+   * - ``corr_valid``
+     - out
+     - 1
+     - clk
+     - a correction beat is presented
+   * - ``corr_ready``
+     - in
+     - 1
+     - clk
+     - the beat is taken in this cycle if ``corr_valid`` is high
+   * - ``corr_data``
+     - out
+     - 128
+     - clk
+     - beat ``k`` of a frame: frame bits ``128k`` to ``128k+127``
+   * - ``corr_slot``
+     - out
+     - 6
+     - clk
+     - slot of the frame, the same on all eight beats
+   * - ``corr_last``
+     - out
+     - 1
+     - clk
+     - beat 7 of a frame
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - pclk
+     - APB control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - pclk
+     - byte address; bits 1:0 are ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - pclk
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - pclk
+     - read data, valid with ``apb_pready``
+   * - ``apb_pready``
+     - out
+     - 1
+     - pclk
+     - ends the access
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - pclk
+     - the access failed and had no effect, valid with ``apb_pready``
+   * - ``scan_en``
+     - in
+     - 1
+     - clk
+     - scan shift enable
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - test mode: resets come straight from the ports and clock gates open
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     - clk
+     - scan chains, stitched in the layout
+
+Both streams transfer a beat in each cycle in which valid and ready are high.
+Once valid is high it stays high, with data, slot and last unchanged, until the
+beat is taken. Ready may fall and rise in any cycle.
+
+Every syndrome round is four beats, ``syn_last`` on the fourth. A frame is sent
+after each decoded window as eight beats, the updated frame of the window's
+slot. Frames of one slot leave in the order of their windows, and all frames
+leave in the order in which their windows were completed.
+
+APB accesses follow the AMBA APB protocol with wait states. Every register is
+in the core domain, so each access waits for a handshake into the core and
+back, about eight ``pclk`` cycles.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x52470000 + ``L``
+     - block identifier and cube edge
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - ``L``/2
+     - bits 2:0 radius R, 1 to ``L``/2
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 1
+     - bit 0 pipeline empty, bit 1 test running
+   * - 0x010
+     - ``LIVE0``
+     - RW
+     - 0
+     - live bits of slots 0 to 31
+   * - 0x014
+     - ``LIVE1``
+     - RW
+     - 0
+     - live bits of slots 32 to 63
+   * - 0x020 to 0x02C
+     - ``STATE0`` to ``STATE3``
+     - RO
+     - 0
+     - slot ``16k+i`` at bits ``2i+1:2i`` of ``STATEk``: 0 idle, 1 live,
+       2 draining
+   * - 0x030
+     - ``DROPPED``
+     - RO
+     - 0
+     - rounds dropped because the slot was not live at beat 0 or no longer live
+       at the last beat
+   * - 0x034
+     - ``MALFORMED``
+     - RO
+     - 0
+     - malformed rounds
+   * - 0x038
+     - ``WINDOWS``
+     - RO
+     - 0
+     - frames sent
+   * - 0x03C
+     - ``CUBE_LAT``
+     - RO
+     - 0
+     - bits 7:0 the longest tile cube since reset, from ``start`` to the last
+       result word, in cycles
+   * - 0x040
+     - ``TEST_CTRL``
+     - WO
+     -
+     - writing 1 to bit 0 starts the memory test; reads as 0
+   * - 0x044
+     - ``TEST_STATUS``
+     - RO
+     - 0
+     - bit 0 running, bit 1 done, bit 2 fail, bits 12:8 first failing SRAM
+
+Counters are 32 bits and wrap. SRAMs are numbered ``u_win[0..15]`` as 0 to 15,
+``u_dmap[0..1]`` as 16 and 17, and ``u_frame[0..3]`` as 18 to 21.
+
+An access ends with ``apb_pslverr`` high and has no effect in these cases:
+
+- the address is not in the table, or the access writes a read-only register;
+- a write to ``CTRL`` with R outside 1 to ``L``/2, or while any slot is not
+  idle;
+- a write to ``LIVE0`` or ``LIVE1`` that sets a bit whose slot is not idle, or
+  that sets any bit while the memory test runs;
+- a write of 1 to ``TEST_CTRL`` bit 0 while the test runs, any slot is not idle
+  or the pipeline is not empty;
+- the access overlaps a core reset.
+
+A write that clears a live bit is always accepted and makes that slot draining.
+
+Memory test
+~~~~~~~~~~~
+
+The test runs March C- on one SRAM at a time, 0 to 21, about 2,560 cycles
+each: write 0 up, read 0 and write 1 up, read 1 and write 0 up, read 0 and
+write 1 down, read 1 and write 0 down, read 0. A word reads 0 as all zeros and 1
+as all ones. The test stops at the first failing SRAM and records it. While
+it runs, the streams take and send nothing. After it, the contents of every
+SRAM are undefined and every slot is idle, so slots must be made live again.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - APB write and a core update of the same register
+     - cannot meet: every writable field is written only by APB, and ``STATE``,
+       the counters and ``TEST_STATUS`` only by the core
+   * - input beat and loader read of one window SRAM
+     - the write goes first and the read waits a cycle; the stall rules keep
+       them on different words of one half
+   * - collect and coarse or frame on one dmap SRAM
+     - collect waits
+   * - frame clear and a queued window
+     - cannot meet: a slot is made live only from idle, when none of its
+       windows is queued; its first window is applied to a zero frame
+   * - test start and traffic
+     - the start ends with PSLVERR and traffic goes on undisturbed
+   * - live bit set during the test
+     - the write ends with PSLVERR
+   * - live bit cleared in the middle of a round
+     - the round is discarded at its last beat and counted in ``DROPPED``; the
+       slot becomes idle once that beat has arrived and its queued windows have
+       left
+   * - first beat after a core reset
+     - accepted once ``syn_ready`` rises, as beat 0 of a round
+   * - first APB access after either reset
+     - see below
+
+Resets
+------
+
+A core reset alone (``rst_n`` low) clears the core and the tiles. Every slot
+becomes idle, queued windows and partial frames are lost, the registers return
+to their reset values, and ``syn_ready`` and ``corr_valid`` are low until the
+reset has been released through its synchronizer. An APB access that overlaps a
+core reset ends with PSLVERR and has no effect. An access that starts in the
+first four ``pclk`` cycles after ``rst_n`` rises either ends with PSLVERR and
+has no effect, or completes normally. Later accesses complete normally.
+
+An APB reset alone (``presetn`` low) clears only the APB interface and its side
+of the handshake into the core. ``apb_pready`` is low while it is in reset, so an
+access started then waits and completes once the reset has been released. A
+write in flight when the reset comes is done whole or not at all. The core and
+the streams are not affected.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+Tile ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - spine
+     - clock
+   * - ``rst``
+     - in
+     - 1
+     - spine
+     - synchronous reset, active high
+   * - ``pos_row``
+     - in
+     - 1
+     - spine
+     - 1 in the north row, 0 in the south row
+   * - ``pos_col``
+     - in
+     - 2
+     - spine
+     - column 0 (west) to 3
+   * - ``radius``
+     - in
+     - 3
+     - spine
+     - radius bound R, taken at ``start``
+   * - ``ld_valid``, ``ld_ready``
+     - in, out
+     - 1
+     - spine
+     - load handshake
+   * - ``ld_data``
+     - in
+     - 64
+     - spine
+     - detection events of one round, site ``(x, y)`` at bit ``y*L + x``
+   * - ``ld_last``
+     - in
+     - 1
+     - spine
+     - round 7 of the cube
+   * - ``start``
+     - in
+     - 1
+     - spine
+     - one-cycle pulse: decode the loaded cube
+   * - ``done``
+     - out
+     - 1
+     - spine
+     - high while no cube is being decoded
+   * - ``res_valid``, ``res_ready``
+     - out, in
+     - 1
+     - spine
+     - result handshake
+   * - ``res_data``
+     - out
+     - 64
+     - spine
+     - result word
+   * - ``res_index``
+     - out
+     - 3
+     - spine
+     - result word index, 0 to 4
+   * - ``face_e_o_valid``, ``face_e_o_kind``, ``face_e_o_data``
+     - out
+     - 1, 2, 64
+     - east
+     - face message to the east neighbour
+   * - ``face_e_i_valid``, ``face_e_i_kind``, ``face_e_i_data``
+     - in
+     - 1, 2, 64
+     - east
+     - face message from the east neighbour
+   * - ``face_w_o_*``, ``face_w_i_*``
+     - out, in
+     - 1, 2, 64
+     - west
+     - the same toward the west neighbour
+   * - ``face_s_o_*``, ``face_s_i_*``
+     - out, in
+     - 1, 2, 64
+     - spine
+     - the same toward the tile across the spine
+   * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 8, 8
+     - spine
+     - scan, as at the top
+
+Every tile port is registered inside the tile. A load is eight beats, t = 0 to
+7, with ``ld_last`` on the eighth, into the back buffer. ``ld_ready`` is low
+while the back buffer holds a cube that has not been started, while the tile's
+root clock gate is closed, and during reset. The top pulses ``start`` in the
+same cycle at all eight tiles, and only when every ``done`` is high and every
+back buffer is full. ``done`` falls in the cycle after ``start`` and rises again
+after result word 4 has been taken. Result words leave in index order.
+
+A face message is one cycle of valid with its kind and data. The receiver takes
+every message into an always-on register, so there is no ready. Kinds are 0
+halo, 1 unmatched mask and 2 consumed mask. On the east and west faces bit
+``t*L + y`` is site (y, t) of the layer, and on the spine face bit ``t*L + x``.
+In every cube each face carries one halo each way, then an unmatched mask from
+the west or south tile and a consumed mask back from the east or north tile. A
+message leaves the sender's output register, crosses the channel into the
+receiver's input register in the next cycle, and is used one cycle later.

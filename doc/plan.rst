@@ -1,0 +1,449 @@
+Tomball-RGD specification
+=========================
+
+Tomball-RGD decodes one stabilizer basis of up to 64 surface-code patches with a
+renormalization-group decoder. Syndrome rounds enter on a 128-bit stream, eight
+tiles match defects in space-time cubes, the top resolves what the tiles leave
+over, and updated correction frames leave on a second 128-bit stream. The block
+runs at 1.4 GHz (714 ps) in ASAP7. Ports and registers are specified in the
+interface document.
+
+Lattice
+-------
+
+The sizing parameter is the cube edge ``L`` (RTL parameter ``CUBE_EDGE``). The
+RTL accepts 6 and 8 and stops elaboration on any other value, because an odd
+``L`` gives coarse blocks of unequal size at the tile walls and ``L`` = 9 needs
+more checks than a four-beat round carries. The block is built at ``L`` = 8.
+
+A round holds the checks of a grid of ``4L`` columns (x) by ``2L`` rows (y).
+Check ``(x, y)`` has index ``y*4L + x``, and beat ``b`` of a round carries
+indices ``128b`` to ``128b+127``. At ``L`` = 8 the grid is 32 x 16 and fills
+the 512 bits of a round. At ``L`` = 6 only indices below 288 are used, and the
+rest are ignored on input and zero on output.
+
+A window is eight consecutive rounds of one slot, ``t`` = 0 to 7. The detection
+event at ``(x, y, t)`` is the XOR of check ``(x, y)`` in rounds ``t`` and
+``t-1``. Round -1 is round 7 of the slot's previous window after the carry
+update described below, or all zeros for the first window after the slot was
+made live.
+
+Edges and frames
+~~~~~~~~~~~~~~~~
+
+The matching graph has a spatial boundary west of x = 0 and east of
+x = ``4L``-1 and a time boundary after t = 7. There is no boundary in y and
+none before t = 0. Every site owns its edge toward -x (at x = 0 this is the west
+boundary edge) and, for y >= 1, its edge toward -y. The ``2L`` east boundary
+edges belong to the sites at x = ``4L``-1. Edges along t are measurement errors
+and never enter a correction.
+
+The correction frame of a slot is the XOR of every spatial edge chosen since the
+slot was made live. It is 1024 bits wide, stored as 16 words of 64 bits.
+
+.. list-table:: Frame layout
+   :header-rows: 1
+
+   * - frame bits
+     - content
+   * - ``y*4L + x``
+     - -x edge of site (x, y)
+   * - ``512 + y*4L + x``, y >= 1
+     - -y edge of site (x, y)
+   * - ``512 + y``
+     - east boundary edge of row y
+
+At ``L`` = 8 this gives 512 + 480 + 16 = 1008 edges. Every other bit is zero.
+
+Window carry
+~~~~~~~~~~~~
+
+A defect that a tile matches to the late time boundary is not resolved in its
+window. Its site's check in stored round 7 is inverted instead, so the next
+window of the slot reads the defect again at t = 0 and can pair it with a defect
+that only that window sees. This is why there is no early time boundary: an
+error between two windows shows up as one defect in each, and the carry joins
+them. The next window of a slot is loaded only after the carry of the previous
+window has been written.
+
+Tiles
+-----
+
+Tile ``(r, c)`` takes columns ``cL`` to ``cL+L-1`` and, with ``r`` = 1 for the
+north row, rows ``L`` to ``2L-1``, or with ``r`` = 0 rows 0 to ``L-1``. A tile
+works in local coordinates ``(x, y, t)``, in which local y = 0 is the layer next
+to the spine. Global x is ``cL + x``. Global y is ``L + y`` in a north tile and
+``L-1-y`` in a south tile. The spine-ward edge of local row ``y`` is the edge
+between local rows ``y-1`` and ``y``, and for y = 0 the edge across the spine.
+In a north tile it is the -y edge of global row ``L+y``. In a south tile it is
+the -y edge of global row ``L-y``, and for y = 0 it belongs to the north tile,
+so a south tile never writes it.
+
+The load delivers one 64-bit beat a round, t = 0 to 7, with site ``(x, y)`` at
+bit ``y*L + x``. A tile then decodes the cube in the phases below. Their result
+is fixed by these rules alone, and the cycle counts are those of the RTL at
+``L`` = 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - cycles
+   * - halo exchange
+     - 4
+   * - growth, R steps
+     - R
+   * - wall A (east and west walls)
+     - 6
+   * - wall B (spine wall)
+     - 6
+   * - coarse-graining
+     - 2
+   * - result words
+     - 5
+
+Halo and reservation
+~~~~~~~~~~~~~~~~~~~~
+
+Each tile sends the defects of its east layer (x = ``L``-1), west layer (x = 0)
+and spine layer (y = 0) to the neighbour on that side, as it loaded them. A
+tile has an east neighbour unless ``pos_col`` = 3, a west neighbour unless
+``pos_col`` = 0, and always a spine neighbour. A defect on a layer that faces a
+defect of the neighbour (east layer against the east neighbour's west layer at
+the same y and t, and so on) is reserved. Reserved defects take no part in
+growth, neither as a defect nor as a partner. The active set is the defects
+that are neither reserved nor matched.
+
+Growth
+~~~~~~
+
+Growth runs R steps, r = 1 to R, one cycle each, where R is the radius register
+(1 to ``L``/2). Step r pairs active sites that lie exactly r apart on one line,
+first along t, then along x among those still active, then along y among those
+still active. On each line the pairing is greedy from the lowest position up: a
+position p that is still active pairs with position p+r if that is active too,
+and both leave the active set.
+
+.. list-table:: Lines of growth step r
+   :header-rows: 1
+
+   * - axis
+     - positions
+     - edges written for a pair (p, p+r)
+   * - t
+     - 0 to 7, and 8 for the late boundary, which is always active
+     - none; a pair with position 8 inverts the site's carry bit
+   * - x
+     - -1 for the west boundary (active only if ``pos_col`` = 0), 0 to
+       ``L``-1, and ``L`` for the east boundary (active only if ``pos_col`` =
+       3)
+     - the -x edges of the sites p+1 to p+r that exist; a pair with
+       position ``L`` also writes the row's east boundary edge
+   * - y
+     - 0 to ``L``-1
+     - the spine-ward edges of rows p+1 to p+r
+
+Boundary positions are only partners. Position -1 pairs with r-1 before any
+other pair on its line, which writes the -x edges of sites 0 to r-1. Edges and
+carry bits are accumulated by XOR over t and over steps into one bit per site
+column ``(x, y)``.
+
+Walls
+~~~~~
+
+The east tile of each east-west wall decides it. The west tile sends the mask
+of its east layer's unmatched defects. The east tile pairs each of them with its
+own unmatched defect at the same y and t on its west layer, writes that site's
+-x edge, and returns the mask of the pairs, which the west tile removes. Wall B
+then does the same across the spine after wall A has finished in both tiles: the
+south tile sends its spine layer's unmatched defects, and the north tile pairs
+them with its own at the same x and t and writes the spine-ward edge of its row
+0. Because reservation is symmetric, every facing pair of defects across an
+east-west wall is joined in wall A. A corner site that wall A has taken is no
+longer offered in wall B.
+
+Coarse-graining
+~~~~~~~~~~~~~~~
+
+The cube is cut into blocks of 2 x 2 x 2 sites. The anchor of a block is its
+corner with the lowest global x, y and t: local (even x, even t) and, in local
+y, the even row in a north tile and the odd row in a south tile. Each defect
+left in a block is joined to the anchor by a path along x in its own row, then
+along y in the anchor's column, then along t. So a defect at odd x writes its own
+-x edge, and one in the block's other row writes the spine-ward edge of the
+block's odd local row in the anchor's column. The block's leftover bit is the
+parity of its defects.
+
+Result words
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - index
+     - content
+   * - 0
+     - -x edges, bit ``y*L + x``
+   * - 1
+     - spine-ward edges, bit ``y*L + x`` (row 0 is zero in a south tile)
+   * - 2
+     - east boundary edges, bit ``y``, in column 3 only, else zero
+   * - 3
+     - carry bits, bit ``y*L + x``
+   * - 4
+     - leftover bits of block ``(bx, by, bt)`` at bit ``bt*(L/2)^2 + by*(L/2) + bx``, in local block coordinates
+
+Coarse levels
+-------------
+
+The top assembles the eight leftover words into the level 1 map of ``2L`` x
+``L`` x 4 sites. Tile ``(r, c)`` block ``(bx, by, bt)`` is level 1 site
+``X = c*L/2 + bx``, ``T = bt``, and ``Y = L/2 + by`` in the north row or
+``L/2 - 1 - by`` in the south row. A site ``(X, Y, T)`` of level ``l`` stands
+at its anchor, fine site ``(X*2^l, Y*2^l, T*2^l)``.
+
+Levels 1 and 2 each run six passes in this order: x even, x odd, y even, y odd,
+t even, t odd. Pass "x even" pairs every defect at an even X with a defect at
+X+1 in the same Y and T, and the other passes likewise. A pair along x writes
+the -x edges of the fine sites strictly east of the first anchor up to and
+including the second, in the anchor row, which is ``2^l`` edges. A pair along y
+writes the -y edges in the anchor column in the same way, and a pair along t
+writes nothing.
+
+Coarse-graining from level ``l`` to ``l+1`` groups 2 x 2 x 2 sites, with partial
+blocks at the edges of the map. Each remaining defect is joined to its block's
+anchor by the fine path along x in its own anchor row, then along y in the block
+anchor's column. The parity of the block is its level ``l+1`` defect. Level 2
+has ``L`` x ``L/2`` x 2 sites and level 3 has ``L/2`` x ``L/4`` rounded up x 1.
+
+At level 3 the remaining defects are taken in index order ``(T*Y3 + Y)*X3 + X``
+and paired first with second, third with fourth, and so on. A pair joins the
+first to the second along x in the first's row, then along y in the second's
+column. An odd defect is joined to the nearer spatial boundary along its row:
+to the west, writing the -x edges of sites 0 to its x, when ``x + 1`` is at
+most ``4L - x``, and otherwise to the east, writing the -x edges of the sites
+east of it and the row's east boundary edge. After level 3 no defect is left.
+
+The window's edge set is the XOR of the tiles' words 0 to 2, placed in the frame
+by the tile's position, and every edge written by the coarse levels. The frame
+stage XORs it into the slot's frame, or into a zero frame for the first window
+after the slot was made live, stores the result and sends it. The carry words
+are placed the same way into a 512-bit mask that is XORed into round 7 of the
+window in its SRAM.
+
+The reference model checks in every window that the boundary of the chosen
+edges, time edges included, equals the detection events, where a match to the
+late time boundary ends a path.
+
+Top pipeline
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - unit
+     - work per window
+     - cycles at ``L`` = 8
+   * - input
+     - ``syn_in``
+     - four beats per round written to the slot's window SRAM
+     - 32 writes
+   * - load
+     - ``loader``
+     - reads rounds -1 to 7 (36 words), forms detection events, sends each
+       tile one 64-bit beat per round
+     - about 45
+   * - tiles
+     - ``rgd_tile`` x 8
+     - halo, growth, walls, coarse-graining, five result words
+     - at most 40
+   * - collect
+     - ``collect``
+     - writes 40 result words into the window record
+     - 40
+   * - coarse
+     - ``coarse``
+     - levels 1 to 3 on the leftover words
+     - at most 30
+   * - frame
+     - ``frame``
+     - carry update of round 7, 16 read-modify-writes of the frame
+     - about 45
+   * - output
+     - ``corr_out``
+     - eight 128-bit beats
+     - 8
+
+Every stage takes one window at a time and passes it on in order, so windows
+leave in the order in which they were completed. The block sustains one round
+every 12 cycles if every stage's interval is at most 96 cycles per window. The
+window SRAMs share one request bus, and a window costs it 32 writes, 36 loader
+reads and 8 carry accesses, 76 of the 96 cycles.
+
+Slots
+~~~~~
+
+A slot is idle, live or draining. Making it live is accepted only while it is
+idle and no memory test runs. It clears the slot's half and round counters and
+marks its next window as the first, whose round -1 is zero and whose frame
+starts from zero. Clearing the live bit makes the slot draining. The round in
+progress for it, if any, and its partial window are discarded. Its complete
+windows are decoded and output, and it becomes idle when none is left and no
+round of it is in progress. Memories are enabled only for accesses of live and
+draining slots.
+
+Rounds
+~~~~~~
+
+A round is four consecutive beats, the last one marked by ``syn_last``. The slot
+is taken from beat 0, and whether it is live is sampled there. A round that ends
+with ``syn_last`` before its fourth beat, or whose fourth beat lacks
+``syn_last``, is malformed: it is counted and dropped up to and including the
+next beat with ``syn_last``, and the slot's round counter does not advance. A
+round for a slot that is not live at beat 0 is accepted, dropped and counted. A
+round whose slot is no longer live at its last beat is discarded and counted
+the same way. ``syn_last`` thus restarts the beat count after any fault,
+including a core reset in the middle of a round.
+
+A round is accepted at beat 0 only into a half whose previous window has been
+loaded. Round 7 also waits until the window in the other half has been loaded,
+because that window still reads the location as its round -1. One stalled round
+holds the whole stream. ``syn_ready`` is a register, and a two-beat skid buffer
+holds the beats, so the stall rules act on the buffered beat.
+
+Scheduler
+~~~~~~~~~
+
+``sched`` keeps a first-in first-out queue of complete windows. A slot has at
+most one window that is complete and not loaded, so the queue has 64 entries.
+The head is loaded once the carry of the slot's previous window has been written.
+All eight tiles start on the same window in the same cycle, once each has its
+back buffer loaded and has finished its previous cube. The radius is taken
+from the configuration register at the start and holds for the cube.
+
+Memories
+--------
+
+Every SRAM is a single-port ASAP7 fakeram behind a wrapper (``sram_256x128``,
+``sram_256x64``) that holds the test multiplexers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - macro
+     - contents
+     - address
+   * - ``u_win[0..15]``
+     - fakeram_256x128
+     - raw rounds of slots 4k to 4k+3
+     - slot[1:0], half, round[2:0], beat[1:0]
+   * - ``u_dmap[0..1]``
+     - fakeram_256x64
+     - window records by window sequence parity
+     - record[1:0], word[5:0]
+   * - ``u_frame[0..3]``
+     - fakeram_256x64
+     - frames of slots 16f to 16f+15
+     - slot[3:0], word[3:0]
+
+A window record holds the 40 result words of a window, tile ``i = 4r + c`` word
+``k`` at word ``8k + i``. The collect stage writes one dmap SRAM while the
+coarse and frame stages read the other, and waits when both would use the same
+one.
+
+The window SRAMs sit in a band along the spine in back-to-back pairs. One
+request bus runs outward from the middle along each half of the band, one
+registered stage at each pair's pin channel, and read data returns inward
+through a registered select at each stage. A request therefore reaches the
+outer pairs later, but requests and returned data keep their order. Writes have
+priority over reads: an input beat first, then a carry write, then a loader or
+carry read.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - use
+   * - ``clk``
+     - 714 ps (func, mbist), 10 ns (shift)
+     - core, tiles, SRAMs
+   * - ``pclk``
+     - 10 ns
+     - APB interface, asynchronous to ``clk``
+
+Setup uncertainty is 21 ps and hold uncertainty 8 ps. Setup is signed off at SS
+(0.63 V, 100 C), hold at SS and FF, with 5% derates on cells and nets and 10% on
+the SRAMs, which have only a typical view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - case analysis
+     - what is timed
+   * - ``func``
+     - scan_en = 0, scan_mode = 0
+     - normal operation
+   * - ``shift``
+     - scan_en = 1, scan_mode = 1
+     - scan shift on ``clk`` and ``pclk`` at 100 MHz
+   * - ``mbist``
+     - scan_en = 0, scan_mode = 0, test select = 1
+     - SRAM access from the test engine at 714 ps
+
+The tile has ``func`` and ``shift``. In shift mode ``clk`` and ``pclk`` are
+driven from one tester clock with no phase offset, and the ``pclk`` flip-flops
+form their own chain segment with a lockup latch at each end, so that crossing is
+timed.
+
+Every register resets synchronously, because ASAP7 scan flip-flops have no
+asynchronous reset. A register behind a closed clock gate would miss its reset,
+so every clock gate is forced open while its local reset is asserted and for
+four cycles after it. ``rst_n`` and ``presetn`` are synchronized in their own
+domains, and ``rst_n`` must stay low for at least 40 ``clk`` cycles and three
+``pclk`` cycles. Each tile receives a registered synchronous ``rst``.
+
+Each tile gates its own clock at the root while it has no cube to decode or
+load. Its always-on registers (reset, ``start``, ``ld_valid`` and the face input
+registers) are clocked through an always-enabled gate of the same cell beside
+the root gate, so both branches have the same insertion. ``ld_ready`` is low
+while the root gate is closed and rises only after the first gated edge. The top
+gates each pipeline stage at its root in the same way, and finer gates cover the
+rest.
+
+Clock insertion is at most 650 ps and skew at most 120 ps across the
+hierarchy. The insertion is shared as 280 ps from the port to a tile pin, 300 ps
+inside the tile, and 70 ps of margin. The skew is shared as 50 ps inside a tile,
+30 ps between tile pins and 40 ps between the top's registers and the tiles'
+mean.
+
+Floorplan
+---------
+
+The tile is near-square and sized from its synthesized cell area at 64%
+starting utilization. The match array is laid out as ``L`` x ``L`` site columns
+of the eight t-layers, x to the east and y away from the spine edge. Face
+registers sit on their edges, load and result registers on the spine edge, and
+the sequencer and root gate at the middle of the spine edge. Signals route on M1
+to M6, spine-edge pins on M5, east and west pins on M4 and M6.
+
+The block is two rows of four tiles with 10 um channels, the north row R0 and
+the south row MX, so both spine edges face the spine. The spine holds an 84 um
+band of the sixteen window SRAMs in back-to-back pairs, eight west and eight
+east of the middle, with the six 256x64 SRAMs and the central logic island at
+the middle. Syndrome, correction and APB ports are on the north edge, and the
+central channel brings their buses to the spine. The top routes M1 to M7.
+
+Power grid and IR drop
+----------------------
+
+Power enters from alternating VDD and VSS bumps at 50 um pitch. M8 and M9 carry
+the top's mesh, M7 straps reach the tiles' M6 grid and the spine's own, and M5
+straps reach the SRAMs' M4 pins. The limit of 3% at 1.25 times full-load power
+is 2.4% at the workload's power, shared as 1.8% for the top and 0.6% for a tile.

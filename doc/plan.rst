@@ -122,31 +122,34 @@ Growth runs R steps, r = 1 to R, one cycle each, where R is the radius register
 first along t, then along x among those still active, then along y among those
 still active. On each line the pairing is greedy from the lowest position up: a
 position p that is still active pairs with position p+r if that is active too,
-and both leave the active set.
+and both leave the active set. Then every site that is still active and lies
+exactly r from a boundary is matched to it, trying the late time boundary
+first, then the west boundary (``pos_col`` = 0), then the east boundary
+(``pos_col`` = 3). Boundaries come last so that a single error next to a
+boundary, whose two ends lie one step apart, is paired and not sent to the
+boundary end by end.
 
-.. list-table:: Lines of growth step r
+.. list-table:: Edges written in growth step r
    :header-rows: 1
 
-   * - axis
-     - positions
-     - edges written for a pair (p, p+r)
-   * - t
-     - 0 to 7, and 8 for the late boundary, which is always active
-     - none; a pair with position 8 inverts the site's carry bit
-   * - x
-     - -1 for the west boundary (active only if ``pos_col`` = 0), 0 to
-       ``L``-1, and ``L`` for the east boundary (active only if ``pos_col`` =
-       3)
-     - the -x edges of the sites p+1 to p+r that exist; a pair with
-       position ``L`` also writes the row's east boundary edge
-   * - y
-     - 0 to ``L``-1
+   * - match
+     - edges written
+   * - pair along t
+     - none
+   * - pair (p, p+r) along x
+     - the -x edges of sites p+1 to p+r
+   * - pair (p, p+r) along y
      - the spine-ward edges of rows p+1 to p+r
+   * - late boundary, from t = 8-r
+     - none; the site's carry bit is inverted
+   * - west boundary, from x = r-1
+     - the -x edges of sites 0 to r-1
+   * - east boundary, from x = ``L``-r
+     - the -x edges of sites ``L``-r+1 to ``L``-1 and the row's east boundary
+       edge
 
-Boundary positions are only partners. Position -1 pairs with r-1 before any
-other pair on its line, which writes the -x edges of sites 0 to r-1. Edges and
-carry bits are accumulated by XOR over t and over steps into one bit per site
-column ``(x, y)``.
+Edges and carry bits are accumulated by XOR over t and over steps into one bit
+per site column ``(x, y)``.
 
 Walls
 ~~~~~

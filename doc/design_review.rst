@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each finding below was worked
+as a concrete case, and the plan was fixed before the RTL was written. A second
+reading of the plan against the requirements gave findings 12 to 16. The state
+column gives what has been run so far. Bench runs are named by their
+``+test`` value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20 9
+
+   * - no.
+     - failing case
+     - severity
+     - fix or reason for none
+     - covering test or run
+     - state
+   * - 1
+     - A core reset while a root gate is closed leaves the gated registers
+       unreset, because every register resets synchronously.
+     - high
+     - Every clock gate is forced open while its local reset is asserted and
+       for four cycles after. Reset registers, the tile's ``rst`` register and
+       the root-gate sequencers are always on. ``rst_n`` is low for at least 40
+       ``clk`` and three ``pclk`` cycles.
+     - gate-level runs from random and all-ones starts (sign-off gatesim); the
+       four-state reset simulation; ``reset_core`` (reset while tiles idle and
+       gated); scan load followed by reset
+     - bench run written; gate-level, four-state and scan runs not yet made
+   * - 2
+     - Always-on registers clocked beside the root gate arrive about 270 ps
+       before the gated flip-flops.
+     - high
+     - Always-on registers are clocked through an always-enabled gate of the
+       same cell beside the root gate.
+     - tile clock-tree report of both branches' insertion; root-gate enable
+       slack at SS in the routed tile
+     - RTL has both gates; clock tree not yet built
+   * - 3
+     - A slot made not live and live again while its last window is queued
+       gets the old window XORed into the new job's frame. A live change
+       between beats stores half a round.
+     - high
+     - Slots are idle, live or draining. Live is accepted only from idle, and
+       sampled at beat 0. Memories are enabled for live and draining slots.
+     - ``handover``
+     - bench run written
+   * - 4
+     - A gated tile holds ``ld_ready`` high, so the first cube after an idle
+       gap loses layers. A face message to a gated tile is lost.
+     - high
+     - ``ld_ready`` is low while the root gate is closed and rises after the
+       first gated edge. Face input registers are always on.
+     - ``quarter`` (long idle gaps, compared with the model); assertion in the
+       tile that no load beat is taken while its gate is closed
+     - bench run written
+   * - 5
+     - MBIST started at full load loses rounds and frames, and all 22 SRAMs at
+       once draw about 59 mW.
+     - high
+     - The test starts only when every slot is idle and the pipeline is empty,
+       else PSLVERR. It tests one SRAM at a time.
+     - ``mbist`` (start during traffic refused; all 22 SRAMs with a planted
+       fault found)
+     - bench run written
+   * - 6
+     - An APB write overlapping a short core reset is performed after the
+       reset while ``apb_if`` reports PSLVERR, or missed.
+     - medium
+     - The core ignores a request already high when it leaves reset. ``apb_if``
+       ends with PSLVERR only after dropping its request and seeing the
+       acknowledge low.
+     - ``reset_core``, ``reset_apb`` (reset during an access and an access in
+       the first cycle after each reset)
+     - bench runs written
+   * - 7
+     - South tiles' coarse anchors sit on odd global rows, so level 1 pairs
+       across the spine are one row off.
+     - high
+     - Anchors are the corner with the lowest global x, y and t. A south tile's
+       local row ``y`` is global ``L-1-y``.
+     - ``directed`` (pair across the spine at R = 1 joined only at level 1);
+       the model's explanation check in every window
+     - model check in place; bench run written
+   * - 8
+     - At ``L`` = 7 coarse blocks are unequal across tile walls.
+     - medium
+     - The RTL accepts 6 and 8 only and stops elaboration otherwise.
+     - elaboration at 7 seen to stop; model self-test at 6 and 8
+     - see the runs record of the trial netlist
+   * - 9
+     - Sixteen 128-bit read buses to the middle of the band need about 1,180
+       of the 1,312 M6 tracks over the SRAMs.
+     - high
+     - Read and write buses are chained by pair through registered stages.
+     - the top's global-route congestion map and overflow at first placement
+     - not yet routed
+   * - 10
+     - ``syn_ready`` depends on ``syn_slot`` in the same cycle, leaving 53 ps.
+     - medium
+     - ``syn_ready`` is a register and a two-beat skid buffer holds the beats.
+     - top port timing in ``func`` and ``mbist`` at SS
+     - see the runs record
+   * - 11
+     - A face path between row neighbours fails hold by about 35 ps at 80 ps
+       of skew, unseen by the tile's own sign-off.
+     - medium
+     - Tile constraints hold face inputs for hold at 80 ps of skew plus OCV.
+     - flat timing across the hierarchy, hold at SS and FF on every face path
+     - constraint in place; flat timing not yet run
+   * - 12
+     - An error between round 7 of one window and round 0 of the next gives one
+       defect in each. Each matches a time boundary, so no correction is ever
+       written.
+     - high
+     - The early time boundary is removed. Late-boundary matches invert round 7
+       in the window SRAM, which the next window reads as round -1, and that
+       window is loaded only after the update.
+     - ``directed`` (window-boundary case); model self-test
+     - fixed in the plan and the model
+   * - 13
+     - A core reset in mid-round leaves the beat count misaligned for every
+       later round.
+     - high
+     - ``syn_last`` ends a round and restarts the beat count. A round of the
+       wrong length is counted and dropped.
+     - ``reset_core``, ``handover`` (malformed rounds)
+     - fixed in the plan
+   * - 14
+     - Scan chains cross between ``clk`` and ``pclk`` with no lockup latch and
+       no timing check.
+     - high
+     - In shift mode both clocks come from one tester clock with no phase
+       offset. The ``pclk`` flip-flops form one chain segment with a lockup
+       latch at each end, and the crossing is timed.
+     - shift-mode timing at the top; scan shift simulation through every chain
+     - rule in the plan; scan not yet stitched
+   * - 15
+     - Clearing a live bit during a round lets the rest of the round complete a
+       window for an idle slot, or advance a new job's round counter.
+     - high
+     - The slot stays draining until the round in progress ends, and that round
+       is discarded.
+     - ``handover`` (live cleared in mid-round)
+     - fixed in the plan
+   * - 16
+     - A slot can be made live while the memory test uses the SRAMs.
+     - medium
+     - A write that sets a live bit during the test ends with PSLVERR.
+     - ``mbist``
+     - fixed in the plan

@@ -1,0 +1,182 @@
+import os
+import sys
+
+from .rgd_model import (BEAT_MASK, IDLE, LIVE, MASK32, REG_CTRL, REG_DROPPED, REG_LIVE0, REG_LIVE1,
+                        REG_MALFORMED, REG_STATE0, REG_STATE3, REG_STATUS, REG_TEST_CTRL,
+                        REG_TEST_STATUS, REG_WINDOWS, SLOTS, Block)
+
+EITHER = 2
+
+# one test SRAM takes about 2,560 cycles and a read about eight pclk cycles
+TEST_POLLS = 4096
+
+
+def sram_name(number):
+    if number is None:
+        return "none"
+    if number < 16:
+        return f"u_win[{number}]"
+    if number < 18:
+        return f"u_dmap[{number - 16}]"
+    return f"u_frame[{number - 18}]"
+
+
+class Script:
+    def __init__(self, cube_edge=8, generator=None):
+        self.block = Block(cube_edge)
+        self.generator = generator or (os.path.relpath(sys.argv[0]) if sys.argv[0] else "model/script.py")
+        self.lines = []
+        self.settled = True
+        self.cleared = set()
+        self.after_reset = False
+        self.states = list(self.block.state)
+
+    def _line(self, command, *fields):
+        self.lines.append(" ".join([command] + [format(field, "x") for field in fields]))
+
+    def _track(self):
+        for slot, (old, new) in enumerate(zip(self.states, self.block.state)):
+            if old != new and new != LIVE:
+                self.cleared.add(slot)
+        self.states = list(self.block.state)
+
+    # syndrome stream
+    def beat(self, slot, last, data):
+        self._line("B", slot, int(bool(last)), data & BEAT_MASK)
+        self.block.beat(slot, last, data)
+        self.settled = False
+        self._track()
+        for frame_slot, frame in self.block.take_frames():
+            self._line("F", frame_slot, frame)
+
+    def round(self, slot, data):
+        for b in range(4):
+            self.beat(slot, b == 3, data >> (128 * b))
+
+    def raw_round(self, slot, beats, lasts):
+        if len(beats) != len(lasts):
+            raise ValueError("one syn_last value per beat")
+        for data, last in zip(beats, lasts):
+            self.beat(slot, last, data)
+
+    def idle(self, cycles):
+        self._line("I", cycles)
+
+    def drain(self):
+        self.lines.append("Q")
+        self.settled = True
+        self.cleared.clear()
+
+    def backpressure(self, sixteenths):
+        if not 0 <= sixteenths <= 16:
+            raise ValueError("corr_ready hold chance is 0 to 16 sixteenths")
+        self._line("K", sixteenths)
+
+    def measure_start(self):
+        self.lines.append("M")
+
+    def measure_end(self):
+        self.lines.append("N")
+
+    def cube_latency(self):
+        self.lines.append("L")
+
+    # configuration
+    def _uncertain(self, slot):
+        return not self.settled and slot in self.cleared
+
+    def _depends_on_drain(self, addr, data):
+        # whether a cleared slot has gone idle in the block depends on its timing,
+        # so a write that needs it idle waits for every expected frame first
+        addr &= 0xFFC
+        if addr == REG_CTRL:
+            return any(self._uncertain(slot) for slot in range(SLOTS))
+        if addr in (REG_LIVE0, REG_LIVE1):
+            base = 0 if addr == REG_LIVE0 else 32
+            return any(data >> i & 1 and self._uncertain(base + i) for i in range(32))
+        if addr == REG_TEST_CTRL and data & 1:
+            return all(state == IDLE for state in self.block.state) and not self.settled
+        return False
+
+    def apb_write(self, addr, data):
+        if self._depends_on_drain(addr, data):
+            self.drain()
+        before = self.block.register_state()
+        error = self.block.apb_write(addr, data)
+        if self.after_reset:
+            self.after_reset = False
+            if not error:
+                if self.block.register_state() != before:
+                    raise ValueError("the first access after a core reset may be refused, "
+                                     "so it must not change a register")
+                error = EITHER
+        self._track()
+        self._line("W", addr & 0xFFF, data & MASK32, error)
+        return error
+
+    def _known(self, addr):
+        addr &= 0xFFC
+        mask = self.block.known_bits(addr)
+        if self.settled:
+            return mask
+        if addr in (REG_DROPPED, REG_MALFORMED, REG_WINDOWS):
+            return 0
+        if addr == REG_STATUS:
+            return mask & ~1
+        if REG_STATE0 <= addr <= REG_STATE3:
+            # a cleared slot reads draining or idle until its last window has left
+            base = 16 * ((addr - REG_STATE0) >> 2)
+            for i in range(16):
+                if self._uncertain(base + i):
+                    mask &= ~(2 << (2 * i))
+        return mask
+
+    def apb_read(self, addr, mask=None):
+        data, error = self.block.apb_read(addr)
+        if mask is None:
+            mask = self._known(addr)
+        if self.after_reset:
+            self.after_reset = False
+            error = EITHER
+        self._line("R", addr & 0xFFF, data & mask, mask, error)
+        return data
+
+    def poll(self, addr, data, mask, reads):
+        self._line("U", addr & 0xFFF, data & mask, mask, reads)
+
+    def memory_test(self, fault=None):
+        # the bench plants the fault at run time, so the file only names the SRAM
+        if any(state != IDLE for state in self.block.state):
+            raise ValueError("the memory test needs every slot idle")
+        if not self.settled or self.cleared:
+            self.drain()
+        if self.after_reset:
+            raise ValueError("the first access after a core reset may be refused")
+        status = self.block.memory_test(fault)
+        self.lines.append(f"# memory test, planted fault: {sram_name(fault)}")
+        self._line("W", REG_TEST_CTRL, 1, 0)
+        self.poll(REG_TEST_STATUS, 2, 2, TEST_POLLS)
+        self._line("R", REG_TEST_STATUS, status, MASK32, 0)
+        return status
+
+    # resets
+    def core_reset(self, cycles=64):
+        if cycles < 40:
+            raise ValueError("rst_n must stay low for at least 40 clk cycles")
+        self._line("X", cycles)
+        self.block.core_reset()
+        self.after_reset = True
+        self.settled = True
+        self.cleared.clear()
+        self.states = list(self.block.state)
+
+    def apb_reset(self, cycles=4):
+        if cycles < 3:
+            raise ValueError("presetn must stay low for at least 3 pclk cycles")
+        self._line("Y", cycles)
+        self.block.apb_reset()
+
+    def write(self, path):
+        with open(path, "w") as out:
+            out.write(f"# generated by {self.generator}, do not edit\n")
+            out.write("\n".join(self.lines + ["E"]) + "\n")

@@ -1,0 +1,39 @@
+SYNTH_EXE := $(shell command -v gatesyn)
+PNR_EXE := $(shell command -v laypnr)
+
+layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath $(config)) \
+	OPENROAD_EXE=$(PNR_EXE) \
+	SYNTH_NETLIST_FILES=$(abspath $(netlist)) \
+	WORK_HOME=$(abspath $(build)) \
+	RESULTS_DIR=$(abspath $(results)) \
+	LOG_DIR=$(abspath $(logs)) \
+	REPORTS_DIR=$(abspath $(reports)) \
+	OBJECTS_DIR=$(abspath $(objects)) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+flow_value = $(patsubst $(1):%,%,$(shell $(layout) -s print-$(1)))
+
+define synthesize
+mkdir -p $(synthesis)/stages
+env NUM_CORES=$(NUM_CORES) \
+	DESIGN_NAME=$(DESIGN_NAME) \
+	VERILOG_FILES='$(VERILOG_FILES)' \
+	SDC_FILE=$(abspath $(SDC_FILE)) \
+	SYNTH_LIB_FILES='$(filter-out $(call flow_value,ADDITIONAL_LIBS),$(call flow_value,SLOW_LIB_FILES))' \
+	SYNTH_MACRO_LIB_FILES='$(call flow_value,ADDITIONAL_LIBS)' \
+	SYNTH_DONT_USE='$(DONT_USE_CELLS)' \
+	SYNTH_CLOCK_GATE=ICGx1_ASAP7_75t_R \
+	SYNTH_STAGES=$(synthesis)/stages \
+	SYNTH_REPORTS=$(synthesis) \
+	SYNTH_NETLIST=$(netlist) \
+	$(SYNTH_EXE) tools/synth.tcl > $(logs)/1_synthesis.log 2>&1 \
+	|| (tail -20 $(logs)/1_synthesis.log; false)
+cat $(synthesis)/summary.rpt
+endef
+
+define write_def
+env DATABASE=$< DEF_FILE=$@ $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) flow/common/write_def.tcl > $@.log 2>&1 \
+	|| (tail -20 $@.log; false)
+endef

@@ -20,7 +20,7 @@
   "model": "model/rgd_model.py",
   "macros": ["fakeram_256x128", "fakeram_256x64", "rgd_tile"],
   "platform": "asap7",
-  "flow": {"config": "flow/rgd_top/config.mk", "sdc": ["constraints/rgd_top_func.sdc"]},
+  "flow": {"config": "flow/rgd_top/config.mk", "sdc": ["constraints/rgd_top/func.sdc"]},
   "goal": {"figure": "bench_round_interval_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

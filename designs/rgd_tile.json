@@ -17,7 +17,7 @@
   "model": "model/rgd_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/rgd_tile/config.mk", "sdc": ["constraints/rgd_tile_func.sdc"]},
+  "flow": {"config": "flow/rgd_tile/config.mk", "sdc": ["constraints/rgd_tile/func.sdc"]},
   "goal": {"figure": "bench_cube_latency_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

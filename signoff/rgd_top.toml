@@ -1,6 +1,36 @@
 include = "signoff/rgd_top.limits.toml"
 design = "design.json"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/rgd_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rgd_top/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/rgd_top/mbist.sdc"]
+
+# scan ports outside shift mode, and every port in shift mode, at half the
+# tester or core period
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.357]
+output_ns = [0.0, 0.357]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]

@@ -1,0 +1,45 @@
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set apb_outside [at_mean_arrival pclk]
+
+# In shift mode every port has half of the 10 ns tester period outside.
+set syndrome_budget [dict get {func 320 mbist 320 shift 5000} $mode]
+set correction_budget [dict get {func 285 mbist 285 shift 5000} $mode]
+set scan_budget [expr {$clk_period / 2}]
+
+# syndrome stream
+set_input_delay {*}$core_outside -max $syndrome_budget [get_ports {syn_valid syn_data* syn_slot* syn_last}]
+set_input_delay {*}$core_outside -min 0 [get_ports {syn_valid syn_data* syn_slot* syn_last}]
+set_output_delay {*}$core_outside -max $syndrome_budget [get_ports syn_ready]
+set_output_delay {*}$core_outside -min 0 [get_ports syn_ready]
+
+# correction stream
+set_input_delay {*}$core_outside -max $correction_budget [get_ports corr_ready]
+set_input_delay {*}$core_outside -min 0 [get_ports corr_ready]
+set_output_delay {*}$core_outside -max $correction_budget [get_ports {corr_valid corr_data* corr_slot* corr_last}]
+set_output_delay {*}$core_outside -min 0 [get_ports {corr_valid corr_data* corr_slot* corr_last}]
+
+# APB
+set_input_delay {*}$apb_outside -max 5000 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_output_delay {*}$apb_outside -max 5000 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+
+# resets
+# In test mode the resets pass straight from their ports, driven by the
+# tester in step with its clock. Otherwise they are asynchronous inputs,
+# bounded with the crossings.
+if {$mode eq "shift"} {
+  set_input_delay {*}$core_outside -max $scan_budget [get_ports {rst_n presetn}]
+  set_input_delay {*}$core_outside -min 0 [get_ports {rst_n presetn}]
+}
+
+# scan
+set_input_delay {*}$core_outside -max $scan_budget [get_ports {scan_en scan_mode scan_in*}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_mode scan_in*}]
+set_output_delay {*}$core_outside -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]

@@ -1,0 +1,279 @@
+import argparse
+import fnmatch
+import os
+import re
+import sys
+import tomllib
+
+import odb
+
+physical_only = ("TAPCELL", "FILLER", "DECAP")
+repeaters = ("BUF", "INV", "HB")
+layer_order = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+
+
+class Report:
+    def __init__(self):
+        self.failed = 0
+
+    def item(self, name, passed, detail):
+        print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
+        if not passed:
+            self.failed += 1
+
+
+def load(def_file, lef_files):
+    db = odb.dbDatabase.create()
+    for lef in lef_files:
+        odb.read_lef(db, lef)
+    odb.read_def(db.getTech(), def_file)
+    return db.getChip().getBlock()
+
+
+def microns(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def cell_area(block):
+    total = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.getName().startswith(physical_only):
+            continue
+        total += microns(block, master.getWidth()) * microns(block, master.getHeight())
+    return total
+
+
+def pin_side(block, bterm):
+    die = block.getDieArea()
+    box = bterm.getBBox()
+    gaps = {
+        "left": box.xMin() - die.xMin(),
+        "right": die.xMax() - box.xMax(),
+        "bottom": box.yMin() - die.yMin(),
+        "top": die.yMax() - box.yMax(),
+    }
+    return min(gaps, key=gaps.get)
+
+
+def pin_layer(bterm):
+    for bpin in bterm.getBPins():
+        for box in bpin.getBoxes():
+            return box.getTechLayer().getName()
+    return None
+
+
+def bit_of(name):
+    found = re.search(r"\[(\d+)\]$", name)
+    return int(found.group(1)) if found else None
+
+
+def check_settings(report, targets, settings):
+    plan = targets["floorplan"]
+    if "utilization_percent" in plan:
+        value = settings.get("START_UTILIZATION", "unset")
+        report.item("setting START_UTILIZATION", value != "unset" and float(value) == plan["utilization_percent"],
+                    f"{value} against {plan['utilization_percent']}%")
+    lowest = layer_order.index(settings["MIN_ROUTING_LAYER"])
+    highest = layer_order.index(settings["MAX_ROUTING_LAYER"])
+    report.item("setting routing layers",
+                lowest >= layer_order.index(plan["lowest_routing_layer"])
+                and highest == layer_order.index(plan["highest_routing_layer"]),
+                f"{settings['MIN_ROUTING_LAYER']} to {settings['MAX_ROUTING_LAYER']} within "
+                f"{plan['lowest_routing_layer']} to {plan['highest_routing_layer']}")
+    if "scan" in targets:
+        value = settings.get("SCAN_CHAINS", "unset")
+        report.item("setting SCAN_CHAINS", value == str(targets["scan"]["chains"]),
+                    f"{value} against {targets['scan']['chains']}")
+
+
+def check_floorplan(report, targets, block):
+    plan = targets["floorplan"]
+    core = block.getCoreArea()
+    core_area = microns(block, core.dx()) * microns(block, core.dy())
+    utilization = 100 * cell_area(block) / core_area
+    if "utilization_percent" in plan:
+        report.item("starting utilization",
+                    abs(utilization - plan["utilization_percent"]) <= plan["utilization_tolerance"],
+                    f"{utilization:.1f}% of {core_area:.0f} um2 against {plan['utilization_percent']}%")
+    die = block.getDieArea()
+    aspect = max(die.dx(), die.dy()) / min(die.dx(), die.dy())
+    if "aspect_ratio_max" in plan:
+        report.item("die aspect ratio", aspect <= plan["aspect_ratio_max"],
+                    f"{microns(block, die.dx()):.2f} x {microns(block, die.dy()):.2f} um, {aspect:.3f}")
+    highest = -1
+    for net in block.getNets():
+        if not net.isSpecial():
+            continue
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                layer = box.getTechLayer() if not box.isVia() else None
+                if layer is not None and layer.getName() in layer_order:
+                    highest = max(highest, layer_order.index(layer.getName()))
+    report.item("power grid top layer", highest == layer_order.index(plan["highest_power_layer"]),
+                f"{layer_order[highest] if highest >= 0 else 'none'} against {plan['highest_power_layer']}")
+
+
+def check_pins(report, targets, block):
+    plan = targets["floorplan"]
+    die = block.getDieArea()
+    core = block.getCoreArea()
+    edge = int(os.environ.get("CUBE_EDGE", "0"))
+    keepout = plan["corner_keepout_um"] * block.getDbUnitsPerMicron()
+    wrong_side, wrong_layer, unclaimed, in_corner, wrong_row = [], [], [], [], []
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = bterm.getName()
+        rules = [rule for rule in targets["pins"] if any(fnmatch.fnmatchcase(name, p) for p in rule["ports"])]
+        if len(rules) != 1:
+            unclaimed.append(name)
+            continue
+        rule = rules[0]
+        if not bterm.getBPins():
+            wrong_side.append(f"{name} unplaced")
+            continue
+        side = pin_side(block, bterm)
+        if side != rule["side"]:
+            wrong_side.append(f"{name} on {side}")
+        if pin_layer(bterm) not in rule["layers"]:
+            wrong_layer.append(f"{name} on {pin_layer(bterm)}")
+        box = bterm.getBBox()
+        along = (box.xMin() + box.xMax()) // 2 if side in ("top", "bottom") else (box.yMin() + box.yMax()) // 2
+        low, high = (die.xMin(), die.xMax()) if side in ("top", "bottom") else (die.yMin(), die.yMax())
+        if along - low < keepout or high - along < keepout:
+            in_corner.append(name)
+        if edge and "row_of_bit" in rule and fnmatch.fnmatchcase(name, rule["row_of_bit"]):
+            row = (along - core.yMin()) * edge // core.dy()
+            if row != bit_of(name) % edge:
+                wrong_row.append(f"{name} in row {row}")
+    report.item("pins claimed by one side", not unclaimed, ", ".join(unclaimed[:8]) or "all")
+    report.item("pin sides", not wrong_side, ", ".join(wrong_side[:8]) or "all as planned")
+    report.item("pin layers", not wrong_layer, ", ".join(wrong_layer[:8]) or "all as planned")
+    report.item("corner keep-out", not in_corner, ", ".join(in_corner[:8]) or "no pin within "
+                f"{plan['corner_keepout_um']} um of a corner")
+    if edge:
+        report.item("face bits by array row", not wrong_row, ", ".join(wrong_row[:8]) or "every bit at its row")
+    if "clock" in targets:
+        clock = targets["clock"]
+        box = block.findBTerm(clock["port"]).getBBox()
+        offset = microns(block, abs((box.xMin() + box.xMax()) - (die.xMin() + die.xMax())) / 2)
+        report.item("clock pin", pin_side(block, block.findBTerm(clock["port"])) == clock["middle_of"]
+                    and offset <= clock["tolerance_um"], f"{offset:.2f} um from the middle of the {clock['middle_of']} edge")
+
+
+def check_placement(report, targets, block):
+    core = block.getCoreArea()
+    outside = []
+    for inst in block.getInsts():
+        box = inst.getBBox()
+        if inst.getMaster().isBlock():
+            continue
+        if box.xMin() < core.xMin() or box.yMin() < core.yMin() or box.xMax() > core.xMax() or box.yMax() > core.yMax():
+            outside.append(inst.getName())
+    report.item("cells inside the core", not outside, ", ".join(outside[:8]) or "all")
+    for rule in targets.get("macros", []):
+        for inst in block.getInsts():
+            if inst.getMaster().isBlock() and fnmatch.fnmatchcase(inst.getName(), rule["instances"]):
+                report.item(f"orientation of {inst.getName()}", inst.getOrient() in rule["orientations"],
+                            f"{inst.getOrient()} against {', '.join(rule['orientations'])}")
+    if "channels" in targets:
+        channels = targets["channels"]
+        boxes = [inst.getBBox() for inst in block.getInsts()
+                 if inst.getMaster().isBlock() and fnmatch.fnmatchcase(inst.getName(), channels["instances"])]
+        widths = []
+        for first in boxes:
+            east = [second.xMin() - first.xMax() for second in boxes
+                    if second.xMin() >= first.xMax()
+                    and min(first.yMax(), second.yMax()) > max(first.yMin(), second.yMin())]
+            north = [second.yMin() - first.yMax() for second in boxes
+                     if second.yMin() >= first.yMax()
+                     and min(first.xMax(), second.xMax()) > max(first.xMin(), second.xMin())]
+            widths += [microns(block, min(gaps)) for gaps in (east, north) if gaps]
+        report.item("channel widths", bool(widths) and channels.get("min_um", 0) <= min(widths)
+                    and max(widths) <= channels["max_um"],
+                    f"{min(widths):.2f} to {max(widths):.2f} um against at most {channels['max_um']} um"
+                    if widths else "no channel found")
+
+
+def reached(net, flops):
+    found = []
+    pending = [net]
+    visited = set()
+    while pending:
+        net = pending.pop()
+        if net is None or net.getName() in visited:
+            continue
+        visited.add(net.getName())
+        found += [("port", bterm.getName()) for bterm in net.getBTerms()
+                  if bterm.getIoType() == "OUTPUT" and bterm.getName().startswith("scan_out")]
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            if not iterm.isInputSignal():
+                continue
+            if iterm.getMTerm().getName() == "SI" and inst.getName() in flops:
+                found.append(("flop", inst))
+            elif inst.getMaster().getName().startswith(repeaters):
+                pending += [out.getNet() for out in inst.getITerms() if out.isOutputSignal()]
+    return found
+
+
+def check_scan(report, targets, block):
+    flops = {inst.getName() for inst in block.getInsts() if inst.findITerm("SI") is not None}
+    lengths = []
+    seen = set()
+    problems = []
+    for chain in range(targets["scan"]["chains"]):
+        port = block.findBTerm(f"scan_in[{chain}]")
+        net = port.getNet() if port else None
+        length = 0
+        while True:
+            found = reached(net, flops)
+            if len(found) != 1:
+                problems.append(f"chain {chain} branches or stops after {length} flops")
+                break
+            kind, item = found[0]
+            if kind == "port":
+                if item != f"scan_out[{chain}]":
+                    problems.append(f"chain {chain} ends at {item}")
+                break
+            if item.getName() in seen:
+                problems.append(f"chain {chain} loops at {item.getName()}")
+                break
+            seen.add(item.getName())
+            length += 1
+            net = item.findITerm("QN").getNet()
+        lengths.append(length)
+    missing = len(flops - seen)
+    report.item("scan chains", not problems and missing == 0,
+                f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops, {missing} flops on none"
+                + (f"; {'; '.join(problems[:4])}" if problems else ""))
+    mean = sum(lengths) / len(lengths)
+    spread = 100 * (max(lengths) - min(lengths)) / mean if mean else 100
+    report.item("scan chain balance", spread <= targets["scan"]["balance_percent"],
+                f"{spread:.1f}% between the longest and the shortest chain")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--targets", required=True)
+    parser.add_argument("--floorplan", required=True)
+    parser.add_argument("--placed", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    args = parser.parse_args()
+    with open(args.targets, "rb") as handle:
+        targets = tomllib.load(handle)
+    report = Report()
+    check_settings(report, targets, os.environ)
+    floorplan = load(args.floorplan, args.lef)
+    check_floorplan(report, targets, floorplan)
+    placed = load(args.placed, args.lef)
+    check_pins(report, targets, placed)
+    check_placement(report, targets, placed)
+    if "scan" in targets:
+        check_scan(report, targets, placed)
+    print(f"{report.failed} failed")
+    sys.exit(1 if report.failed else 0)
+
+
+main()

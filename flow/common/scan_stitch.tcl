@@ -1,0 +1,200 @@
+global block dbu core_left core_bottom core_width core_height
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set chain_count $::env(SCAN_CHAINS)
+
+# first placement
+# Pins are fixed by the floorplan, so the flow leaves the cells unplaced
+# here. A plain placement gives the locations that the chains follow.
+global_placement -density [place_density_with_lb_addon] \
+  -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+  -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+
+proc centre {inst} {
+  global dbu
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]
+}
+
+proc port_net {name} {
+  global block
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc output_net {inst} {
+  global block
+  set pin [$inst findITerm QN]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_scan"]
+    $pin connect $net
+  }
+  return $net
+}
+
+# scan flops
+# A synchronizer's first stage is chained straight into its second, so that
+# no chain carries the first stage's output anywhere else.
+set flops {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SI] ne "NULL"} {
+    lappend flops $inst
+  }
+}
+set followers {}
+foreach pattern $::env(SCAN_SYNCHRONIZERS) {
+  foreach inst $flops {
+    if {![string match $pattern [$inst getName]]} continue
+    foreach load [[output_net $inst] getITerms] {
+      if {[[$load getMTerm] getName] eq "D" && [[$load getInst] findITerm SI] ne "NULL"} {
+        dict set followers $inst [$load getInst]
+      }
+    }
+  }
+}
+set units {}
+foreach inst $flops {
+  if {$inst in [dict values $followers]} continue
+  lassign [centre $inst] x y
+  set members [list $inst]
+  if {[dict exists $followers $inst]} {
+    lappend members [dict get $followers $inst]
+  }
+  lappend units [list $x $y $members]
+}
+
+# chains by location
+# The core is cut into as many vertical strips as chains, with equal
+# numbers of flops. Each chain runs up the left half of its strip and back
+# down the right half, row band by row band, so it starts and ends near its
+# ports on the spine edge.
+set units [lsort -real -index 0 $units]
+set band_height [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight] / $dbu}]
+set chains {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set first [expr {$chain * [llength $units] / $chain_count}]
+  set last [expr {($chain + 1) * [llength $units] / $chain_count - 1}]
+  set strip [lrange $units $first $last]
+  set split [expr {[llength $strip] / 2}]
+  set legs {}
+  foreach leg [list [lrange $strip 0 $split-1] [lrange $strip $split end]] direction {1 -1} {
+    set keyed {}
+    foreach unit $leg {
+      lassign $unit x y
+      set band [expr {int($y / $band_height)}]
+      set across [expr {$band % 2 ? -$x : $x}]
+      lappend keyed [list [expr {$direction * $band}] [expr {$direction * $across}] $unit]
+    }
+    set keyed [lsort -real -index 1 $keyed]
+    set keyed [lsort -integer -index 0 $keyed]
+    foreach item $keyed {
+      lappend legs {*}[lindex $item 2 2]
+    }
+  }
+  lappend chains $legs
+}
+
+# stitching
+set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
+set chain 0
+foreach members $chains {
+  set net [port_net "scan_in\[$chain\]"]
+  foreach inst $members {
+    [$inst findITerm SI] connect $net
+    set net [output_net $inst]
+    puts $chain_file "$chain [$inst getName]"
+  }
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set old_net [$port getNet]
+  $port disconnect
+  $port connect $net
+  if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
+    foreach iterm [$old_net getITerms] {
+      if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
+    if {[llength [$old_net getITerms]] == 0} {
+      odb::dbNet_destroy $old_net
+    }
+  }
+  utl::info FLW 20 "scan chain $chain: [llength $members] flops"
+  incr chain
+}
+close $chain_file
+
+# scan enable tree
+# Leaf buffers each drive the enable pins in one cell of a grid over the
+# core, about 32 apiece, and branch buffers drive the leaves of a coarser
+# grid. The buffers are dont_touch, as the timing-driven placement would
+# otherwise take them out again.
+set enable_net [port_net scan_en]
+set loads [lmap iterm [$enable_net getITerms] {set iterm}]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / $dbu}]
+set core_bottom [expr {[$core yMin] / $dbu}]
+set core_width [expr {[$core dx] / $dbu}]
+set core_height [expr {[$core dy] / $dbu}]
+
+proc grid_groups {items cells} {
+  global core_left core_bottom core_width core_height
+  set groups {}
+  foreach item $items {
+    lassign [centre [$item getInst]] x y
+    set column [expr {min($cells - 1, int(($x - $core_left) / $core_width * $cells))}]
+    set row [expr {min($cells - 1, int(($y - $core_bottom) / $core_height * $cells))}]
+    dict lappend groups "$column $row" $item
+  }
+  return [dict values $groups]
+}
+
+proc drive_group {members master name source} {
+  global block dbu
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $members {
+    lassign [centre [$iterm getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block "${name}_out"]
+  foreach iterm $members {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {int($sum_x / [llength $members] * $dbu)}] [expr {int($sum_y / [llength $members] * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  return [$buffer findITerm A]
+}
+
+set leaf_cells [expr {int(ceil(sqrt([llength $loads] / 32.0)))}]
+set leaf_master [$db findMaster BUFx4f_ASAP7_75t_R]
+set branch_master [$db findMaster BUFx8_ASAP7_75t_R]
+set leaf_inputs {}
+set index 0
+foreach group [grid_groups $loads $leaf_cells] {
+  lappend leaf_inputs [drive_group $group $leaf_master scan_en_leaf_$index $enable_net]
+  incr index
+}
+set branch_cells [expr {int(ceil(sqrt($leaf_cells)))}]
+set index 0
+foreach group [grid_groups $leaf_inputs $branch_cells] {
+  drive_group $group $branch_master scan_en_branch_$index $enable_net
+  incr index
+}
+foreach inst [$block getInsts] {
+  if {[string match scan_en_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+utl::info FLW 21 "scan enable: [llength $loads] pins under [llength $leaf_inputs] leaf and $index branch buffers"

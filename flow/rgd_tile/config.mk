@@ -1,0 +1,40 @@
+level_dir := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+project_dir := $(abspath $(level_dir)/../..)
+
+# design
+export DESIGN_NAME = rgd_tile
+export CUBE_EDGE = 8
+export PLATFORM = asap7
+export VERILOG_FILES = $(sort $(wildcard $(project_dir)/rtl/common/*.sv)) \
+                       $(sort $(wildcard $(project_dir)/rtl/tile/*.sv))
+export SDC_FILE = $(project_dir)/constraints/rgd_tile/flow.sdc
+
+# libraries and corners
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+# floorplan
+export START_UTILIZATION = 64
+# The pins stand in a margin of four rows round the core.
+export CORE_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL = $(level_dir)/die_area.tcl
+export FOOTPRINT_TCL = $(level_dir)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(project_dir)/flow/common/scan_swap.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export PDN_TCL = $(level_dir)/pdn.tcl
+
+# scan
+export SCAN_CHAINS = 8
+export SCAN_CLOCK_GATE_ENABLE = scan_en
+export SCAN_SYNCHRONIZERS =
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(project_dir)/flow/common/scan_stitch.tcl
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.70

@@ -1,23 +1,69 @@
 {
   "top": "rgd_tile",
-  "files": ["rtl/common/*.sv", "rtl/tile/*.sv"],
+  "files": [
+    "rtl/common/rgd_clock_gate.sv",
+    "rtl/tile/*.sv"
+  ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.714, "target_ns": 0.714}],
-  "reset": {"port": "rst", "active": "high", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.714,
+      "target_ns": 0.714
+    }
+  ],
+  "reset": {
+    "port": "rst",
+    "active": "high",
+    "sync": true
+  },
   "bench": {
     "top": "rgd_tb",
-    "files": ["rtl/top/*.sv", "tb/rgd_tb.sv"],
+    "files": [
+      "rtl/common/rgd_reset_sync.sv",
+      "rtl/common/rgd_sync.sv",
+      "rtl/common/sram_256x128.sv",
+      "rtl/common/sram_256x64.sv",
+      "rtl/top/*.sv",
+      "tb/rgd_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 30,
     "instance": "dut.u_tile_5",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=saturate",
+      "+test=quarter",
+      "+test=idle",
+      "+test=single",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=handover",
+      "+test=backpressure",
+      "+test=mbist +sram_fault=u_win_9.u_ram",
+      "+test=directed"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/rgd_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/rgd_tile/config.mk", "sdc": ["constraints/rgd_tile/func.sdc"]},
-  "goal": {"figure": "bench_cube_latency_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/rgd_tile/config.mk",
+    "sdc": [
+      "constraints/rgd_tile/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cube_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -284,8 +284,10 @@ Resets
 
 A core reset alone (``rst_n`` low) clears the core and the tiles. Every slot
 becomes idle, queued windows and partial frames are lost, the registers return
-to their reset values, and ``syn_ready`` and ``corr_valid`` are low until the
-reset has been released through its synchronizer. An APB access that overlaps a
+to their reset values. The reset reaches the logic through its synchronizer,
+so ``syn_ready`` and ``corr_valid`` fall within four ``clk`` cycles after
+``rst_n`` falls, and stay low until the reset has been released through the
+synchronizer. A beat taken in those four cycles is lost with the rest. An APB access that overlaps a
 core reset ends with PSLVERR and has no effect. An access that starts in the
 first four ``pclk`` cycles after ``rst_n`` rises either ends with PSLVERR and
 has no effect, or completes normally. Later accesses complete normally.

@@ -1,0 +1,33 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - tile_01_first_placement
+     - rgd_tile
+     - placement
+     - -70.2
+     - -12.24
+     - not timed
+     - not routed
+     - not routed
+     - 2,618 (synthesis)
+   * - tile_02_registered_ports
+     - rgd_tile
+     - placement
+     - -55.4
+     - -9.03
+     - not timed
+     - not routed
+     - not routed
+     - 3,281 (placed)

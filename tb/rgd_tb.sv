@@ -1,0 +1,685 @@
+`timescale 1ns/1ps
+
+module rgd_tb;
+
+  localparam int COLUMNS = 32;
+  localparam int ROWS = 16;
+  localparam int RESET_CYCLES = 64;
+  localparam int RESET_SETTLE_PCLK = 6;
+  localparam int INITIAL_GRACE_CYCLES = 16;
+  localparam int RESET_REACH_CYCLES = 4;
+  localparam int BEAT_STALL_LIMIT = 20000;
+  localparam int DRAIN_STALL_LIMIT = 20000;
+  localparam int SETTLE_CYCLES = 300;
+  localparam int APB_WAIT_LIMIT = 1000;
+  localparam int RUN_CYCLE_LIMIT = 150000;
+  localparam int CUBE_LATENCY_LIMIT = 96;
+  localparam real ROUND_INTERVAL_LIMIT = 12.0;
+
+  localparam logic [11:0] CUBE_LAT = 12'h03c;
+
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+
+  logic         syn_valid = 1'b0;
+  logic         syn_ready;
+  logic [127:0] syn_data = '0;
+  logic [5:0]   syn_slot = '0;
+  logic         syn_last = 1'b0;
+
+  logic         corr_valid;
+  logic         corr_ready = 1'b1;
+  logic [127:0] corr_data;
+  logic [5:0]   corr_slot;
+  logic         corr_last;
+
+  logic         apb_psel = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite = 1'b0;
+  logic [11:0]  apb_paddr = '0;
+  logic [31:0]  apb_pwdata = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+
+  logic         scan_en = 1'b0;
+  logic         scan_mode = 1'b0;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+
+  rgd_top dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .syn_valid   (syn_valid),
+    .syn_ready   (syn_ready),
+    .syn_data    (syn_data),
+    .syn_slot    (syn_slot),
+    .syn_last    (syn_last),
+    .corr_valid  (corr_valid),
+    .corr_ready  (corr_ready),
+    .corr_data   (corr_data),
+    .corr_slot   (corr_slot),
+    .corr_last   (corr_last),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // clocks
+  real period_ns = 0.714;
+  real drive_delay_ns = 0.1785;
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      $display("clk period %0.3f ns", period_ns);
+    end
+    drive_delay_ns = period_ns / 4.0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // pclk, offset from clk
+  initial begin
+    #3.137;
+    forever begin
+      #5.0;
+      pclk = ~pclk;
+    end
+  end
+
+  // run state
+  string test_name = "";
+  int unsigned cycle = 0;
+  int unsigned pclk_cycle = 0;
+  int unsigned reset_low_cycles = 0;
+  int unsigned line_number = 0;
+  bit started = 1'b0;
+  bit core_checks = 1'b0;
+  bit apb_checks = 1'b0;
+  bit finished = 1'b0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    reset_low_cycles <= rst_n === 1'b0 ? reset_low_cycles + 1 : 0;
+  end
+
+  always @(posedge pclk) begin
+    pclk_cycle <= pclk_cycle + 1;
+  end
+
+  // the caller waits here, so it does nothing more in the time step that $finish completes
+  task automatic fail(input string reason);
+    if (!finished) begin
+      finished = 1'b1;
+      $display("BENCH FAIL %s: line %0d, cycle %0d: %s", test_name, line_number, cycle, reason);
+      $error("%s", reason);
+      $finish;
+    end
+    forever @(posedge clk);
+  endtask
+
+  // expected frames
+  logic [5:0]    expect_slot [$];
+  logic [1023:0] expect_frame [$];
+  int unsigned   beat_index = 0;
+  int unsigned   frames_received = 0;
+  int unsigned   frames_since_reset = 0;
+  int unsigned   last_correction_cycle = 0;
+
+  function automatic string edge_name(input int unsigned frame_bit);
+    int unsigned offset;
+    if (frame_bit < 512) begin
+      return $sformatf("-x edge of (%0d,%0d)", frame_bit % COLUMNS, frame_bit / COLUMNS);
+    end
+    offset = frame_bit - 512;
+    if (offset < ROWS) begin
+      return $sformatf("east boundary edge of row %0d", offset);
+    end
+    if (offset < COLUMNS) begin
+      return "unused bit";
+    end
+    return $sformatf("-y edge of (%0d,%0d)", offset % COLUMNS, offset / COLUMNS);
+  endfunction
+
+  function automatic string beat_difference(input logic [127:0] expected, input logic [127:0] received,
+                                            input int unsigned beat);
+    string text;
+    int unsigned shown;
+    text = "";
+    shown = 0;
+    for (int i = 0; i < 128; i++) begin
+      if (expected[i] !== received[i] && shown < 6) begin
+        text = {text, $sformatf(" bit %0d (%s) expected %b got %b;", 128 * beat + i,
+                                edge_name(128 * beat + i), expected[i], received[i])};
+        shown++;
+      end
+    end
+    return text;
+  endfunction
+
+  task automatic take_correction_beat();
+    logic [1023:0] frame;
+    logic [127:0]  expected;
+    if (expect_frame.size() == 0) begin
+      fail($sformatf("correction beat for slot %0d that no frame expects", corr_slot));
+    end
+    frame = expect_frame[0];
+    expected = frame[128 * beat_index +: 128];
+    if (corr_slot !== expect_slot[0]) begin
+      fail($sformatf("correction beat %0d: slot expected %0d got %0d", beat_index, expect_slot[0], corr_slot));
+    end
+    if (corr_last !== (beat_index == 7)) begin
+      fail($sformatf("correction beat %0d of slot %0d: corr_last %b", beat_index, corr_slot, corr_last));
+    end
+    if (corr_data !== expected) begin
+      fail($sformatf("correction beat %0d of slot %0d (frame %0d): expected %h got %h;%s", beat_index,
+                     corr_slot, frames_received, expected, corr_data,
+                     beat_difference(expected, corr_data, beat_index)));
+    end
+    last_correction_cycle = cycle;
+    beat_index++;
+    if (beat_index == 8) begin
+      beat_index = 0;
+      void'(expect_slot.pop_front());
+      void'(expect_frame.pop_front());
+      frames_received++;
+      frames_since_reset++;
+    end
+  endtask
+
+  // throughput window
+  bit          measuring = 1'b0;
+  int unsigned round_position = 0;
+  int unsigned rounds_measured = 0;
+  int unsigned first_round_cycle = 0;
+  int unsigned last_round_cycle = 0;
+
+  task automatic note_syndrome_beat();
+    if (round_position == 0 && measuring) begin
+      if (rounds_measured == 0) begin
+        first_round_cycle = cycle;
+      end
+      last_round_cycle = cycle;
+      rounds_measured++;
+    end
+    round_position = syn_last ? 0 : round_position + 1;
+  endtask
+
+  // a correction beat must stay unchanged until it is taken
+  bit           corr_held = 1'b0;
+  logic [127:0] held_data;
+  logic [5:0]   held_slot;
+  logic         held_last;
+
+  task automatic check_correction_hold();
+    if (corr_held && rst_n === 1'b1) begin
+      if (corr_valid !== 1'b1 || corr_data !== held_data || corr_slot !== held_slot || corr_last !== held_last) begin
+        fail($sformatf("correction beat of slot %0d changed before it was taken", held_slot));
+      end
+    end
+    corr_held = rst_n === 1'b1 && corr_valid === 1'b1 && corr_ready !== 1'b1;
+    held_data = corr_data;
+    held_slot = corr_slot;
+    held_last = corr_last;
+  endtask
+
+  // port monitor
+  always @(negedge clk) begin
+    if (started && !finished) begin
+      if (core_checks) begin
+        if ($isunknown(syn_ready)) begin
+          fail("syn_ready unknown");
+        end
+        if ($isunknown(corr_valid)) begin
+          fail("corr_valid unknown");
+        end
+      end
+      // the reset reaches the ports through its synchronizer
+      if (rst_n === 1'b0 && reset_low_cycles >= RESET_REACH_CYCLES && (core_checks || cycle >= INITIAL_GRACE_CYCLES)) begin
+        if (corr_valid === 1'b1) begin
+          fail("corr_valid high while rst_n is low");
+        end
+        if (syn_ready === 1'b1) begin
+          fail("syn_ready high while rst_n is low");
+        end
+      end
+      check_correction_hold();
+      if (rst_n === 1'b1 && corr_valid === 1'b1 && corr_ready === 1'b1) begin
+        take_correction_beat();
+      end
+      if (rst_n === 1'b1 && syn_valid === 1'b1 && syn_ready === 1'b1) begin
+        note_syndrome_beat();
+      end
+      if (cycle > RUN_CYCLE_LIMIT) begin
+        fail($sformatf("run longer than %0d cycles", RUN_CYCLE_LIMIT));
+      end
+    end
+  end
+
+  always @(negedge pclk) begin
+    if (started && !finished) begin
+      if (apb_checks && presetn === 1'b1 && $isunknown(apb_pready)) begin
+        fail("apb_pready unknown");
+      end
+      if (apb_checks && presetn === 1'b0 && apb_pready === 1'b1) begin
+        fail("apb_pready high while presetn is low");
+      end
+    end
+  end
+
+  // correction backpressure
+  int unsigned hold_chance = 0;
+  logic [15:0] lfsr = 16'hace1;
+
+  always @(posedge clk) begin
+    #(drive_delay_ns);
+    lfsr = {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
+    corr_ready = hold_chance == 0 || int'(lfsr[3:0]) >= hold_chance;
+  end
+
+  // Inputs change a quarter period after the clock edge and outputs are sampled at the falling edge, so no
+  // input moves at an edge that the design samples.
+  bit at_pclk = 1'b0;
+
+  task automatic clk_step();
+    @(posedge clk);
+    #(drive_delay_ns);
+  endtask
+
+  task automatic pclk_step();
+    @(posedge pclk);
+    #(2.5);
+  endtask
+
+  task automatic align_clk();
+    if (at_pclk) begin
+      clk_step();
+      at_pclk = 1'b0;
+    end
+  endtask
+
+  task automatic align_pclk();
+    if (!at_pclk) begin
+      pclk_step();
+      at_pclk = 1'b1;
+    end
+  endtask
+
+  // syndrome stream
+  task automatic send_beat(input logic [5:0] slot, input logic last, input logic [127:0] data);
+    int unsigned waited;
+    bit taken;
+    align_clk();
+    syn_valid = 1'b1;
+    syn_slot = slot;
+    syn_last = last;
+    syn_data = data;
+    waited = 0;
+    taken = 1'b0;
+    while (!taken) begin
+      @(negedge clk);
+      taken = syn_ready === 1'b1;
+      clk_step();
+      waited++;
+      if (waited > BEAT_STALL_LIMIT) begin
+        fail($sformatf("syndrome beat for slot %0d not taken in %0d cycles", slot, BEAT_STALL_LIMIT));
+      end
+    end
+    syn_valid = 1'b0;
+  endtask
+
+  task automatic idle(input int unsigned count);
+    align_clk();
+    syn_valid = 1'b0;
+    repeat (count) clk_step();
+  endtask
+
+  // apb master
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                            output logic [31:0] read_data, output logic error,
+                            input int unsigned reset_delay = 0, input int unsigned reset_length = 0);
+    int unsigned waited;
+    bit complete;
+    align_pclk();
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write_data;
+    pclk_step();
+    apb_penable = 1'b1;
+
+    waited = 0;
+    complete = 1'b0;
+    while (!complete) begin
+      if (reset_length > 0 && waited == reset_delay) begin
+        presetn = 1'b0;
+      end
+      if (reset_length > 0 && waited == reset_delay + reset_length) begin
+        presetn = 1'b1;
+      end
+      @(negedge pclk);
+      complete = apb_pready === 1'b1;
+      read_data = apb_prdata;
+      error = apb_pslverr;
+      pclk_step();
+      waited++;
+      if (waited > APB_WAIT_LIMIT) begin
+        fail($sformatf("apb access to %h not ended in %0d pclk cycles", address, APB_WAIT_LIMIT));
+      end
+    end
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+
+    // an access that ended before the reset came still gets the reset
+    if (reset_length > 0 && waited <= reset_delay) begin
+      presetn = 1'b0;
+      repeat (reset_length) pclk_step();
+      presetn = 1'b1;
+    end
+  endtask
+
+  function automatic bit error_matches(input logic error, input int unsigned expected);
+    return expected == 2 ? !$isunknown(error) : error === expected[0];
+  endfunction
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, input int unsigned expected_error);
+    logic [31:0] read_data;
+    logic error;
+    apb_access(1'b1, address, data, read_data, error);
+    if (!error_matches(error, expected_error)) begin
+      fail($sformatf("apb write %h to %h: pslverr expected %0d got %b", data, address, expected_error, error));
+    end
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data, output logic error);
+    apb_access(1'b0, address, '0, data, error);
+  endtask
+
+  task automatic apb_check(input logic [11:0] address, input logic [31:0] data, input logic [31:0] mask,
+                           input int unsigned expected_error);
+    logic [31:0] read_data;
+    logic error;
+    apb_read(address, read_data, error);
+    if (!error_matches(error, expected_error)) begin
+      fail($sformatf("apb read of %h: pslverr expected %0d got %b", address, expected_error, error));
+    end
+    if (error === 1'b0 && (read_data & mask) !== (data & mask)) begin
+      fail($sformatf("apb read of %h: expected %h under mask %h, got %h", address, data, mask, read_data));
+    end
+  endtask
+
+  task automatic apb_poll(input logic [11:0] address, input logic [31:0] data, input logic [31:0] mask,
+                          input int unsigned tries);
+    logic [31:0] read_data;
+    logic error;
+    for (int unsigned i = 0; i < tries; i++) begin
+      apb_read(address, read_data, error);
+      if (error === 1'b0 && (read_data & mask) === (data & mask)) begin
+        return;
+      end
+    end
+    fail($sformatf("apb poll of %h: %h under mask %h not seen in %0d reads, last %h pslverr %b", address, data,
+                   mask, tries, read_data, error));
+  endtask
+
+  // a write whose access is cut by an apb reset must take effect whole or not at all
+  task automatic apb_write_across_reset(input logic [11:0] address, input logic [31:0] data,
+                                        input logic [31:0] mask, input int unsigned reset_delay,
+                                        input int unsigned reset_length);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] unused;
+    logic error;
+    apb_read(address, old_value, error);
+    if (error !== 1'b0) begin
+      fail($sformatf("apb read of %h before the cut write: pslverr %b", address, error));
+    end
+    apb_access(1'b1, address, data, unused, error, reset_delay, reset_length);
+    if ($isunknown(error)) begin
+      fail($sformatf("cut apb write to %h: pslverr unknown", address));
+    end
+    apb_read(address, new_value, error);
+    if (error !== 1'b0) begin
+      fail($sformatf("apb read of %h after the cut write: pslverr %b", address, error));
+    end
+    if ((new_value & mask) !== (old_value & mask) && (new_value & mask) !== (data & mask)) begin
+      fail($sformatf("cut apb write of %h to %h: read %h, neither the old %h nor the new value", data, address,
+                     new_value, old_value));
+    end
+  endtask
+
+  // resets
+  task automatic core_reset(input int unsigned length);
+    int unsigned pclk_start;
+    if (length < 40) begin
+      fail($sformatf("core reset of %0d cycles is shorter than 40", length));
+    end
+    align_clk();
+    syn_valid = 1'b0;
+    rst_n = 1'b0;
+    expect_slot.delete();
+    expect_frame.delete();
+    beat_index = 0;
+    round_position = 0;
+    frames_since_reset = 0;
+    pclk_start = pclk_cycle;
+    repeat (length) clk_step();
+
+    // rst_n must also cover three pclk cycles
+    while (pclk_cycle - pclk_start < 4) begin
+      clk_step();
+    end
+    rst_n = 1'b1;
+  endtask
+
+  task automatic apb_reset(input int unsigned length);
+    if (length < 3) begin
+      fail($sformatf("apb reset of %0d pclk cycles is shorter than 3", length));
+    end
+    align_pclk();
+    presetn = 1'b0;
+    repeat (length) pclk_step();
+    presetn = 1'b1;
+  endtask
+
+  // waits and figures
+  task automatic drain();
+    int unsigned start;
+    align_clk();
+    start = cycle;
+    while (expect_frame.size() != 0 || beat_index != 0) begin
+      clk_step();
+      if (cycle - (last_correction_cycle > start ? last_correction_cycle : start) > DRAIN_STALL_LIMIT) begin
+        fail($sformatf("%0d expected frames not received, no correction beat for %0d cycles",
+                       expect_frame.size(), DRAIN_STALL_LIMIT));
+      end
+    end
+  endtask
+
+  task automatic measure_end();
+    real interval;
+    align_clk();
+    measuring = 1'b0;
+    if (rounds_measured < 2) begin
+      fail($sformatf("only %0d rounds accepted in the measurement window", rounds_measured));
+    end
+    interval = real'(last_round_cycle - first_round_cycle) / real'(rounds_measured - 1);
+    $display("FIGURE round_interval_cycles %0.2f", interval);
+    $display("FIGURE measure_end_ns %0.0f", $realtime);
+    if (interval > ROUND_INTERVAL_LIMIT) begin
+      fail($sformatf("round interval %0.2f cycles over %0d rounds exceeds %0.0f", interval, rounds_measured,
+                     ROUND_INTERVAL_LIMIT));
+    end
+  endtask
+
+  task automatic cube_latency();
+    logic [31:0] value;
+    logic error;
+    apb_read(CUBE_LAT, value, error);
+    if (error !== 1'b0) begin
+      fail($sformatf("CUBE_LAT read: pslverr %b", error));
+    end
+    $display("FIGURE cube_latency_cycles %0d", value[7:0]);
+    if (value[7:0] > CUBE_LATENCY_LIMIT) begin
+      fail($sformatf("cube latency %0d cycles exceeds %0d", value[7:0], CUBE_LATENCY_LIMIT));
+    end
+    if (value[7:0] == 0 && frames_since_reset > 0) begin
+      fail($sformatf("CUBE_LAT reads 0 after %0d frames", frames_since_reset));
+    end
+  endtask
+
+  // case file
+  initial begin : driver
+    string path;
+    string line;
+    int fd;
+    int fields;
+    logic [1023:0] frame;
+    logic [127:0] data;
+    logic [31:0] word;
+    logic [31:0] mask;
+    logic [31:0] number;
+    logic [31:0] length;
+    logic [11:0] address;
+    logic [5:0] slot;
+    logic last;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      fail("no +test=NAME given");
+    end
+    path = {"tests/cases/", test_name, ".txt"};
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail({"cannot open ", path});
+    end
+
+    // power-on reset
+    started = 1'b1;
+    repeat (RESET_CYCLES) clk_step();
+    while (pclk_cycle < 4) begin
+      clk_step();
+    end
+    rst_n = 1'b1;
+    core_checks = 1'b1;
+    pclk_step();
+    presetn = 1'b1;
+    apb_checks = 1'b1;
+    at_pclk = 1'b1;
+
+    // an access in the first four pclk cycles after rst_n rises may be refused
+    repeat (RESET_SETTLE_PCLK) pclk_step();
+
+    while (!finished) begin
+      if ($fgets(line, fd) == 0) begin
+        fail({"case file ended without E: ", path});
+      end
+      line_number++;
+      if (line.len() == 0 || line[0] == "#" || line[0] == "\n") begin
+        continue;
+      end
+      case (line[0])
+        "B": begin
+          fields = $sscanf(line, "B %h %h %h", slot, last, data);
+          if (fields != 3) fail({"bad line: ", line});
+          send_beat(slot, last, data);
+        end
+        "F": begin
+          fields = $sscanf(line, "F %h %h", slot, frame);
+          if (fields != 2) fail({"bad line: ", line});
+          expect_slot.push_back(slot);
+          expect_frame.push_back(frame);
+        end
+        "I": begin
+          fields = $sscanf(line, "I %h", length);
+          if (fields != 1) fail({"bad line: ", line});
+          idle(length);
+        end
+        "W": begin
+          fields = $sscanf(line, "W %h %h %h", address, word, number);
+          if (fields != 3) fail({"bad line: ", line});
+          apb_write(address, word, number);
+        end
+        "R": begin
+          fields = $sscanf(line, "R %h %h %h %h", address, word, mask, number);
+          if (fields != 4) fail({"bad line: ", line});
+          apb_check(address, word, mask, number);
+        end
+        "U": begin
+          fields = $sscanf(line, "U %h %h %h %h", address, word, mask, number);
+          if (fields != 4) fail({"bad line: ", line});
+          apb_poll(address, word, mask, number);
+        end
+        "Z": begin
+          fields = $sscanf(line, "Z %h %h %h %h %h", address, word, mask, number, length);
+          if (fields != 5) fail({"bad line: ", line});
+          apb_write_across_reset(address, word, mask, number, length);
+        end
+        "Q": begin
+          drain();
+        end
+        "X": begin
+          fields = $sscanf(line, "X %h", length);
+          if (fields != 1) fail({"bad line: ", line});
+          core_reset(length);
+        end
+        "Y": begin
+          fields = $sscanf(line, "Y %h", length);
+          if (fields != 1) fail({"bad line: ", line});
+          apb_reset(length);
+        end
+        "K": begin
+          fields = $sscanf(line, "K %h", number);
+          if (fields != 1 || number > 16) fail({"bad line: ", line});
+          hold_chance = number;
+        end
+        "M": begin
+          align_clk();
+          measuring = 1'b1;
+          rounds_measured = 0;
+          $display("FIGURE measure_start_ns %0.0f", $realtime);
+        end
+        "N": begin
+          measure_end();
+        end
+        "L": begin
+          cube_latency();
+        end
+        "E": begin
+          align_clk();
+          if (expect_frame.size() != 0 || beat_index != 0) begin
+            fail($sformatf("%0d frames still expected at the end of the run", expect_frame.size()));
+          end
+
+          // give a stray frame time to show
+          repeat (SETTLE_CYCLES) clk_step();
+          $display("FIGURE cycles %0d", cycle);
+          $display("frames received %0d", frames_received);
+          finished = 1'b1;
+          $display("BENCH PASS");
+          $finish;
+        end
+        default: begin
+          fail({"unknown command: ", line});
+        end
+      endcase
+    end
+  end
+
+endmodule

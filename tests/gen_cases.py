@@ -1,0 +1,596 @@
+#!/usr/bin/env python3
+"""Case files of the testbench runs, written to tests/cases/."""
+
+import argparse
+import os
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, ROOT)
+
+from model.rgd_model import (LIVE, REG_CTRL, REG_DROPPED, REG_ID, REG_LIVE0, REG_LIVE1,  # noqa: E402
+                             REG_MALFORMED, REG_STATE0, REG_STATUS, REG_TEST_CTRL,
+                             REG_TEST_STATUS, REG_WINDOWS, ROUNDS, SLOTS, tile_results)
+from model.script import Script  # noqa: E402
+from model.syndrome import FULL_LOAD_DENSITY, Patch  # noqa: E402
+
+GENERATOR = "tests/gen_cases.py"
+CASES = os.path.join(ROOT, "tests", "cases")
+
+COLUMNS = 32
+ROWS = 16
+ROUND_CYCLES = 12
+BEATS = 4
+STATUS_TESTING = 2
+TEST_DONE = 2
+FAULT_SRAM = 9
+ALL = 0xFFFFFFFF
+
+
+# edges of the matching graph, as (frame bit, checks at its ends)
+def x_edge(x, y):
+    ends = [(x, y)] if x == 0 else [(x - 1, y), (x, y)]
+    return y * COLUMNS + x, ends
+
+
+def y_edge(x, y):
+    if y < 1:
+        raise ValueError("row 0 has no -y edge")
+    return 512 + y * COLUMNS + x, [(x, y - 1), (x, y)]
+
+
+def east_edge(y):
+    return 512 + y, [(COLUMNS - 1, y)]
+
+
+def check_bit(site):
+    x, y = site
+    return 1 << (y * COLUMNS + x)
+
+
+class ErrorSlot:
+    """Syndrome of one slot from data errors that stay and checks misread once."""
+
+    def __init__(self):
+        self.syndrome = 0
+        self.windows = []
+
+    def window(self, flips=(), misreads=()):
+        # flips: (edge, t), the edge flips just before round t; misreads: (site, t)
+        self.windows.append(([(edge, t) for edge, t in flips], list(misreads)))
+        rounds = []
+        for t in range(ROUNDS):
+            for edge, when in flips:
+                if when == t:
+                    for site in edge[1]:
+                        self.syndrome ^= check_bit(site)
+            data = self.syndrome
+            for site, when in misreads:
+                if when == t:
+                    data ^= check_bit(site)
+            rounds.append(data)
+        return rounds
+
+    def expected_frames(self):
+        # An edge is joined in the window where it flips when both its ends
+        # show there. One that flips just before round 7 and shows only one end
+        # in that round (a boundary edge, or one end misread) is matched to the
+        # late boundary and joined by the next window.
+        frames = []
+        frame = 0
+        late = 0
+        for flips, misreads in self.windows:
+            frame ^= late
+            late = 0
+            for (bit, ends), t in flips:
+                shown = [end for end in ends if (end, ROUNDS - 1) not in misreads]
+                if t == ROUNDS - 1 and len(shown) == 1:
+                    late ^= 1 << bit
+                else:
+                    frame ^= 1 << bit
+            frames.append(frame)
+        return frames
+
+
+def frames_of(script, slot, start=0):
+    found = []
+    for line in script.lines[start:]:
+        fields = line.split()
+        if fields[0] == "F" and int(fields[1], 16) == slot:
+            found.append(int(fields[2], 16))
+    return found
+
+
+def describe(frame):
+    names = []
+    for bit in range(1024):
+        if frame >> bit & 1:
+            if bit < 512:
+                names.append(f"-x({bit % COLUMNS},{bit // COLUMNS})")
+            elif bit < 512 + ROWS:
+                names.append(f"east({bit - 512})")
+            else:
+                names.append(f"-y({(bit - 512) % COLUMNS},{(bit - 512) // COLUMNS})")
+    return " ".join(names) or "none"
+
+
+def require_frames(script, slot, expected, start=0, what=""):
+    model = frames_of(script, slot, start)
+    if model != expected:
+        for window, (want, got) in enumerate(zip(expected, model)):
+            if want != got:
+                sys.exit(f"{what}: slot {slot} window {window}: model frame {describe(got)}, "
+                         f"injected edges give {describe(want)}")
+        sys.exit(f"{what}: slot {slot}: model gave {len(model)} frames, expected {len(expected)}")
+
+
+# configuration helpers
+def live_words(script):
+    state = script.block.state
+    words = [0, 0]
+    for slot in range(SLOTS):
+        if state[slot] == LIVE:
+            words[slot // 32] |= 1 << (slot % 32)
+    return words
+
+
+def set_live(script, slots):
+    words = live_words(script)
+    for slot in slots:
+        words[slot // 32] |= 1 << (slot % 32)
+    for index, address in enumerate((REG_LIVE0, REG_LIVE1)):
+        if words[index] != live_words(script)[index]:
+            if script.apb_write(address, words[index]):
+                raise RuntimeError(f"live write for slots {slots} refused")
+
+
+def clear_live(script, slots):
+    words = live_words(script)
+    for slot in slots:
+        words[slot // 32] &= ~(1 << (slot % 32))
+    for index, address in enumerate((REG_LIVE0, REG_LIVE1)):
+        if words[index] != live_words(script)[index]:
+            script.apb_write(address, words[index])
+
+
+def state_field(slot):
+    return REG_STATE0 + 4 * (slot // 16), 3 << (2 * (slot % 16))
+
+
+def settle(script):
+    script.drain()
+    script.apb_read(REG_STATUS)
+    script.apb_read(REG_WINDOWS)
+    script.apb_read(REG_DROPPED)
+    script.apb_read(REG_MALFORMED)
+
+
+def patches(slots, seed, density=FULL_LOAD_DENSITY):
+    return {slot: Patch(seed=seed * 1000 + slot, density=density) for slot in slots}
+
+
+def full_load_pass(script, sources, slots):
+    for slot in slots:
+        script.round(slot, sources[slot].next_round())
+        script.idle(ROUND_CYCLES - BEATS)
+
+
+def cut_write(script, address, data, mask, delay=2, length=4):
+    # The bench reads the register before and after an APB write that presetn
+    # cuts and accepts either value. The model is not told, so a plain write of
+    # the model's value must follow before anything depends on the register.
+    script.lines.append(f"Z {address:x} {data:x} {mask:x} {delay:x} {length:x}")
+
+
+def memory_test_with_fault(script, fault):
+    status = script.block.memory_test(fault)
+    script.lines.append(f"# memory test, planted fault: SRAM {fault}")
+    script._line("W", REG_TEST_CTRL, 1, 0)
+    script._line("R", REG_STATUS, STATUS_TESTING, STATUS_TESTING, 0)
+
+    # a live bit set or a second start while the test runs is refused
+    script._line("W", REG_LIVE0, 1, 1)
+    script._line("W", REG_TEST_CTRL, 1, 1)
+    script.poll(REG_TEST_STATUS, TEST_DONE, TEST_DONE, 4096)
+    script._line("R", REG_TEST_STATUS, status, ALL, 0)
+    script.apb_read(REG_STATUS)
+    return status
+
+
+# runs
+def workload():
+    script = Script(generator=GENERATOR)
+    slots = range(SLOTS)
+    sources = patches(slots, 1)
+    script.apb_read(REG_ID)
+    script.apb_read(REG_CTRL)
+    set_live(script, slots)
+    for number in range(20):
+        if number == 8:
+            script.measure_start()
+        full_load_pass(script, sources, slots)
+    script.measure_end()
+    settle(script)
+    script.cube_latency()
+    return script
+
+
+def saturate():
+    script = Script(generator=GENERATOR)
+    slots = range(SLOTS)
+    sources = patches(slots, 2)
+    set_live(script, slots)
+    for number in range(20):
+        if number == 8:
+            script.measure_start()
+        for slot in slots:
+            script.round(slot, sources[slot].next_round())
+    script.measure_end()
+    settle(script)
+    script.cube_latency()
+    return script
+
+
+def quarter():
+    script = Script(generator=GENERATOR)
+    slots = range(16)
+    sources = patches(slots, 3)
+    set_live(script, slots)
+
+    # each slot at the full-load rate of one round per 64 x 12 cycles, sent as one burst
+    for _ in range(16):
+        for slot in slots:
+            script.round(slot, sources[slot].next_round())
+        script.idle(SLOTS * ROUND_CYCLES - len(slots) * BEATS)
+    settle(script)
+    return script
+
+
+def idle():
+    script = Script(generator=GENERATOR)
+    for _ in range(14):
+        script.apb_read(REG_STATUS)
+        script.idle(200)
+        script.apb_read(REG_WINDOWS)
+        script.apb_read(REG_DROPPED)
+        script.idle(200)
+        script.apb_read(REG_STATE0)
+    return script
+
+
+def single():
+    script = Script(generator=GENERATOR)
+    cases = [
+        ("inside a south tile", x_edge(3, 2), 3),
+        ("inside a north tile", x_edge(13, 12), 0),
+        ("-y inside a south tile", y_edge(5, 3), 5),
+        ("-y inside a north tile", y_edge(20, 13), 6),
+        ("wall 0-1 south", x_edge(8, 2), 1),
+        ("wall 1-2 south, spine layer", x_edge(16, 7), 4),
+        ("wall 2-3 south", x_edge(24, 5), 2),
+        ("wall 0-1 north, far layer", x_edge(8, 15), 6),
+        ("wall 1-2 north, spine layer", x_edge(16, 8), 0),
+        ("wall 2-3 north", x_edge(24, 11), 3),
+        ("spine, west column", y_edge(0, 8), 4),
+        ("spine, tile corner", y_edge(7, 8), 2),
+        ("spine, middle", y_edge(16, 8), 5),
+        ("spine, east column", y_edge(31, 8), 1),
+        ("west boundary row 0", x_edge(0, 0), 2),
+        ("west boundary spine layer", x_edge(0, 7), 5),
+        ("west boundary north spine layer", x_edge(0, 8), 0),
+        ("west boundary row 15", x_edge(0, 15), 6),
+        ("next to the west boundary", x_edge(1, 4), 2),
+        ("-y in the west column", y_edge(0, 3), 3),
+        ("-y in the east column", y_edge(31, 13), 7),
+        ("east boundary row 0", east_edge(0), 3),
+        ("east boundary spine layer", east_edge(8), 1),
+        ("east boundary row 15", east_edge(15), 4),
+    ]
+    misreads = [
+        ((4, 4), 0), ((9, 9), 3), ((7, 7), 6), ((8, 8), 7), ((15, 3), 2), ((31, 0), 5),
+        ((0, 15), 7), ((23, 8), 1), ((24, 7), 4), ((12, 12), 6), ((30, 14), 7),
+    ]
+    slots = [(5 * index) % SLOTS for index in range(len(cases))]
+    errors = {slot: ErrorSlot() for slot in slots}
+    plan = {}
+    for index, ((_, edge, t), slot) in enumerate(zip(cases, slots)):
+        misread = misreads[index % len(misreads)]
+        plan[slot] = [errors[slot].window(flips=[(edge, t)]),
+                      errors[slot].window(misreads=[misread]),
+                      errors[slot].window()]
+
+    script.apb_read(REG_CTRL)
+    set_live(script, slots)
+    for window in range(3):
+        for t in range(ROUNDS):
+            for slot in slots:
+                script.round(slot, plan[slot][window][t])
+                script.idle(ROUND_CYCLES - BEATS)
+    settle(script)
+    for (what, _, _), slot in zip(cases, slots):
+        require_frames(script, slot, errors[slot].expected_frames(), what=what)
+    return script
+
+
+def reset_core():
+    script = Script(generator=GENERATOR)
+    slots = range(16)
+    sources = patches(slots, 4)
+
+    # windows in flight and a round half sent when rst_n falls
+    script.apb_write(REG_CTRL, 3)
+    set_live(script, slots)
+    for _ in range(9):
+        full_load_pass(script, sources, slots)
+    script.beat(0, 0, sources[0].next_round())
+    script.beat(0, 0, 0)
+    script.core_reset(48)
+    script.apb_read(REG_ID)
+    script.apb_read(REG_CTRL)
+    script.apb_read(REG_LIVE0)
+    script.apb_read(REG_WINDOWS)
+
+    # the same slots again, from zero frames
+    sources = patches(slots, 5)
+    set_live(script, slots)
+    for _ in range(10):
+        full_load_pass(script, sources, slots)
+    settle(script)
+
+    # reset with every tile idle, an access in its first pclk cycle, then one more window
+    script.core_reset(64)
+    script.apb_read(REG_STATUS)
+    script.apb_read(REG_LIVE0)
+    set_live(script, slots)
+    for _ in range(8):
+        full_load_pass(script, sources, slots)
+    settle(script)
+    return script
+
+
+def reset_apb():
+    script = Script(generator=GENERATOR)
+    slots = range(16)
+    sources = patches(slots, 6)
+
+    # a clean memory test, then a CTRL write cut by presetn while every slot is idle
+    script.memory_test(None)
+    script.apb_read(REG_STATUS)
+    cut_write(script, REG_CTRL, 2, 7)
+    script.apb_write(REG_CTRL, script.block.radius)
+    script.apb_read(REG_CTRL)
+
+    set_live(script, slots)
+    for _ in range(8):
+        full_load_pass(script, sources, slots)
+
+    # presetn alone in the middle of a round, and an access in its first cycle
+    round_data = sources[3].next_round()
+    script.beat(3, 0, round_data)
+    script.apb_reset(4)
+    script.apb_read(REG_LIVE0)
+    script.raw_round(3, [round_data >> 128, round_data >> 256, round_data >> 384], [0, 0, 1])
+    script.apb_reset(3)
+    script.apb_write(REG_LIVE1, 0)
+    for _ in range(4):
+        full_load_pass(script, sources, slots)
+
+    # a write to idle slots cut by presetn while windows are decoded, then made definite
+    cut_write(script, REG_LIVE1, 0xFFFF0000, ALL)
+    script.apb_write(REG_LIVE1, 0)
+    for _ in range(4):
+        full_load_pass(script, sources, slots)
+    settle(script)
+    return script
+
+
+def handover():
+    script = Script(generator=GENERATOR)
+    slots = list(range(SLOTS))
+    sources = patches(slots, 7)
+    leaving = 40
+    mid_round = 13
+    set_live(script, slots)
+    for _ in range(7):
+        full_load_pass(script, sources, slots)
+
+    # The last round of window 0 of the leaving slot puts it behind about 40
+    # queued windows, so the slot is still draining when it is set again.
+    for slot in slots:
+        script.round(slot, sources[slot].next_round())
+        script.idle(ROUND_CYCLES - BEATS)
+        if slot == leaving:
+            clear_live(script, [leaving])
+            words = live_words(script)
+            script._line("W", REG_LIVE1, words[1] | 1 << (leaving - 32), 1)
+            address, mask = state_field(leaving)
+            script._line("R", address, 0xAAAA_AAAA & mask, mask, 0)
+
+    # a live bit cleared in the middle of a round, and set again before its last beat
+    running = [slot for slot in slots if slot != leaving]
+    for slot in running:
+        if slot == mid_round:
+            round_data = sources[slot].next_round()
+            script.beat(slot, 0, round_data)
+            script.beat(slot, 0, round_data >> 128)
+            clear_live(script, [mid_round])
+            words = live_words(script)
+            refused = script.block.apb_write(REG_LIVE0, words[0] | 1 << mid_round)
+            if refused != 1:
+                raise RuntimeError("set while the slot is draining was accepted by the model")
+            script._line("W", REG_LIVE0, words[0] | 1 << mid_round, refused)
+            script.beat(slot, 0, round_data >> 256)
+            script.beat(slot, 1, round_data >> 384)
+        else:
+            script.round(slot, sources[slot].next_round())
+        script.idle(ROUND_CYCLES - BEATS)
+
+    # rounds for slots that are not live, a short round and a round without syn_last
+    script.round(leaving, sources[leaving].next_round())
+    script.round(mid_round, 0)
+    script.raw_round(20, [1, 2], [0, 1])
+    script.raw_round(21, [3, 4, 5, 6], [0, 0, 0, 0])
+    script.round(22, 0)
+    running = [slot for slot in running if slot != mid_round]
+
+    # the leaving slot goes idle once its last window has left, then takes a new job
+    address, mask = state_field(leaving)
+    script.poll(address, 0, mask, 400)
+    script.cleared.discard(leaving)
+    set_live(script, [leaving])
+    sources[leaving] = Patch(seed=7999, density=FULL_LOAD_DENSITY)
+    start = len(script.lines)
+    for _ in range(9):
+        full_load_pass(script, sources, running[:16] + [leaving])
+    settle(script)
+    if not frames_of(script, leaving, start):
+        raise RuntimeError("the new job of the leaving slot gave no frame")
+    return script
+
+
+def backpressure():
+    script = Script(generator=GENERATOR)
+    slots = range(16)
+    sources = patches(slots, 8)
+    set_live(script, slots)
+    script.backpressure(12)
+    for _ in range(16):
+        full_load_pass(script, sources, slots)
+
+    # slower than one frame per window, so the stall reaches syn_ready
+    script.backpressure(15)
+    for _ in range(8):
+        for slot in slots:
+            script.round(slot, sources[slot].next_round())
+    script.backpressure(0)
+    settle(script)
+    return script
+
+
+def mbist():
+    script = Script(generator=GENERATOR)
+    slots = range(8)
+    sources = patches(slots, 9)
+    set_live(script, slots)
+    for _ in range(9):
+        full_load_pass(script, sources, slots)
+
+    # a test start while slots are live is refused and traffic goes on
+    if script.apb_write(REG_TEST_CTRL, 1) != 1:
+        raise RuntimeError("memory test start while live was accepted by the model")
+    for _ in range(7):
+        full_load_pass(script, sources, slots)
+    clear_live(script, slots)
+    settle(script)
+    for address in sorted({state_field(slot)[0] for slot in slots}):
+        script.apb_read(address)
+
+    # the bench plants the fault in SRAM 9 with +sram_fault
+    memory_test_with_fault(script, FAULT_SRAM)
+    script.apb_read(REG_LIVE0)
+
+    # slots made live again start from zero frames
+    sources = patches(slots, 10)
+    set_live(script, slots)
+    for _ in range(16):
+        full_load_pass(script, sources, slots)
+    settle(script)
+    return script
+
+
+def directed():
+    script = Script(generator=GENERATOR)
+
+    # radius outside 1 to L/2, then R = 1 for the first job
+    script.apb_write(REG_CTRL, 0)
+    script.apb_write(REG_CTRL, 5)
+    script.apb_write(REG_CTRL, 1)
+    script.apb_read(REG_CTRL)
+
+    # A pair across the spine one column apart: the tiles cannot join it at any
+    # radius, and level 1 pairs its two blocks along y.
+    spine_pair = [(y_edge(10, 8), 2), (x_edge(11, 7), 2)]
+
+    # An edge flips just before round 7 and one of its checks is misread in round
+    # 7, so window n shows one defect and window n + 1 joins both ends.
+    boundary_edge = x_edge(5, 10)
+    boundary_misread = (boundary_edge[1][1], ROUNDS - 1)
+    jobs = [(1, [0, 1, 2, 3]), (4, [8, 9, 10, 11]), (2, [16, 17, 18, 19])]
+    for radius, slots in jobs:
+        if script.block.radius != radius:
+            script.apb_write(REG_CTRL, radius)
+        set_live(script, slots)
+        if script.apb_write(REG_CTRL, radius) != 1:
+            raise RuntimeError("CTRL write while live was accepted by the model")
+        errors = {slot: ErrorSlot() for slot in slots[:3]}
+        first, second, third = slots[:3]
+        windows = {
+            first: [errors[first].window(flips=spine_pair), errors[first].window()],
+            second: [errors[second].window(flips=[(boundary_edge, ROUNDS - 1)], misreads=[boundary_misread]),
+                     errors[second].window()],
+            third: [errors[third].window(flips=[(x_edge(20, 4), 3)]),
+                    errors[third].window(flips=[(boundary_edge, ROUNDS - 1)], misreads=[boundary_misread]),
+                    errors[third].window()],
+        }
+        spine_events = windows[first][0]
+        spine_events = [spine_events[t] ^ (spine_events[t - 1] if t else 0) for t in range(ROUNDS)]
+        leftovers = [words[4] for words in tile_results(8, radius, spine_events)]
+        if not leftovers[1] or not leftovers[5] or any(leftovers[index] for index in (0, 2, 3, 4, 6, 7)):
+            raise RuntimeError(f"the pair across the spine is joined before level 1 at R {radius}")
+        noisy = Patch(seed=11000 + radius)
+        start = len(script.lines)
+        for window in range(3):
+            for t in range(ROUNDS):
+                for slot in slots[:3]:
+                    if window < len(windows[slot]):
+                        script.round(slot, windows[slot][window][t])
+                        script.idle(ROUND_CYCLES - BEATS)
+                script.round(slots[3], noisy.next_round())
+                script.idle(ROUND_CYCLES - BEATS)
+        script.drain()
+        for slot in slots[:3]:
+            require_frames(script, slot, errors[slot].expected_frames(), start,
+                           what=f"directed R {radius}")
+        clear_live(script, slots)
+    settle(script)
+    script.apb_read(REG_CTRL)
+    return script
+
+
+RUNS = {
+    "workload": (workload, ""),
+    "saturate": (saturate, ""),
+    "quarter": (quarter, ""),
+    "idle": (idle, ""),
+    "single": (single, ""),
+    "reset_core": (reset_core, ""),
+    "reset_apb": (reset_apb, ""),
+    "handover": (handover, ""),
+    "backpressure": (backpressure, ""),
+    "mbist": (mbist, f"+sram_fault=u_win_{FAULT_SRAM}.u_ram"),
+    "directed": (directed, ""),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
+    parser.add_argument("--plusargs", action="store_true", help="print each run's plusargs and write nothing")
+    args = parser.parse_args()
+    if args.plusargs:
+        for name, (_, extra) in RUNS.items():
+            print(" ".join(filter(None, [f"+test={name}", extra])))
+        return 0
+    os.makedirs(CASES, exist_ok=True)
+    for name in args.runs or RUNS:
+        script = RUNS[name][0]()
+        if script.lines[-1] != "Q":
+            script.drain()
+        script.write(os.path.join(CASES, f"{name}.txt"))
+        frames = sum(1 for line in script.lines if line.startswith("F"))
+        print(f"{name}: {len(script.lines)} lines, {frames} frames")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

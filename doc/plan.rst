@@ -94,13 +94,16 @@ is fixed by these rules alone, and the cycle counts are those of the RTL at
    * - growth, R steps
      - R
    * - wall A (east and west walls)
-     - 6
+     - 5 (3 in column 3)
    * - wall B (spine wall)
-     - 6
+     - 5 (3 in a north tile)
    * - coarse-graining
      - 2
    * - result words
      - 5
+
+A cube takes 25 cycles at R = 4 from ``start`` to the last result word when
+the words are taken at once, well inside the 96 cycles a window may take.
 
 Halo and reservation
 ~~~~~~~~~~~~~~~~~~~~
@@ -256,23 +259,23 @@ Top pipeline
      - ``loader``
      - reads rounds -1 to 7 (36 words), forms detection events, sends each
        tile one 64-bit beat per round
-     - about 45
+     - 71 on average, 87 at most
    * - tiles
      - ``rgd_tile`` x 8
      - halo, growth, walls, coarse-graining, five result words
-     - at most 40
+     - 61, with the result transfer
    * - collect
      - ``collect``
-     - writes 40 result words into the window record
-     - 40
+     - writes 40 result words into the window record, beside the tiles
+     - 63
    * - coarse
      - ``coarse``
      - levels 1 to 3 on the leftover words
-     - at most 30
+     - 26
    * - frame
      - ``frame``
      - carry update of round 7, 16 read-modify-writes of the frame
-     - about 45
+     - 67 (53 for a first window)
    * - output
      - ``corr_out``
      - eight 128-bit beats
@@ -282,7 +285,9 @@ Every stage takes one window at a time and passes it on in order, so windows
 leave in the order in which they were completed. The block sustains one round
 every 12 cycles if every stage's interval is at most 96 cycles per window. The
 window SRAMs share one request bus, and a window costs it 32 writes, 36 loader
-reads and 8 carry accesses, 76 of the 96 cycles.
+reads and 8 carry accesses, 76 of the 96 cycles. The cycle counts above were
+measured at R = 3 with 64 slots at full load. A source that never idles is
+taken at about 9 cycles a round, the limit set by that bus.
 
 Slots
 ~~~~~
@@ -426,11 +431,26 @@ inside the tile, and 70 ps of margin. The skew is shared as 50 ps inside a tile,
 30 ps between tile pins and 40 ps between the top's registers and the tiles'
 mean.
 
+Size
+----
+
+The first synthesis at ``L`` = 8 gave 20,800 cells a tile, and the tile as
+built gives about 23,000 (3,000 registers) against the estimate of 36,000. An
+element of the match array needs about 40 cells and four flip-flops, because
+edges, carry and leftover bits are kept per site column rather than per site.
+``L`` = 8 is the largest accepted cube edge and the nearest to the estimate, so
+the block is built at 8 and the planned tile size is corrected to 23,000 cells.
+The top's own logic gives about 42,500 cells against the estimate of 25,000.
+It holds about 11,000 registers: the 512-bit event and round registers of the
+loader, the 1,024-bit edge and frame buffers of the frame stage and the output,
+the level 1 map of the coarse stage, the skid buffer and the request chain. The
+planned top size is corrected to 42,500 cells, within the ceiling of 50,000.
+
 Floorplan
 ---------
 
-The tile is near-square and sized from its synthesized cell area at 64%
-starting utilization. The match array is laid out as ``L`` x ``L`` site columns
+The tile is near-square and sized from its synthesized cell area, scan flops
+counted, at 64% starting utilization, which gives about 71 um a side. The match array is laid out as ``L`` x ``L`` site columns
 of the eight t-layers, x to the east and y away from the spine edge. Face
 registers sit on their edges, load and result registers on the spine edge, and
 the sequencer and root gate at the middle of the spine edge. Signals route on M1

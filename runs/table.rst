@@ -31,3 +31,12 @@ Runs
      - not routed
      - not routed
      - 3,281 (placed)
+   * - tile_03_growth_at_placement
+     - rgd_tile
+     - placement (tree and global route as a trial)
+     - +14.6 (worst slack)
+     - 0
+     - not timed
+     - 1 (trial)
+     - not routed
+     - 3,306 (placed)

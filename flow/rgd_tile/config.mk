@@ -15,7 +15,11 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
-export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+# Synthesis maps no scan flop, because the floorplan swaps every flop for its
+# scan twin. Placement may then size the scan flops and change their
+# threshold, which the growth recurrence needs at both of its ends.
+export SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) SDFH*
 
 # floorplan
 export START_UTILIZATION = 64
@@ -38,3 +42,4 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(project_dir)/flow/common/scan_stitch.tc
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.70
+export POST_RESIZE_TCL = $(project_dir)/flow/common/place_repair.tcl

@@ -8,6 +8,7 @@ module rgd_match_array #(
   input  logic [7:0]       load_row,
   input  logic [63:0]      load_data,
   input  logic             begin_cube,
+  input  logic             reserve,
 
   input  logic             step_fire,
   input  logic             accumulate,
@@ -40,16 +41,15 @@ module rgd_match_array #(
 
   localparam int HALF = EDGE / 2;
 
-  logic [STEPS-1:0] step [EDGE];
+  logic [STEPS-1:0] step [EDGE][EDGE];
 
   logic [7:0]      back [EDGE][EDGE];
   logic [7:0]      unmatched [EDGE][EDGE];
-  logic [7:0]      reserved [EDGE][EDGE];
+  logic [7:0]      reservation [EDGE][EDGE];
   logic [7:0]      wall_mask [EDGE][EDGE];
   logic [7:0]      after_time [EDGE][EDGE];
   logic [7:0]      after_x [EDGE][EDGE];
-  logic [7:0]      matched_x [EDGE][EDGE];
-  logic [7:0]      matched_y [EDGE][EDGE];
+  logic [7:0]      after_y [EDGE][EDGE];
   logic            pairs_x_parity [EDGE][EDGE];
   logic            pairs_y_parity [EDGE][EDGE];
   logic            toggle_x [EDGE][EDGE];
@@ -63,70 +63,55 @@ module rgd_match_array #(
   logic [EDGE:0]   prefix_x [EDGE];
   logic [EDGE-1:0] prefix_y [EDGE];
 
-  // The radius step reaches every line and column. A copy of the step
-  // register for each row and column pair keeps its fan-out tree short,
-  // because the step select sits early on the growth path.
-  for (genvar i = 0; i < EDGE; i++) begin : g_step
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        step[i] <= '0;
-      end
-      else if (begin_cube) begin
-        step[i] <= STEPS'(1);
-      end
-      else if (step_fire) begin
-        step[i] <= step[i] << 1;
-      end
-    end
-  end
-
   // site columns
   for (genvar x = 0; x < EDGE; x++) begin : g_x
-    logic west_reach;
-    logic east_reach;
-
-    // this column lies r from a boundary of the cube
-    if (x < STEPS) begin : g_west_reach
-      assign west_reach = west_boundary & step[x][x];
-    end
-    else begin : g_west_far
-      assign west_reach = 1'b0;
-    end
-
-    if (EDGE - x <= STEPS) begin : g_east_reach
-      assign east_reach = east_boundary & step[x][EDGE-1-x];
-    end
-    else begin : g_east_far
-      assign east_reach = 1'b0;
-    end
-
     for (genvar y = 0; y < EDGE; y++) begin : g_y
-      logic front_update;
+      localparam bit FACE = x == 0 || x == EDGE - 1 || y == 0;
+
+      logic west_reach;
+      logic east_reach;
+      logic wall_update;
       logic edge_update;
 
+      // this column lies r from a boundary of the cube
+      if (x < STEPS) begin : g_west_reach
+        assign west_reach = west_boundary & step[x][y][x];
+      end
+      else begin : g_west_far
+        assign west_reach = 1'b0;
+      end
+
+      if (EDGE - x <= STEPS) begin : g_east_reach
+        assign east_reach = east_boundary & step[x][y][EDGE-1-x];
+      end
+      else begin : g_east_far
+        assign east_reach = 1'b0;
+      end
+
       // walls touch only the face columns
-      assign front_update = step_fire | (x == 0 && apply_west) | (x == EDGE - 1 && apply_east) | (y == 0 && apply_spine);
+      assign wall_update = (x == 0 && apply_west) | (x == EDGE - 1 && apply_east) | (y == 0 && apply_spine);
       assign edge_update = accumulate | coarse | (x == 0 && apply_west) | (y == 0 && apply_spine);
 
       rgd_site_column #(
-        .STEPS (STEPS)
+        .STEPS (STEPS),
+        .FACE  (FACE)
       ) u_column (
         .clk            (clk),
         .rst            (rst),
         .load_row       (load_row),
         .load_bit       (load_data[y*EDGE+x]),
         .begin_cube     (begin_cube),
-        .front_update   (front_update),
+        .reserve        (reserve),
+        .wall_update    (wall_update),
         .edge_update    (edge_update),
-        .step           (step[y]),
+        .step           (step[x][y]),
         .step_fire      (step_fire),
         .west_reach     (west_reach),
         .east_reach     (east_reach),
-        .reserved       (reserved[x][y]),
+        .reservation    (reservation[x][y]),
         .after_time     (after_time[x][y]),
-        .matched_x      (matched_x[x][y]),
         .after_x        (after_x[x][y]),
-        .matched_y      (matched_y[x][y]),
+        .after_y        (after_y[x][y]),
         .pairs_x_parity (pairs_x_parity[x][y]),
         .pairs_y_parity (pairs_y_parity[x][y]),
         .accumulate     (accumulate),
@@ -149,18 +134,18 @@ module rgd_match_array #(
     for (int x = 0; x < EDGE; x++) begin
       for (int y = 0; y < EDGE; y++) begin
         for (int t = 0; t < 8; t++) begin
-          reserved[x][y][t] = 1'b0;
+          reservation[x][y][t] = 1'b0;
           wall_mask[x][y][t] = 1'b0;
           if (x == 0) begin
-            reserved[x][y][t] = reserved[x][y][t] | west_in[t*EDGE+y];
+            reservation[x][y][t] = reservation[x][y][t] | west_in[t*EDGE+y];
             wall_mask[x][y][t] = wall_mask[x][y][t] | (apply_west & west_in[t*EDGE+y]);
           end
           if (x == EDGE - 1) begin
-            reserved[x][y][t] = reserved[x][y][t] | east_in[t*EDGE+y];
+            reservation[x][y][t] = reservation[x][y][t] | east_in[t*EDGE+y];
             wall_mask[x][y][t] = wall_mask[x][y][t] | (apply_east & east_in[t*EDGE+y]);
           end
           if (y == 0) begin
-            reserved[x][y][t] = reserved[x][y][t] | spine_in[t*EDGE+x];
+            reservation[x][y][t] = reservation[x][y][t] | spine_in[t*EDGE+x];
             wall_mask[x][y][t] = wall_mask[x][y][t] | (apply_spine & spine_in[t*EDGE+x]);
           end
         end
@@ -170,44 +155,56 @@ module rgd_match_array #(
 
   // x lines, one per row and layer
   for (genvar y = 0; y < EDGE; y++) begin : g_row
+    logic [EDGE-1:0][STEPS-1:0] line_step;
+
+    for (genvar x = 0; x < EDGE; x++) begin : g_step
+      assign line_step[x] = step[x][y];
+    end
+
     for (genvar t = 0; t < 8; t++) begin : g_layer
       logic [EDGE-1:0] line_active;
-      logic [EDGE-1:0] line_matched;
+      logic [EDGE-1:0] line_kept;
 
       for (genvar x = 0; x < EDGE; x++) begin : g_site
         assign line_active[x] = after_time[x][y][t];
-        assign matched_x[x][y][t] = line_matched[x];
+        assign after_x[x][y][t] = line_kept[x];
       end
 
       rgd_line_pairing #(
         .POSITIONS (EDGE),
         .STEPS     (STEPS)
       ) u_x_line (
-        .step    (step[y]),
-        .active  (line_active),
-        .matched (line_matched)
+        .step   (line_step),
+        .active (line_active),
+        .kept   (line_kept)
       );
     end
   end
 
   // y lines, one per column and layer
   for (genvar x = 0; x < EDGE; x++) begin : g_column
+    logic [EDGE-1:0][STEPS-1:0] line_step;
+
+    for (genvar y = 0; y < EDGE; y++) begin : g_step
+      assign line_step[y] = step[x][y];
+    end
+
     for (genvar t = 0; t < 8; t++) begin : g_layer
       logic [EDGE-1:0] line_active;
-      logic [EDGE-1:0] line_matched;
+      logic [EDGE-1:0] line_kept;
 
       for (genvar y = 0; y < EDGE; y++) begin : g_site
         assign line_active[y] = after_x[x][y][t];
-        assign matched_y[x][y][t] = line_matched[y];
+        assign after_y[x][y][t] = line_kept[y];
       end
 
       rgd_line_pairing #(
         .POSITIONS (EDGE),
         .STEPS     (STEPS)
       ) u_y_line (
-        .step    (step[x]),
-        .active  (line_active),
-        .matched (line_matched)
+        .step   (line_step),
+        .active (line_active),
+        .kept   (line_kept)
       );
     end
   end

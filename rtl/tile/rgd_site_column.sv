@@ -1,5 +1,6 @@
 module rgd_site_column #(
-  parameter int STEPS = 4
+  parameter int STEPS = 4,
+  parameter bit FACE = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -7,18 +8,18 @@ module rgd_site_column #(
   input  logic [7:0]       load_row,
   input  logic             load_bit,
   input  logic             begin_cube,
-  input  logic             front_update,
+  input  logic             reserve,
+  input  logic             wall_update,
   input  logic             edge_update,
 
-  input  logic [STEPS-1:0] step,
+  output logic [STEPS-1:0] step,
   input  logic             step_fire,
   input  logic             west_reach,
   input  logic             east_reach,
-  input  logic [7:0]       reserved,
+  input  logic [7:0]       reservation,
   output logic [7:0]       after_time,
-  input  logic [7:0]       matched_x,
-  output logic [7:0]       after_x,
-  input  logic [7:0]       matched_y,
+  input  logic [7:0]       after_x,
+  input  logic [7:0]       after_y,
 
   output logic             pairs_x_parity,
   output logic             pairs_y_parity,
@@ -38,15 +39,15 @@ module rgd_site_column #(
 );
 
   logic [7:0] active;
-  logic [7:0] matched_time;
-  logic [7:0] after_y;
+  logic [7:0] reserved;
   logic [7:0] late_reach;
+  logic       side_reach;
   logic [7:0] late;
   logic [7:0] side;
+  logic [7:0] grown;
   logic [7:0] pairs_x;
   logic [7:0] pairs_y;
   logic       late_pair;
-  logic [7:0] removed;
   logic [7:0] wall_taken;
   logic       wall_parity;
 
@@ -62,21 +63,30 @@ module rgd_site_column #(
     end
   end
 
-  // time line
-  assign active = unmatched & ~reserved;
+  // Every site column keeps its own copy of the radius step. The step
+  // selects the stride in all three lines through this column, and one
+  // register for a whole row or column needed two levels of buffers.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      step <= '0;
+    end
+    else if (begin_cube) begin
+      step <= STEPS'(1);
+    end
+    else if (step_fire) begin
+      step <= step << 1;
+    end
+  end
 
+  // time line
   rgd_line_pairing #(
     .POSITIONS (8),
     .STEPS     (STEPS)
   ) u_time_line (
-    .step    (step),
-    .active  (active),
-    .matched (matched_time)
+    .step   ({8{step}}),
+    .active (active),
+    .kept   (after_time)
   );
-
-  assign after_time = active & ~matched_time;
-  assign after_x = after_time & ~matched_x;
-  assign after_y = after_x & ~matched_y;
 
   // boundaries after the lines: late first, then west or east
   for (genvar t = 0; t < 8; t++) begin : g_late
@@ -88,24 +98,55 @@ module rgd_site_column #(
     end
   end
 
+  assign side_reach = west_reach || east_reach;
   assign late = after_y & late_reach;
-  assign side = after_y & ~late_reach & {8{west_reach | east_reach}};
+  assign side = after_y & ~late_reach & {8{side_reach}};
+  assign grown = after_y & ~late_reach & {8{!side_reach}};
 
   // front map
-  assign wall_taken = unmatched & wall_mask;
-  assign removed = ({8{step_fire}} & (matched_time | matched_x | matched_y | late | side)) | wall_taken;
-
+  // Reserved defects leave the active set once the halos are in, and wait
+  // for the walls in a register of their own, so that growth reads the
+  // active set without a mask. Only face columns hold reserved defects.
   always_ff @(posedge clk) begin
     if (rst) begin
-      unmatched <= 8'd0;
+      active <= 8'd0;
     end
     else if (begin_cube) begin
-      unmatched <= back;
+      active <= back;
     end
-    else if (front_update) begin
-      unmatched <= unmatched & ~removed;
+    else if (reserve) begin
+      active <= active & ~reservation;
+    end
+    else if (step_fire) begin
+      active <= grown;
+    end
+    else if (wall_update) begin
+      active <= active & ~wall_mask;
     end
   end
+
+  if (FACE) begin : g_face
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        reserved <= 8'd0;
+      end
+      else if (begin_cube) begin
+        reserved <= 8'd0;
+      end
+      else if (reserve) begin
+        reserved <= active & reservation;
+      end
+      else if (wall_update) begin
+        reserved <= reserved & ~wall_mask;
+      end
+    end
+  end
+  else begin : g_inner
+    assign reserved = 8'd0;
+  end
+
+  assign unmatched = active | reserved;
+  assign wall_taken = unmatched & wall_mask;
 
   // matches of this step, accumulated in the next cycle
   always_ff @(posedge clk) begin
@@ -115,8 +156,8 @@ module rgd_site_column #(
       late_pair <= 1'b0;
     end
     else if (step_fire) begin
-      pairs_x <= matched_x | side;
-      pairs_y <= matched_y;
+      pairs_x <= (after_time & ~after_x) | side;
+      pairs_y <= after_x & ~after_y;
       late_pair <= late != 8'd0;
     end
   end

@@ -87,6 +87,7 @@ module rgd_tile #(
 
   logic             sequencer_busy;
   logic             begin_cube;
+  logic             reserve;
   logic             step_fire;
   logic             accumulate;
   logic             coarse;
@@ -248,6 +249,7 @@ module rgd_tile #(
     .consume_east     (consume_east),
     .consume_spine    (consume_spine),
     .begin_cube       (begin_cube),
+    .reserve          (reserve),
     .step_fire        (step_fire),
     .accumulate       (accumulate),
     .coarse           (coarse),
@@ -275,6 +277,7 @@ module rgd_tile #(
     .load_row      (load_row),
     .load_data     (load_data),
     .begin_cube    (begin_cube),
+    .reserve       (reserve),
     .step_fire     (step_fire),
     .accumulate    (accumulate),
     .coarse        (coarse),

@@ -22,6 +22,7 @@ module rgd_tile_sequencer #(
   output logic             consume_spine,
 
   output logic             begin_cube,
+  output logic             reserve,
   output logic             step_fire,
   output logic             accumulate,
   output logic             coarse,
@@ -93,6 +94,7 @@ module rgd_tile_sequencer #(
   assign begin_cube = phase == IDLE && cube_requested && !load_pending;
   assign send_halo = begin_cube;
 
+  assign reserve = phase == HALO && halos_ready;
   assign growth_done = (step & last_step) != '0;
   assign consume_west = (phase == HALO && halos_ready && has_west) || apply_west;
   assign consume_east = (phase == HALO && halos_ready && has_east) || apply_east;

@@ -17,7 +17,8 @@ its latest measured figure and the run that made it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, func, SS | 714 ps | tile placed WNS -55.4 ps | runs/tile_02_registered_ports.rst |
+| core clock, func, SS | 714 ps | tile placed worst slack +14.6 ps | runs/tile_03_growth_at_placement.rst |
+| Vt mix | SLVT at most 32% of cells | tile placed 14.3% | runs/tile_03_growth_at_placement.rst |
 
 ## Layout of the repository
 

@@ -37,3 +37,22 @@ define write_def
 env DATABASE=$< DEF_FILE=$@ $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) flow/common/write_def.tcl > $@.log 2>&1 \
 	|| (tail -20 $@.log; false)
 endef
+
+# one session a corner
+view_corner = env DATABASE=$(abspath $<) \
+	VIEW_LIB_FILES='$(call flow_value,$(1)_LIB_FILES)' \
+	VIEW_SDC=$(abspath constraints/$(LEVEL)/views.sdc) \
+	VIEW_SPEF='$(VIEW_SPEF)' \
+	SET_RC_TCL=$(strip $(call flow_value,SET_RC_TCL)) \
+	DESIGN_NAME=$(DESIGN_NAME) \
+	VIEW_LIBRARY=$(LEVEL)_$(2) \
+	VIEW_LIB=$(abspath $(views)/$(LEVEL)_$(2).lib) \
+	$(3) \
+	$(PNR_EXE) -exit -no_init -threads $(NUM_CORES) flow/common/write_views.tcl > $(views)/$(2).log 2>&1 \
+	|| (tail -20 $(views)/$(2).log; false)
+
+define write_views
+mkdir -p $(views)
+$(call view_corner,SLOW,slow,VIEW_LEF=$(abspath $(views)/$(LEVEL).lef))
+$(call view_corner,FAST,fast,)
+endef

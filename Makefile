@@ -24,7 +24,7 @@ cts_scripts := $(PRE_CTS_TCL) $(POST_CTS_TCL)
 route_scripts := $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) \
 	$(PRE_DETAIL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL)
 
-.PHONY: help synth floorplan place cts route finish check early clean
+.PHONY: help synth floorplan place cts route finish check early views clean
 
 help:
 	@echo "make synth     LEVEL=name   netlist and first database"
@@ -35,6 +35,7 @@ help:
 	@echo "make finish    LEVEL=name   fill, final reports, GDS"
 	@echo "make check     LEVEL=name   placed design against the floorplan and scan targets"
 	@echo "make early     LEVEL=name   early sign-off on the placed DEF"
+	@echo "make views     LEVEL=name   abstract LEF and slow and fast Liberty of a partition"
 	@echo "make clean     LEVEL=name   remove build/name"
 	@echo "levels: $(notdir $(patsubst %/config.mk,%,$(wildcard flow/*/config.mk)))"
 
@@ -87,8 +88,25 @@ check: $(results)/2_floorplan.def $(build)/placed.def
 		--floorplan $(results)/2_floorplan.def --placed $(build)/placed.def \
 		--lef $(call flow_value,TECH_LEF) $(call flow_value,SC_LEF) $(call flow_value,ADDITIONAL_LEFS)
 
+# partition views, from the placed database until the routed one is in use
+views := $(build)/views
+VIEW_SOURCE ?= 3_place
+VIEW_SPEF ?=
+
+views: $(views)/$(LEVEL).lef
+
+$(views)/$(LEVEL).lef: $(results)/$(VIEW_SOURCE).odb constraints/$(LEVEL)/views.sdc flow/common/write_views.tcl
+	$(write_views)
+
 early: $(build)/placed.def
 	signoff run signoff/$(LEVEL).toml --early $<
 
 clean:
 	rm -rf $(build)
+
+# the test command: what CI runs on a clean checkout
+.PHONY: test ci
+test: ci
+
+ci:
+	python3 flow/ci_steps.py

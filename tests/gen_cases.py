@@ -576,20 +576,32 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
     parser.add_argument("--plusargs", action="store_true", help="print each run's plusargs and write nothing")
+    parser.add_argument("--check", action="store_true", help="compare with the committed files and write nothing")
     args = parser.parse_args()
     if args.plusargs:
         for name, (_, extra) in RUNS.items():
             print(" ".join(filter(None, [f"+test={name}", extra])))
         return 0
     os.makedirs(CASES, exist_ok=True)
+    stale = []
     for name in args.runs or RUNS:
         script = RUNS[name][0]()
         if script.lines[-1] != "Q":
             script.drain()
-        script.write(os.path.join(CASES, f"{name}.txt"))
+        path = os.path.join(CASES, f"{name}.txt")
+        if args.check:
+            fresh = os.path.join(CASES, f".{name}.fresh")
+            script.write(fresh)
+            with open(fresh) as made, open(path) as kept:
+                same = made.read() == kept.read()
+            os.remove(fresh)
+            print(f"{name}: {'same' if same else 'differs from the generator'}")
+            stale += [] if same else [name]
+            continue
+        script.write(path)
         frames = sum(1 for line in script.lines if line.startswith("F"))
         print(f"{name}: {len(script.lines)} lines, {frames} frames")
-    return 0
+    return 1 if stale else 0
 
 
 if __name__ == "__main__":

@@ -1,5 +1,9 @@
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written without the driving cell, because the model
+# would count its delay into every arc and the top drives the pins itself.
+if {![info exists timing_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # Every tile port is one cycle between a register inside the tile and a

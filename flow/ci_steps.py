@@ -1,0 +1,48 @@
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+LOGS = Path("build/ci")
+
+STEPS = [
+    ("model self-test", ["python3", "-m", "model.rgd_model", "--selftest"]),
+    ("case files up to date", ["python3", "tests/gen_cases.py", "--check"]),
+    ("tile function", ["signoff", "run", "signoff/rgd_tile.toml", "--only", "lock,design,bench",
+                       "--out", "build/ci/rgd_tile_function"]),
+    ("top function", ["signoff", "run", "signoff/rgd_top.toml", "--only", "lock,design,bench,mutants",
+                      "--out", "build/ci/rgd_top_function"]),
+    ("tile placement", ["make", "place", "LEVEL=rgd_tile"]),
+    ("tile layout check", ["make", "check", "LEVEL=rgd_tile"]),
+    ("tile early sign-off", ["signoff", "run", "signoff/rgd_tile.toml", "--early", "build/rgd_tile/placed.def",
+                             "--out", "build/ci/rgd_tile_early"]),
+    ("tile views", ["make", "views", "LEVEL=rgd_tile"]),
+    ("top placement", ["make", "place", "LEVEL=rgd_top"]),
+    ("top layout check", ["make", "check", "LEVEL=rgd_top"]),
+    ("top early sign-off", ["signoff", "run", "signoff/rgd_top.toml", "--early", "build/rgd_top/placed.def",
+                            "--out", "build/ci/rgd_top_early"]),
+]
+
+
+def main():
+    LOGS.mkdir(parents=True, exist_ok=True)
+    passed, failed = [], []
+    for number, (name, command) in enumerate(STEPS, 1):
+        log = LOGS / f"{number:02d}_{name.replace(' ', '_')}.log"
+        start = time.time()
+        with open(log, "w") as out:
+            done = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT)
+        minutes = (time.time() - start) / 60
+        verdict = "PASS" if done.returncode == 0 else "FAIL"
+        print(f"{verdict} {name} ({minutes:.1f} min, {log})", flush=True)
+        lines = log.read_text(errors="replace").splitlines()
+        shown = [line for line in lines if line.startswith(("SIGNOFF", "PASS", "FAIL", "BENCH"))]
+        for line in (shown if done.returncode == 0 else lines)[-15:]:
+            print(f"    {line}")
+        (passed if done.returncode == 0 else failed).append(name)
+    print(f"{len(passed)} passed, {len(failed)} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

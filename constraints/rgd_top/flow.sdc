@@ -2,7 +2,18 @@ set mode func
 set constraints [file dirname [info script]]
 source $constraints/clocks.sdc
 
-# scan_en and scan_mode are left free here, so that the layout repairs hold on
-# the shift paths too. The sign-off modes hold them by case analysis.
+# scan_en is left free here, so that the layout repairs hold on the shift
+# paths too. scan_mode is held low: it only selects the port resets for the
+# synchronized ones, is constant in every mode, and in shift mode, the only one
+# that sets it, every path has 10 ns. The sign-off modes hold both by case
+# analysis.
+set_case_analysis 0 [get_ports scan_mode]
 source $constraints/ports.sdc
 source $constraints/crossings.sdc
+
+# The scan enable switches only in shift mode, whose period is 10 ns, and every
+# sign-off mode holds it constant, so its setup gets the shift period here. At
+# 714 ps it would be timed into the test enables of the clock gates and the
+# tiles' scan enables across the whole block. Hold stays on the launch edge.
+set_multicycle_path -setup 14 -from [get_ports scan_en]
+set_multicycle_path -hold 13 -from [get_ports scan_en]

@@ -1032,9 +1032,9 @@ module rgd_top #(
     assign face_s_i_data[i] = face_s_o_data[i^4];
   end
 
-  rgd_tile #(
-    .CUBE_EDGE (CUBE_EDGE)
-  ) u_tile_0 (
+  // The tiles are hardened with their own CUBE_EDGE default, which must
+  // equal this one, so they take no parameter here.
+  rgd_tile u_tile_0 (
     .clk            (clk),
     .rst            (tile_reset[0]),
     .pos_row        (1'b0),
@@ -1074,9 +1074,7 @@ module rgd_top #(
     .scan_out       (tile_scan_out[0])
   );
 
-  rgd_tile #(
-    .CUBE_EDGE (CUBE_EDGE)
-  ) u_tile_1 (
+  rgd_tile u_tile_1 (
     .clk            (clk),
     .rst            (tile_reset[1]),
     .pos_row        (1'b0),
@@ -1116,9 +1114,7 @@ module rgd_top #(
     .scan_out       (tile_scan_out[1])
   );
 
-  rgd_tile #(
-    .CUBE_EDGE (CUBE_EDGE)
-  ) u_tile_2 (
+  rgd_tile u_tile_2 (
     .clk            (clk),
     .rst            (tile_reset[2]),
     .pos_row        (1'b0),
@@ -1158,9 +1154,7 @@ module rgd_top #(
     .scan_out       (tile_scan_out[2])
   );
 
-  rgd_tile #(
-    .CUBE_EDGE (CUBE_EDGE)
-  ) u_tile_3 (
+  rgd_tile u_tile_3 (
     .clk            (clk),
     .rst            (tile_reset[3]),
     .pos_row        (1'b0),
@@ -1200,9 +1194,7 @@ module rgd_top #(
     .scan_out       (tile_scan_out[3])
   );
 
-  rgd_tile #(
-    .CUBE_EDGE (CUBE_EDGE)
-  ) u_tile_4 (
+  rgd_tile u_tile_4 (
     .clk            (clk),
     .rst            (tile_reset[4]),
     .pos_row        (1'b1),
@@ -1242,9 +1234,7 @@ module rgd_top #(
     .scan_out       (tile_scan_out[4])
   );
 
-  rgd_tile #(
-    .CUBE_EDGE (CUBE_EDGE)
-  ) u_tile_5 (
+  rgd_tile u_tile_5 (
     .clk            (clk),
     .rst            (tile_reset[5]),
     .pos_row        (1'b1),
@@ -1284,9 +1274,7 @@ module rgd_top #(
     .scan_out       (tile_scan_out[5])
   );
 
-  rgd_tile #(
-    .CUBE_EDGE (CUBE_EDGE)
-  ) u_tile_6 (
+  rgd_tile u_tile_6 (
     .clk            (clk),
     .rst            (tile_reset[6]),
     .pos_row        (1'b1),
@@ -1326,9 +1314,7 @@ module rgd_top #(
     .scan_out       (tile_scan_out[6])
   );
 
-  rgd_tile #(
-    .CUBE_EDGE (CUBE_EDGE)
-  ) u_tile_7 (
+  rgd_tile u_tile_7 (
     .clk            (clk),
     .rst            (tile_reset[7]),
     .pos_row        (1'b1),

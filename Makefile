@@ -1,5 +1,5 @@
 LEVEL ?= rgd_tile
-NUM_CORES := 8
+NUM_CORES ?= 8
 
 config := flow/$(LEVEL)/config.mk
 build := build/$(LEVEL)
@@ -14,15 +14,31 @@ include $(config)
 include tools/tools.mk
 
 constraints := $(wildcard $(dir $(SDC_FILE))*.sdc)
-floorplan_scripts := $(PRE_FLOORPLAN_TCL) $(FOOTPRINT_TCL) $(POST_FLOORPLAN_TCL) \
-	$(MACRO_PLACEMENT_TCL) $(TAPCELL_TCL) $(PDN_TCL)
-place_scripts := $(PRE_GLOBAL_PLACE_SKIP_IO_TCL) $(POST_GLOBAL_PLACE_SKIP_IO_TCL) \
-	$(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL) \
-	$(PRE_RESIZE_TCL) $(POST_RESIZE_TCL) \
-	$(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL)
-cts_scripts := $(PRE_CTS_TCL) $(POST_CTS_TCL)
-route_scripts := $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) \
-	$(PRE_DETAIL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL)
+level_scripts := $(wildcard flow/$(LEVEL)/*.tcl flow/common/*.tcl)
+macro_views := $(wildcard $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS))
+
+# A stage reruns when the content of its inputs changes, not their dates, so
+# that a fresh checkout beside an old build folder redoes only what changed.
+stamps := $(build)/stamps
+synth_inputs := $(VERILOG_FILES) $(constraints) $(config) $(macro_views) tools/synth.tcl tools/tools.mk
+floorplan_inputs := $(config) $(level_scripts) $(macro_views) $(LAYER_PARASITICS_FILE)
+place_inputs := $(config) $(level_scripts) $(LAYER_PARASITICS_FILE)
+later_inputs := $(config) $(level_scripts) $(LAYER_PARASITICS_FILE)
+
+define content_stamp
+$(stamps)/$(1): FORCE
+	@mkdir -p $(stamps)
+	@cat $(sort $(2)) /dev/null | sha1sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call content_stamp,synth,$(synth_inputs)))
+$(eval $(call content_stamp,floorplan,$(floorplan_inputs)))
+$(eval $(call content_stamp,place,$(place_inputs)))
+$(eval $(call content_stamp,later,$(later_inputs)))
+
+.PHONY: FORCE
+FORCE:
 
 .PHONY: help synth floorplan place cts route finish check early views clean
 
@@ -49,28 +65,28 @@ finish: $(results)/6_final.def
 $(build) $(results) $(logs) $(synthesis):
 	mkdir -p $@
 
-$(netlist): $(VERILOG_FILES) $(constraints) $(config) tools/synth.tcl tools/tools.mk | $(synthesis) $(logs)
+$(netlist): $(stamps)/synth | $(synthesis) $(logs)
 	$(synthesize)
 
 $(results)/1_2_yosys.v: $(netlist) | $(results)
 	cp -p $< $@
 
-$(results)/1_2_yosys.sdc: $(SDC_FILE) | $(results)
+$(results)/1_2_yosys.sdc: $(stamps)/synth | $(results)
 	echo "source $(abspath $(SDC_FILE))" > $@
 
 $(results)/1_synth.odb: $(results)/1_2_yosys.v $(results)/1_2_yosys.sdc
 	$(layout) do-1_synth
 
-$(results)/2_floorplan.odb: $(results)/1_synth.odb $(config) $(floorplan_scripts)
+$(results)/2_floorplan.odb: $(results)/1_synth.odb $(stamps)/floorplan
 	$(layout) do-floorplan
 
-$(results)/3_place.odb: $(results)/2_floorplan.odb $(place_scripts)
+$(results)/3_place.odb: $(results)/2_floorplan.odb $(stamps)/place
 	$(layout) do-place
 
-$(results)/4_cts.odb: $(results)/3_place.odb $(cts_scripts)
+$(results)/4_cts.odb: $(results)/3_place.odb $(stamps)/later
 	$(layout) do-cts
 
-$(results)/5_route.odb: $(results)/4_cts.odb $(route_scripts)
+$(results)/5_route.odb: $(results)/4_cts.odb $(stamps)/later
 	$(layout) do-route
 
 $(results)/6_final.odb: $(results)/5_route.odb

@@ -454,7 +454,9 @@ counted, at 64% starting utilization, which gives about 71 um a side. The match 
 of the eight t-layers, x to the east and y away from the spine edge. Face
 registers sit on their edges, load and result registers on the spine edge, and
 the sequencer and root gate at the middle of the spine edge. Signals route on M1
-to M6, spine-edge pins on M5, east and west pins on M4 and M6.
+to M6, spine-edge pins on M5, east and west pins on M6. East and west pins
+use one layer only, because a south tile is mirrored about x and its pins must
+land on the top's tracks, which M4 and M6 cannot both do at one row offset.
 
 The block is two rows of four tiles with 10 um channels, the north row R0 and
 the south row MX, so both spine edges face the spine. The spine holds an 84 um

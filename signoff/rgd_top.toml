@@ -31,6 +31,12 @@ output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# the hardened tile, by the views of its latest layout
+[[macro]]
+name = "rgd_tile"
+lef = "build/rgd_tile/views/rgd_tile.lef"
+lib = { slow = "build/rgd_tile/views/rgd_tile_slow.lib", fast = "build/rgd_tile/views/rgd_tile_fast.lib" }
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]

@@ -101,7 +101,7 @@ foreach {side face} {right e left w} {
       lappend names $bit_in [regsub _i_ $bit_in _o_]
     }
     set begin [expr {$core_bottom + $y * $row_height}]
-    place_along $names $side $begin [expr {$begin + $row_height}] {M4 M6}
+    place_along $names $side $begin [expr {$begin + $row_height}] M6
   }
 }
 

@@ -205,12 +205,17 @@ module coarse #(
   end
 
   // maps
+  // Each tile's word is written under its own decode. An indexed part-select
+  // here becomes a 512-bit shifter with a negative offset in the elaborated
+  // netlist, and a simulator that wraps the offset drops tiles 1 to 7.
   always_ff @(posedge clk) begin
-    if (phase == READ && word_valid) begin
-      leftover[received[2:0]*BLOCKS +: BLOCKS] <= word[BLOCKS-1:0];
-    end
-    else if (phase == LEVEL_1 && step != 3'd6) begin
-      leftover <= leftover_next;
+    for (int tile = 0; tile < 8; tile++) begin
+      if (phase == READ && word_valid && received[2:0] == 3'(tile)) begin
+        leftover[tile*BLOCKS +: BLOCKS] <= word[BLOCKS-1:0];
+      end
+      else if (phase == LEVEL_1 && step != 3'd6) begin
+        leftover[tile*BLOCKS +: BLOCKS] <= leftover_next[tile*BLOCKS +: BLOCKS];
+      end
     end
   end
 

@@ -40,7 +40,7 @@ endef
 
 # one session a corner
 view_corner = env DATABASE=$(abspath $<) \
-	VIEW_LIB_FILES='$(call flow_value,$(1)_LIB_FILES)' \
+	VIEW_LIB_FILES='$(call flow_value,$(1))' \
 	VIEW_SDC=$(abspath constraints/$(LEVEL)/views.sdc) \
 	VIEW_SPEF='$(VIEW_SPEF)' \
 	SET_RC_TCL=$(strip $(call flow_value,SET_RC_TCL)) \
@@ -53,6 +53,7 @@ view_corner = env DATABASE=$(abspath $<) \
 
 define write_views
 mkdir -p $(views)
-$(call view_corner,SLOW,slow,VIEW_LEF=$(abspath $(views)/$(LEVEL).lef))
-$(call view_corner,FAST,fast,)
+$(call view_corner,SLOW_LIB_FILES,slow,VIEW_LEF=$(abspath $(views)/$(LEVEL).lef))
+$(call view_corner,TC_NLDM_LIB_FILES,typical,)
+$(call view_corner,FAST_LIB_FILES,fast,)
 endef

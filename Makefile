@@ -40,7 +40,7 @@ $(eval $(call content_stamp,later,$(later_inputs)))
 .PHONY: FORCE
 FORCE:
 
-.PHONY: help synth floorplan place cts route finish check early views clean
+.PHONY: help synth floorplan place cts route finish check early views image clean
 
 help:
 	@echo "make synth     LEVEL=name   netlist and first database"
@@ -52,6 +52,7 @@ help:
 	@echo "make check     LEVEL=name   placed design against the floorplan and scan targets"
 	@echo "make early     LEVEL=name   early sign-off on the placed DEF"
 	@echo "make views     LEVEL=name   abstract LEF and slow and fast Liberty of a partition"
+	@echo "make image     LEVEL=name   picture of the placed design"
 	@echo "make clean     LEVEL=name   remove build/name"
 	@echo "levels: $(notdir $(patsubst %/config.mk,%,$(wildcard flow/*/config.mk)))"
 
@@ -111,8 +112,17 @@ VIEW_SPEF ?=
 
 views: $(views)/$(LEVEL).lef
 
-$(views)/$(LEVEL).lef: $(results)/$(VIEW_SOURCE).odb constraints/$(LEVEL)/views.sdc flow/common/write_views.tcl
+$(views)/$(LEVEL).lef: $(results)/$(VIEW_SOURCE).odb constraints/$(LEVEL)/views.sdc flow/common/write_views.tcl tools/tools.mk
 	$(write_views)
+
+IMAGE_RESOLUTION ?= 0.3
+
+image: $(build)/placed.png
+
+$(build)/placed.png: $(build)/placed.def flow/common/layout_image.tcl
+	env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
+		IMAGE_LEFS='$(strip $(call flow_value,TECH_LEF) $(call flow_value,SC_LEF) $(call flow_value,ADDITIONAL_LEFS))' \
+		openroad -no_init -exit flow/common/layout_image.tcl > $@.log 2>&1 || (tail -20 $@.log; false)
 
 early: $(build)/placed.def
 	signoff run signoff/$(LEVEL).toml --early $<

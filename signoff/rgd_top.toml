@@ -35,7 +35,7 @@ load_ff = 4.0
 [[macro]]
 name = "rgd_tile"
 lef = "build/rgd_tile/views/rgd_tile.lef"
-lib = { slow = "build/rgd_tile/views/rgd_tile_slow.lib", fast = "build/rgd_tile/views/rgd_tile_fast.lib" }
+lib = { slow = "build/rgd_tile/views/rgd_tile_slow.lib", typical = "build/rgd_tile/views/rgd_tile_typical.lib", fast = "build/rgd_tile/views/rgd_tile_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

@@ -189,7 +189,9 @@ def check_placement(report, targets, block):
             north = [second.yMin() - first.yMax() for second in boxes
                      if second.yMin() >= first.yMax()
                      and min(first.xMax(), second.xMax()) > max(first.xMin(), second.xMin())]
-            widths += [microns(block, min(gaps)) for gaps in (east, north) if gaps]
+            gaps_by_direction = {"east": east, "north": north}
+            widths += [microns(block, min(gaps_by_direction[direction]))
+                       for direction in channels.get("directions", ["east", "north"]) if gaps_by_direction[direction]]
         report.item("channel widths", bool(widths) and channels.get("min_um", 0) <= min(widths)
                     and max(widths) <= channels["max_um"],
                     f"{min(widths):.2f} to {max(widths):.2f} um against at most {channels['max_um']} um"

@@ -5,9 +5,17 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set chain_count $::env(SCAN_CHAINS)
 
 # first placement
-# Pins are fixed by the floorplan, so the flow leaves the cells unplaced
-# here. A plain placement gives the locations that the chains follow.
-global_placement -density [place_density_with_lb_addon] \
+# The flow leaves the cells unplaced here. A plain placement gives the
+# locations that the chains follow, pulled to the pins where the floorplan
+# has placed them already, as in a tile.
+set io_args {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    set io_args -skip_io
+    break
+  }
+}
+global_placement -density [place_density_with_lb_addon] {*}$io_args \
   -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
   -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
 

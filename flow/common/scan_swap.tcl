@@ -11,7 +11,7 @@ foreach cell [all_registers -edge_triggered -cells] {
   set inst [sta::sta_to_db_inst $cell]
   set name [$inst getName]
   set master_name [[$inst getMaster] getName]
-  if {[string match SDFH* $master_name]} continue
+  if {[[$inst getMaster] isBlock] || [string match SDFH* $master_name]} continue
   if {![regsub {^DFFHQN(x[0-9]+)_} $master_name {SDFH\1_} twin_name]} {
     utl::error FLW 11 "$name is a $master_name, which has no scan twin"
   }

@@ -8,7 +8,7 @@ LOGS = Path("build/ci")
 STEPS = [
     ("model self-test", ["python3", "-m", "model.rgd_model", "--selftest"]),
     ("case files up to date", ["python3", "tests/gen_cases.py", "--check"]),
-    ("tile function", ["signoff", "run", "signoff/rgd_tile.toml", "--only", "lock,design,bench",
+    ("tile function", ["signoff", "run", "signoff/rgd_tile.toml", "--only", "lock,design,bench,mutants",
                        "--out", "build/ci/rgd_tile_function"]),
     ("top function", ["signoff", "run", "signoff/rgd_top.toml", "--only", "lock,design,bench,mutants",
                       "--out", "build/ci/rgd_top_function"]),

@@ -40,3 +40,12 @@ Runs
      - 1 (trial)
      - not routed
      - 3,306 (placed)
+   * - top_01_first_placement
+     - rgd_top
+     - placement
+     - -5.8
+     - -0.14
+     - not timed
+     - not routed
+     - not routed
+     - 77,302 with macros (placed)

@@ -15,10 +15,25 @@ its latest measured figure and the run that made it.
 
 ## Targets and results
 
+Figures come from the runs named beside them. Nothing has been routed yet, so
+every timing figure is from placement, with ideal clocks, at the slow corner
+with 5% derates and 21 ps of setup uncertainty.
+
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, func, SS | 714 ps | tile placed worst slack +14.6 ps | runs/tile_03_growth_at_placement.rst |
-| Vt mix | SLVT at most 32% of cells | tile placed 14.3% | runs/tile_03_growth_at_placement.rst |
+| core clock, func, slow corner | 714 ps, no negative slack | tile +14.6 ps, top -5.8 ps, at placement | `runs/tile_03_growth_at_placement.rst`, `runs/top_01_first_placement.rst` |
+| sustained round interval | at most 12 cycles | 12.00 at full load, 9.02 from a source that never idles | bench runs `workload` and `saturate` on the RTL |
+| tile cube latency | at most 96 cycles | 68 (`CUBE_LAT`) | bench run `workload` on the RTL |
+| tile size | estimate 36,000 cells | 21,854 after synthesis, 23,987 placed, 72.1 um square | `runs/tile_03_growth_at_placement.rst` and its rerun |
+| top's own logic | estimate 25,000, ceiling 50,000 cells | 41,850 after synthesis, 53,909 placed | `runs/top_01_first_placement.rst` |
+| tile starting utilization | 64% | 64.0% | `make check LEVEL=rgd_tile` |
+| channels between tiles | at most 12 um | 9.98 to 10.03 um | `make check LEVEL=rgd_top` |
+| SLVT share | at most 32% of cells | 14.7% tile, 3.8% top, 12.3% block, placed | placed DEFs |
+| clock insertion and skew | 650 ps and 120 ps | not measured: no clock tree yet | |
+| clock-gated flip-flops | at least 95% | not measured yet | |
+| idle and quarter-load power | 15% and 40% of full load | not measured yet | |
+| static IR drop | 3% at 1.25 times full load | not measured yet | |
+| sign-off | SIGNOFF PASS at tile and top | not run: open items in `signoff/pending` | |
 
 ## Layout of the repository
 
@@ -45,11 +60,13 @@ tools, their versions and the steps each runs are listed in `tools/README.rst`.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: what CI runs (`.ci/run`) |
+| `make test` | the test command, which CI runs through `.ci/run` |
 | `make synth LEVEL=rgd_tile` | synthesis of a level |
 | `make place LEVEL=rgd_tile` | floorplan, scan, power grid and placement |
 | `make check LEVEL=rgd_tile` | placed design against the floorplan and scan targets |
 | `make early LEVEL=rgd_tile` | early sign-off on the placed design |
+| `make views LEVEL=rgd_tile` | the tile's abstract LEF and slow, typical and fast Liberty |
+| `make image LEVEL=rgd_top` | picture of the placed design (`doc/images/` holds a copy) |
 | `python3 -m model.rgd_model --selftest` | reference model self-test |
 | `python3 tests/gen_cases.py` | regenerates the bench case files |
 

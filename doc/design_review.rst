@@ -63,8 +63,8 @@ column gives what has been run so far. Bench runs are named by their
      - high
      - The test starts only when every slot is idle and the pipeline is empty,
        else PSLVERR. It tests one SRAM at a time.
-     - ``mbist`` (start during traffic refused; all 22 SRAMs with a planted
-       fault found)
+     - ``mbist`` (start during traffic refused; a planted fault in SRAM 17
+       found after 17 clean SRAMs); ``reset_apb`` (all 22 SRAMs clean)
      - bench run written
    * - 6
      - An APB write overlapping a short core reset is performed after the
@@ -119,7 +119,9 @@ column gives what has been run so far. Bench runs are named by their
      - The early time boundary is removed. Late-boundary matches invert round 7
        in the window SRAM, which the next window reads as round -1, and that
        window is loaded only after the update.
-     - ``directed`` (window-boundary case); model self-test
+     - ``directed`` (window-boundary case); ``back_to_back`` (every slot
+       sends windows faster than the pipeline, with a carry across each
+       boundary); model self-test
      - fixed in the plan and the model
    * - 13
      - A core reset in mid-round leaves the beat count misaligned for every

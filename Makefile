@@ -10,7 +10,11 @@ objects := $(build)/objects
 synthesis := $(build)/synthesis
 netlist := $(synthesis)/$(LEVEL).v
 
+# The CI target runs every level in sub-makes of its own, so it reads no
+# level's settings here: they are exported and would reach those sub-makes.
+ifneq ($(filter-out ci test help,$(or $(MAKECMDGOALS),help)),)
 include $(config)
+endif
 include tools/tools.mk
 
 constraints := $(wildcard $(dir $(SDC_FILE))*.sdc)

@@ -10,7 +10,8 @@ sys.path.insert(0, ROOT)
 
 from model.rgd_model import (LIVE, REG_CTRL, REG_DROPPED, REG_ID, REG_LIVE0, REG_LIVE1,  # noqa: E402
                              REG_MALFORMED, REG_STATE0, REG_STATUS, REG_TEST_CTRL,
-                             REG_TEST_STATUS, REG_WINDOWS, ROUNDS, SLOTS, tile_results)
+                             REG_TEST_STATUS, REG_WINDOWS, ROUNDS, SLOTS, decode_window,
+                             tile_results)
 from model.script import Script  # noqa: E402
 from model.syndrome import FULL_LOAD_DENSITY, Patch  # noqa: E402
 
@@ -23,7 +24,9 @@ ROUND_CYCLES = 12
 BEATS = 4
 STATUS_TESTING = 2
 TEST_DONE = 2
-FAULT_SRAM = 9
+FAULT_SRAM = 17
+FAULT_INSTANCE = "u_dmap_1"
+HELD_FRAME_CYCLES = 600
 ALL = 0xFFFFFFFF
 
 
@@ -172,6 +175,26 @@ def patches(slots, seed, density=FULL_LOAD_DENSITY):
 def full_load_pass(script, sources, slots):
     for slot in slots:
         script.round(slot, sources[slot].next_round())
+        script.idle(ROUND_CYCLES - BEATS)
+
+
+# The planted fault also holds bit 3 of word 0x5a of SRAM 17 at 0 in
+# traffic. That word is the carry word of tile 2 in the record of a window
+# with sequence number 3, so such a window must carry nothing at check (19, 7).
+FAULT_SEQUENCE = 3
+FAULT_CHECK = 7 * COLUMNS + 19
+
+
+def fault_pass(script, sources, slots):
+    block = script.block
+    for slot in slots:
+        data = sources[slot].next_round()
+        windows = block.windows
+        script.round(slot, data)
+        if block.windows != windows and windows % 8 == FAULT_SEQUENCE:
+            carry = block.store[slot][block.half[slot] ^ 1][ROUNDS - 1] ^ data
+            if carry >> FAULT_CHECK & 1:
+                raise RuntimeError(f"window {windows} has a carry at the planted SRAM fault")
         script.idle(ROUND_CYCLES - BEATS)
 
 
@@ -464,6 +487,15 @@ def backpressure():
             script.round(slot, sources[slot].next_round())
     script.backpressure(0)
     settle(script)
+
+    # a frame held in the output by corr_ready keeps the pipeline from reading empty
+    script.backpressure(16)
+    for _ in range(ROUNDS):
+        script.round(0, sources[0].next_round())
+    script.idle(HELD_FRAME_CYCLES)
+    script._line("R", REG_STATUS, 0, 1, 0)
+    script.backpressure(0)
+    settle(script)
     return script
 
 
@@ -473,19 +505,20 @@ def mbist():
     sources = patches(slots, 9)
     set_live(script, slots)
     for _ in range(9):
-        full_load_pass(script, sources, slots)
+        fault_pass(script, sources, slots)
 
     # a test start while slots are live is refused and traffic goes on
     if script.apb_write(REG_TEST_CTRL, 1) != 1:
         raise RuntimeError("memory test start while live was accepted by the model")
     for _ in range(7):
-        full_load_pass(script, sources, slots)
+        fault_pass(script, sources, slots)
     clear_live(script, slots)
     settle(script)
     for address in sorted({state_field(slot)[0] for slot in slots}):
         script.apb_read(address)
 
-    # the bench plants the fault in SRAM 9 with +sram_fault
+    # The bench plants the fault in SRAM 17 with +sram_fault, so the test
+    # passes 17 SRAMs and fails on a read of 1.
     memory_test_with_fault(script, FAULT_SRAM)
     script.apb_read(REG_LIVE0)
 
@@ -493,7 +526,56 @@ def mbist():
     sources = patches(slots, 10)
     set_live(script, slots)
     for _ in range(16):
-        full_load_pass(script, sources, slots)
+        fault_pass(script, sources, slots)
+    settle(script)
+    return script
+
+
+def window_events(rounds, before):
+    return [rounds[t] ^ (rounds[t - 1] if t else before) for t in range(ROUNDS)]
+
+
+def carry_needed(radius, rounds, before, following):
+    # whether the window leaves a carry that changes the next window's edges if it is lost
+    _, carry = decode_window(8, radius, window_events(rounds, before))
+    stored = rounds[ROUNDS - 1] ^ carry
+    kept, _ = decode_window(8, radius, window_events(following, stored))
+    lost, _ = decode_window(8, radius, window_events(following, rounds[ROUNDS - 1]))
+    return carry != 0 and kept != lost, stored
+
+
+def late_misread(radius, rounds, before, following, start):
+    for offset in range(COLUMNS * ROWS):
+        check = (start + 97 * offset) % (COLUMNS * ROWS)
+        misread = rounds[:ROUNDS - 1] + [rounds[ROUNDS - 1] ^ 1 << check]
+        needed, stored = carry_needed(radius, misread, before, following)
+        if needed:
+            return misread, stored
+    raise RuntimeError("no check misread in round 7 leaves a carry that the next window needs")
+
+
+def back_to_back():
+    script = Script(generator=GENERATOR)
+    slots = range(SLOTS)
+    sources = patches(slots, 12, density=0.05)
+    radius = script.block.radius
+    set_live(script, slots)
+
+    # Each slot in turn sends three windows at the full stream rate. Window 2
+    # waits for the carry of window 1, and window 3 for the load of window 1
+    # in the same half, while the next slots queue behind. A check misread in
+    # round 7 of windows 1 and 2 leaves a carry that the next frame shows.
+    for slot in slots:
+        windows = [sources[slot].window() for _ in range(3)]
+        before = 0
+        for number in range(2):
+            windows[number], before = late_misread(radius, windows[number], before, windows[number + 1],
+                                                   slot * 29 + number * 211)
+        if not carry_needed(radius, windows[0], 0, windows[1])[0]:
+            raise RuntimeError(f"slot {slot}: the misread in window 2 hides the carry of window 1")
+        for rounds in windows:
+            for data in rounds:
+                script.round(slot, data)
     settle(script)
     return script
 
@@ -567,8 +649,9 @@ RUNS = {
     "reset_apb": (reset_apb, ""),
     "handover": (handover, ""),
     "backpressure": (backpressure, ""),
-    "mbist": (mbist, f"+sram_fault=u_win_{FAULT_SRAM}.u_ram"),
+    "mbist": (mbist, f"+sram_fault={FAULT_INSTANCE}.u_ram"),
     "directed": (directed, ""),
+    "back_to_back": (back_to_back, ""),
 }
 
 

@@ -29,7 +29,8 @@ column gives what has been run so far. Bench runs are named by their
      - gate-level runs from random and all-ones starts (sign-off gatesim); the
        four-state reset simulation; ``reset_core`` (reset while tiles idle and
        gated); scan load followed by reset
-     - bench run written; gate-level, four-state and scan runs not yet made
+     - ``reset_core`` passes on the RTL; gate-level, four-state and scan runs
+       not yet made
    * - 2
      - Always-on registers clocked beside the root gate arrive about 270 ps
        before the gated flip-flops.
@@ -38,7 +39,7 @@ column gives what has been run so far. Bench runs are named by their
        same cell beside the root gate.
      - tile clock-tree report of both branches' insertion; root-gate enable
        slack at SS in the routed tile
-     - RTL has both gates; clock tree not yet built
+     - both gates are in the tile RTL; no clock tree built yet
    * - 3
      - A slot made not live and live again while its last window is queued
        gets the old window XORed into the new job's frame. A live change
@@ -47,7 +48,7 @@ column gives what has been run so far. Bench runs are named by their
      - Slots are idle, live or draining. Live is accepted only from idle, and
        sampled at beat 0. Memories are enabled for live and draining slots.
      - ``handover``
-     - bench run written
+     - passes on the RTL
    * - 4
      - A gated tile holds ``ld_ready`` high, so the first cube after an idle
        gap loses layers. A face message to a gated tile is lost.
@@ -56,7 +57,7 @@ column gives what has been run so far. Bench runs are named by their
        first gated edge. Face input registers are always on.
      - ``quarter`` (long idle gaps, compared with the model); assertion in the
        tile that no load beat is taken while its gate is closed
-     - bench run written
+     - ``quarter`` passes on the RTL; the assertion is not written yet
    * - 5
      - MBIST started at full load loses rounds and frames, and all 22 SRAMs at
        once draw about 59 mW.
@@ -65,7 +66,7 @@ column gives what has been run so far. Bench runs are named by their
        else PSLVERR. It tests one SRAM at a time.
      - ``mbist`` (start during traffic refused; a planted fault in SRAM 17
        found after 17 clean SRAMs); ``reset_apb`` (all 22 SRAMs clean)
-     - bench run written
+     - both pass on the RTL
    * - 6
      - An APB write overlapping a short core reset is performed after the
        reset while ``apb_if`` reports PSLVERR, or missed.
@@ -75,7 +76,7 @@ column gives what has been run so far. Bench runs are named by their
        acknowledge low.
      - ``reset_core``, ``reset_apb`` (reset during an access and an access in
        the first cycle after each reset)
-     - bench runs written
+     - both pass on the RTL
    * - 7
      - South tiles' coarse anchors sit on odd global rows, so level 1 pairs
        across the spine are one row off.
@@ -84,26 +85,27 @@ column gives what has been run so far. Bench runs are named by their
        local row ``y`` is global ``L-1-y``.
      - ``directed`` (pair across the spine at R = 1 joined only at level 1);
        the model's explanation check in every window
-     - model check in place; bench run written
+     - the model's check holds in every window; ``directed`` passes on the RTL
    * - 8
      - At ``L`` = 7 coarse blocks are unequal across tile walls.
      - medium
      - The RTL accepts 6 and 8 only and stops elaboration otherwise.
      - elaboration at 7 seen to stop; model self-test at 6 and 8
-     - see the runs record of the trial netlist
+     - CUBE_EDGE = 7 stops elaboration of both levels; the model self-test
+       passes at 6 and 8
    * - 9
      - Sixteen 128-bit read buses to the middle of the band need about 1,180
        of the 1,312 M6 tracks over the SRAMs.
      - high
      - Read and write buses are chained by pair through registered stages.
      - the top's global-route congestion map and overflow at first placement
-     - not yet routed
+     - chained in the RTL; the top is placed but not yet routed
    * - 10
      - ``syn_ready`` depends on ``syn_slot`` in the same cycle, leaving 53 ps.
      - medium
      - ``syn_ready`` is a register and a two-beat skid buffer holds the beats.
      - top port timing in ``func`` and ``mbist`` at SS
-     - see the runs record
+     - ``syn_ready`` is a register; port timing not yet signed off
    * - 11
      - A face path between row neighbours fails hold by about 35 ps at 80 ps
        of skew, unseen by the tile's own sign-off.
@@ -122,7 +124,8 @@ column gives what has been run so far. Bench runs are named by their
      - ``directed`` (window-boundary case); ``back_to_back`` (every slot
        sends windows faster than the pipeline, with a carry across each
        boundary); model self-test
-     - fixed in the plan and the model
+     - fixed in the plan, the model and the RTL; ``directed`` and
+       ``back_to_back`` pass
    * - 13
      - A core reset in mid-round leaves the beat count misaligned for every
        later round.
@@ -130,7 +133,7 @@ column gives what has been run so far. Bench runs are named by their
      - ``syn_last`` ends a round and restarts the beat count. A round of the
        wrong length is counted and dropped.
      - ``reset_core``, ``handover`` (malformed rounds)
-     - fixed in the plan
+     - fixed in the plan and the RTL; both pass
    * - 14
      - Scan chains cross between ``clk`` and ``pclk`` with no lockup latch and
        no timing check.
@@ -139,7 +142,8 @@ column gives what has been run so far. Bench runs are named by their
        offset. The ``pclk`` flip-flops form one chain segment with a lockup
        latch at each end, and the crossing is timed.
      - shift-mode timing at the top; scan shift simulation through every chain
-     - rule in the plan; scan not yet stitched
+     - open: the rule is in the plan, but the top's first chains are stitched
+       by location with no lockup latch, and are listed as pending
    * - 15
      - Clearing a live bit during a round lets the rest of the round complete a
        window for an idle slot, or advance a new job's round counter.
@@ -147,10 +151,10 @@ column gives what has been run so far. Bench runs are named by their
      - The slot stays draining until the round in progress ends, and that round
        is discarded.
      - ``handover`` (live cleared in mid-round)
-     - fixed in the plan
+     - fixed in the plan and the RTL; passes
    * - 16
      - A slot can be made live while the memory test uses the SRAMs.
      - medium
      - A write that sets a live bit during the test ends with PSLVERR.
      - ``mbist``
-     - fixed in the plan
+     - fixed in the plan and the RTL; passes

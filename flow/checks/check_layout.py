@@ -256,6 +256,47 @@ def check_scan(report, targets, block):
                 f"{spread:.1f}% between the longest and the shortest chain")
 
 
+def clock_source(net):
+    """The cell that drives a clock pin's net, through repeaters, or a port."""
+    while net is not None:
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if not drivers:
+            return "port" if net.getBTerms() else "none"
+        inst = drivers[0].getInst()
+        if not inst.getMaster().getName().startswith(repeaters):
+            return inst
+        inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
+        net = inputs[0].getNet() if inputs else None
+    return "none"
+
+
+def check_cells(report, targets, block):
+    rule = targets["cells"]
+    logic = [inst for inst in block.getInsts()
+             if not inst.getMaster().isBlock() and not inst.getMaster().getName().startswith(physical_only)]
+    slvt = sum(1 for inst in logic if inst.getMaster().getName().endswith("_SL"))
+    share = 100.0 * slvt / len(logic) if logic else 100.0
+    report.item("SLVT share", share <= rule["slvt_max_percent"],
+                f"{share:.1f}% of {len(logic)} cells against at most {rule['slvt_max_percent']}%")
+
+    # A gate whose enable is tied high only buffers the clock, so its flops
+    # count as ungated.
+    gated = 0
+    flops = [inst for inst in logic if inst.findITerm("SI") is not None or inst.getMaster().getName().startswith("DFF")]
+    for inst in flops:
+        source = clock_source(inst.findITerm("CLK").getNet())
+        if isinstance(source, str) or not source.getMaster().getName().startswith("ICG"):
+            continue
+        enable = source.findITerm("ENA").getNet()
+        enable_source = clock_source(enable) if enable is not None else "none"
+        tied = isinstance(enable_source, str) and enable_source == "none" or (
+            not isinstance(enable_source, str) and enable_source.getMaster().getName().startswith("TIEHI"))
+        gated += 0 if tied else 1
+    share = 100.0 * gated / len(flops) if flops else 0.0
+    report.item("flops behind clock gates", share >= rule["gated_min_percent"],
+                f"{gated} of {len(flops)}, {share:.1f}% against at least {rule['gated_min_percent']}%")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--targets", required=True)
@@ -274,6 +315,8 @@ def main():
     check_placement(report, targets, placed)
     if "scan" in targets:
         check_scan(report, targets, placed)
+    if "cells" in targets:
+        check_cells(report, targets, placed)
     print(f"{report.failed} failed")
     sys.exit(1 if report.failed else 0)
 

@@ -28,9 +28,9 @@ with 5% derates and 21 ps of setup uncertainty.
 | top's own logic | estimate 25,000, ceiling 50,000 cells | 41,850 after synthesis, 53,909 placed | `runs/top_01_first_placement.rst` |
 | tile starting utilization | 64% | 64.0% | `make check LEVEL=rgd_tile` |
 | channels between tiles | at most 12 um | 9.98 to 10.03 um | `make check LEVEL=rgd_top` |
-| SLVT share | at most 32% of cells | 14.7% tile, 3.8% top, 12.3% block, placed | placed DEFs |
+| SLVT share | at most 32% of cells | 14.7% tile, 5.1% top, placed | `make check` at each level |
 | clock insertion and skew | 650 ps and 120 ps | not measured: no clock tree yet | |
-| clock-gated flip-flops | at least 95% | not measured yet | |
+| clock-gated flip-flops | at least 95% | 99.7% tile, 97.4% top, placed | `make check` at each level |
 | idle and quarter-load power | 15% and 40% of full load | not measured yet | |
 | static IR drop | 3% at 1.25 times full load | not measured yet | |
 | sign-off | SIGNOFF PASS at tile and top | not run: open items in `signoff/pending` | |

@@ -43,8 +43,9 @@
       "+test=reset_apb",
       "+test=handover",
       "+test=backpressure",
-      "+test=mbist +sram_fault=u_win_9.u_ram",
-      "+test=directed"
+      "+test=mbist +sram_fault=u_dmap_1.u_ram",
+      "+test=directed",
+      "+test=back_to_back"
     ],
     "timescale": "1ns/1ps"
   },

@@ -13,6 +13,14 @@ sdc = ["constraints/rgd_top/shift.sdc"]
 name = "mbist"
 sdc = ["constraints/rgd_top/mbist.sdc"]
 
+# clocks and resets, which have no budget, take the drivers and loads of the
+# other ports
+[[timing.port]]
+name = "*"
+modes = ["func", "mbist"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 # scan ports outside shift mode, and every port in shift mode, at half the
 # tester or core period
 [[timing.port]]

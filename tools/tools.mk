@@ -1,9 +1,13 @@
 SYNTH_EXE := $(shell command -v gatesyn)
 PNR_EXE := $(shell command -v laypnr)
 
+# repair on the router's extraction after detailed routing
+layout_hooks := tools/routed_repair.tcl
+
 layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(config)) \
 	OPENROAD_EXE=$(PNR_EXE) \
+	POST_DETAIL_ROUTE_TCL=$(abspath $(layout_hooks)) \
 	SYNTH_NETLIST_FILES=$(abspath $(netlist)) \
 	WORK_HOME=$(abspath $(build)) \
 	RESULTS_DIR=$(abspath $(results)) \

@@ -27,7 +27,7 @@ stamps := $(build)/stamps
 synth_inputs := $(VERILOG_FILES) $(constraints) $(config) $(macro_views) tools/synth.tcl tools/tools.mk
 floorplan_inputs := $(config) $(level_scripts) $(macro_views) $(LAYER_PARASITICS_FILE)
 place_inputs := $(config) $(level_scripts) $(LAYER_PARASITICS_FILE)
-later_inputs := $(config) $(level_scripts) $(LAYER_PARASITICS_FILE)
+later_inputs := $(config) $(level_scripts) $(LAYER_PARASITICS_FILE) $(layout_hooks)
 
 define content_stamp
 $(stamps)/$(1): FORCE
@@ -52,10 +52,10 @@ help:
 	@echo "make place     LEVEL=name   scan chains, global and detailed placement"
 	@echo "make cts       LEVEL=name   clock tree"
 	@echo "make route     LEVEL=name   global and detailed routing"
-	@echo "make finish    LEVEL=name   fill, final reports, GDS"
+	@echo "make finish    LEVEL=name   fill, parasitics, final reports, GDS"
 	@echo "make check     LEVEL=name   placed design against the floorplan and scan targets"
 	@echo "make early     LEVEL=name   early sign-off on the placed DEF"
-	@echo "make views     LEVEL=name   abstract LEF and slow and fast Liberty of a partition"
+	@echo "make views     LEVEL=name   abstract LEF, Liberty and GDS of a partition"
 	@echo "make image     LEVEL=name   picture of the placed design"
 	@echo "make clean     LEVEL=name   remove build/name"
 	@echo "levels: $(notdir $(patsubst %/config.mk,%,$(wildcard flow/*/config.mk)))"
@@ -65,7 +65,7 @@ floorplan: $(results)/2_floorplan.def
 place: $(build)/placed.def
 cts: $(results)/4_cts.def
 route: $(results)/5_route.def
-finish: $(results)/6_final.def
+finish: $(results)/6_final.def $(results)/6_final.gds
 
 $(build) $(results) $(logs) $(synthesis):
 	mkdir -p $@
@@ -97,6 +97,11 @@ $(results)/5_route.odb: $(results)/4_cts.odb $(stamps)/later
 $(results)/6_final.odb: $(results)/5_route.odb
 	$(layout) do-finish
 
+$(results)/6_final.spef: $(results)/6_final.odb
+
+$(results)/6_final.gds: $(results)/6_final.def
+	$(layout) do-gds
+
 $(results)/%.def: $(results)/%.odb
 	$(write_def)
 
@@ -109,15 +114,21 @@ check: $(results)/2_floorplan.def $(build)/placed.def
 		--floorplan $(results)/2_floorplan.def --placed $(build)/placed.def \
 		--lef $(call flow_value,TECH_LEF) $(call flow_value,SC_LEF) $(call flow_value,ADDITIONAL_LEFS)
 
-# partition views, from the placed database until the routed one is in use
+# partition views, from the routed database and its parasitics once the
+# level has been routed, else from the placement
 views := $(build)/views
-VIEW_SOURCE ?= 3_place
-VIEW_SPEF ?=
+VIEW_SOURCE ?= $(if $(wildcard $(results)/6_final.odb),6_final,3_place)
+VIEW_SPEF ?= $(if $(filter 6_final,$(VIEW_SOURCE)),$(results)/6_final.spef)
+view_files := $(views)/$(LEVEL).lef $(if $(filter 6_final,$(VIEW_SOURCE)),$(views)/$(LEVEL).gds)
 
-views: $(views)/$(LEVEL).lef
+views: $(view_files)
 
-$(views)/$(LEVEL).lef: $(results)/$(VIEW_SOURCE).odb constraints/$(LEVEL)/views.sdc flow/common/write_views.tcl tools/tools.mk
+$(views)/$(LEVEL).lef: $(results)/$(VIEW_SOURCE).odb $(VIEW_SPEF) constraints/$(LEVEL)/views.sdc flow/common/write_views.tcl tools/tools.mk
 	$(write_views)
+
+$(views)/$(LEVEL).gds: $(results)/6_final.gds
+	mkdir -p $(views)
+	cp $< $@
 
 IMAGE_RESOLUTION ?= 0.3
 
@@ -140,3 +151,52 @@ test: ci
 
 ci:
 	python3 flow/ci_steps.py
+
+# reset and scan simulations
+include tools/poppy.mk
+
+.PHONY: xcheck scan-sim
+
+sim := $(build)/sim
+rtl_files := $(sort $(wildcard rtl/common/*.sv rtl/tile/*.sv rtl/top/*.sv))
+ram_models := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv
+kit_models := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v) \
+	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
+cell_models := $(foreach vt,R L SL,build/sim/cells/asap7_$(vt).v)
+
+# The kit has models of its regular threshold cells only. The low and
+# super-low threshold cells behave the same and run on renamed copies.
+build/sim/cells/asap7_%.v: $(kit_models)
+	mkdir -p $(dir $@)
+	cat $^ | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
+
+# reset check on the top's RTL, or with LEVEL given, on that level's netlist
+xcheck_bench_rgd_top := tests/reset_xcheck_tb.sv
+xcheck_bench_rgd_tile := tests/tile_reset_xcheck_tb.sv
+xcheck_models_rgd_top := build/rgd_tile/synthesis/rgd_tile.v $(ram_models)
+xcheck_bench := $(xcheck_bench_$(LEVEL))
+
+ifeq ($(origin LEVEL),command line)
+xcheck: $(cell_models) $(xcheck_models_$(LEVEL)) $(netlist) $(xcheck_bench)
+	$(if $(xcheck_bench),,$(error no reset check bench for $(LEVEL)))
+	$(call simulate_netlist,$(sim)/xcheck,$(basename $(notdir $(xcheck_bench))),$^,,,XCHECK)
+else
+xcheck: $(rtl_files) tb/models/ICGx1_ASAP7_75t_R.sv $(ram_models) $(xcheck_bench_rgd_top)
+	$(call simulate,build/sim/xcheck_rtl,reset_xcheck_tb,$^,,,XCHECK)
+endif
+
+# scan shift through every chain of a placed or routed level
+SCAN_DEF ?= $(build)/placed.def
+scan_netlist := $(sim)/$(notdir $(basename $(SCAN_DEF))).v
+scan_models_rgd_top := build/rgd_tile/results/6_final.v $(ram_models)
+scan_defines_rgd_top := SCAN_PCLK
+
+$(scan_netlist): $(SCAN_DEF) tests/def_netlist.tcl
+	mkdir -p $(sim)
+	env NETLIST_LEFS='$(strip $(call flow_value,TECH_LEF) $(call flow_value,SC_LEF) $(call flow_value,ADDITIONAL_LEFS))' \
+		NETLIST_DEF=$(abspath $<) NETLIST_FILE=$(abspath $@) \
+		openroad -no_init -no_splash -exit tests/def_netlist.tcl > $@.log 2>&1 || (tail -20 $@.log; false)
+
+scan-sim: $(cell_models) $(scan_models_$(LEVEL)) $(scan_netlist) tests/scan_shift_tb.sv $(results)/scan_chains.txt
+	$(call simulate_netlist,$(sim)/scan,scan_shift_tb,$(filter-out %.txt,$^),SCAN_DUT=$(DESIGN_NAME) $(scan_defines_$(LEVEL)),\
+		$$(awk '{count[$$1]++} END {for (chain in count) printf "+chain%d_length=%d ", chain, count[chain]}' $(abspath $(results)/scan_chains.txt)),SCAN)

@@ -40,6 +40,15 @@ Runs
      - 1 (trial)
      - not routed
      - 3,306 (placed)
+   * - tile_04_routed
+     - rgd_tile
+     - sign-off (GDS)
+     - +11.3
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0
+     - 3,512 (routed)
    * - top_01_first_placement
      - rgd_top
      - placement

@@ -49,3 +49,23 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
+
+[files]
+synth = "build/rgd_tile/synthesis/rgd_tile.v"
+def = "build/rgd_tile/results/6_final.def"
+gds = "build/rgd_tile/results/6_final.gds"
+
+# The layout swaps every flop for its scan twin and stitches the chains, so
+# the functional comparison holds the scan enable low and leaves the chain
+# ports out.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added in the floorplan and placement steps"
+
+# activity of the sustained workload, over the bench's measurement window
+[power]
+workload = "test=workload"
+from_ns = "measure_start_ns"
+to_ns = "measure_end_ns"

@@ -4,10 +4,15 @@ foreach lib $::env(VIEW_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(DATABASE)
-read_sdc $::env(VIEW_SDC)
-
 source $::env(SET_RC_TCL)
-if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+
+# A routed tile is timed on its own parasitics with the clock tree propagated,
+# so the port budgets count from the tree's mean arrival as at sign-off. The
+# parasitics come after the constraints, whose loads they would otherwise miss.
+set routed [expr {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""}]
+set ::clock_tree_built $routed
+read_sdc $::env(VIEW_SDC)
+if {$routed} {
   read_spef $::env(VIEW_SPEF)
 } else {
   estimate_parasitics -placement

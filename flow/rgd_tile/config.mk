@@ -20,6 +20,7 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DFFA
 # scan twin. Placement may then size the scan flops and change their
 # threshold, which the growth recurrence needs at both of its ends.
 export SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) SDFH*
+export LAYER_PARASITICS_FILE = $(level_dir)/layer_rc.tcl
 
 # floorplan
 export START_UTILIZATION = 64
@@ -43,3 +44,20 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.70
 export POST_RESIZE_TCL = $(project_dir)/flow/common/place_repair.tcl
+
+# clock tree
+# The root gates are placed at the clock pin before the tree is built, and
+# timing is repaired only once the port budgets follow the tree. SLVT buffers
+# keep the insertion under 200 ps at SS, and with it the spread that the 5%
+# derates open between the early and late clock, which the port paths must
+# fit between their setup and hold budgets.
+export PRE_CTS_TCL = $(level_dir)/clock_root.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
+                      BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(project_dir)/flow/common/cts_repair.tcl
+export CONSTRAINTS_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(level_dir)/global_route.tcl

@@ -65,7 +65,8 @@ tools, their versions and the steps each runs are listed in `tools/README.rst`.
 | `make place LEVEL=rgd_tile` | floorplan, scan, power grid and placement |
 | `make check LEVEL=rgd_tile` | placed design against the floorplan and scan targets |
 | `make early LEVEL=rgd_tile` | early sign-off on the placed design |
-| `make views LEVEL=rgd_tile` | the tile's abstract LEF and slow, typical and fast Liberty |
+| `make finish LEVEL=rgd_tile` | clock tree, routing, fill, parasitics and GDS |
+| `make views LEVEL=rgd_tile` | the tile's abstract LEF, slow, typical and fast Liberty and, once routed, its GDS |
 | `make image LEVEL=rgd_top` | picture of the placed design (`doc/images/` holds a copy) |
 | `python3 -m model.rgd_model --selftest` | reference model self-test |
 | `python3 tests/gen_cases.py` | regenerates the bench case files |

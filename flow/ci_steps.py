@@ -8,6 +8,7 @@ LOGS = Path("build/ci")
 STEPS = [
     ("model self-test", ["python3", "-m", "model.rgd_model", "--selftest"]),
     ("case files up to date", ["python3", "tests/gen_cases.py", "--check"]),
+    ("top reset check, RTL", ["make", "xcheck"]),
     ("tile function", ["signoff", "run", "signoff/rgd_tile.toml", "--only", "lock,design,bench,mutants",
                        "--out", "build/ci/rgd_tile_function"]),
     ("top function", ["signoff", "run", "signoff/rgd_top.toml", "--only", "lock,design,bench,mutants",
@@ -16,11 +17,17 @@ STEPS = [
     ("tile layout check", ["make", "check", "LEVEL=rgd_tile"]),
     ("tile early sign-off", ["signoff", "run", "signoff/rgd_tile.toml", "--early", "build/rgd_tile/placed.def",
                              "--out", "build/ci/rgd_tile_early"]),
+    ("tile reset check, netlist", ["make", "xcheck", "LEVEL=rgd_tile"]),
+    ("tile routing and GDS", ["make", "finish", "LEVEL=rgd_tile"]),
+    ("tile routed layout and timing", ["signoff", "run", "signoff/rgd_tile.toml", "--only",
+                                       "routing,antenna,slack", "--out", "build/ci/rgd_tile_routed"]),
+    ("tile scan shift, routed", ["make", "scan-sim", "LEVEL=rgd_tile", "SCAN_DEF=build/rgd_tile/results/6_final.def"]),
     ("tile views", ["make", "views", "LEVEL=rgd_tile"]),
     ("top placement", ["make", "place", "LEVEL=rgd_top"]),
     ("top layout check", ["make", "check", "LEVEL=rgd_top"]),
     ("top early sign-off", ["signoff", "run", "signoff/rgd_top.toml", "--early", "build/rgd_top/placed.def",
                             "--out", "build/ci/rgd_top_early"]),
+    ("top scan shift, placed", ["make", "scan-sim", "LEVEL=rgd_top"]),
 ]
 
 

@@ -29,8 +29,10 @@ column gives what has been run so far. Bench runs are named by their
      - gate-level runs from random and all-ones starts (sign-off gatesim); the
        four-state reset simulation; ``reset_core`` (reset while tiles idle and
        gated); scan load followed by reset
-     - ``reset_core`` passes on the RTL; gate-level, four-state and scan runs
-       not yet made
+     - ``reset_core`` passes on the RTL; the tile's sign-off ran every bench run
+       on its synthesized and routed netlists from random and all-ones
+       starts, and passed; ``make xcheck`` passes on the top's RTL and the
+       tile's netlist; a scan load followed by a reset is not yet run
    * - 2
      - Always-on registers clocked beside the root gate arrive about 270 ps
        before the gated flip-flops.
@@ -39,7 +41,8 @@ column gives what has been run so far. Bench runs are named by their
        same cell beside the root gate.
      - tile clock-tree report of both branches' insertion; root-gate enable
        slack at SS in the routed tile
-     - both gates are in the tile RTL; no clock tree built yet
+     - passes in the routed tile: always-on branch 187.2 ps, gated branch
+       183.2 ps at SS, 14.1 ps of skew, root-gate enable slack +304 ps
    * - 3
      - A slot made not live and live again while its last window is queued
        gets the old window XORed into the new job's frame. A live change

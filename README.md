@@ -10,30 +10,32 @@ stream. Configuration is on APB. The block is built in ASAP7 at 1.4 GHz with
 
 ![placed top](doc/images/rgd_top_placed.png)
 
-**This block is not signed off.** The table below gives each target against
-its latest measured figure and the run that made it.
+**This block is not signed off.** The tile has passed sign-off, but the top
+is only placed. The table below gives each target against its latest measured
+figure and the run that made it.
 
 ## Targets and results
 
-Figures come from the runs named beside them. Nothing has been routed yet, so
-every timing figure is from placement, with ideal clocks, at the slow corner
-with 5% derates and 21 ps of setup uncertainty.
+Figures come from the runs named beside them. The tile is routed and signed
+off. The top is placed, with ideal clocks, and not yet routed, so its timing
+figure comes from placement at the slow corner with 5% derates and 21 ps of
+setup uncertainty.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, func, slow corner | 714 ps, no negative slack | tile +14.6 ps, top -5.8 ps, at placement | `runs/tile_03_growth_at_placement.rst`, `runs/top_01_first_placement.rst` |
+| core clock, func | 714 ps, no negative slack at SS (setup) and SS and FF (hold) | tile routed: setup +11.3 ps at SS, hold +9.1 ps at FF; top placed: -5.8 ps | `runs/tile_04_routed.rst`, `runs/top_01_first_placement.rst` |
 | sustained round interval | at most 12 cycles | 12.00 at full load, 9.02 from a source that never idles | bench runs `workload` and `saturate` on the RTL |
 | tile cube latency | at most 96 cycles | 68 (`CUBE_LAT`) | bench run `workload` on the RTL |
-| tile size | estimate 36,000 cells | 21,854 after synthesis, 23,987 placed, 72.1 um square | `runs/tile_03_growth_at_placement.rst` and its rerun |
+| tile size | estimate 36,000 cells | 21,854 after synthesis, 26,361 routed, 72.1 um square | `runs/tile_04_routed.rst` |
 | top's own logic | estimate 25,000, ceiling 50,000 cells | 41,850 after synthesis, 53,909 placed | `runs/top_01_first_placement.rst` |
 | tile starting utilization | 64% | 64.0% | `make check LEVEL=rgd_tile` |
 | channels between tiles | at most 12 um | 9.98 to 10.03 um | `make check LEVEL=rgd_top` |
-| SLVT share | at most 32% of cells | 14.7% tile, 5.1% top, placed | `make check` at each level |
-| clock insertion and skew | 650 ps and 120 ps | not measured: no clock tree yet | |
+| SLVT share | at most 32% of cells | tile 20.0% routed, top 5.1% placed | `runs/tile_04_routed.rst`, `make check LEVEL=rgd_top` |
 | clock-gated flip-flops | at least 95% | 99.7% tile, 97.4% top, placed | `make check` at each level |
-| idle and quarter-load power | 15% and 40% of full load | not measured yet | |
-| static IR drop | 3% at 1.25 times full load | not measured yet | |
-| sign-off | SIGNOFF PASS at tile and top | not run: open items in `signoff/pending` | |
+| clock insertion and skew | 650 ps and 120 ps across the hierarchy | tile alone 184 ps and 14 ps at SS (its share is 300 ps and 50 ps); top tree not built | `runs/tile_04_routed.rst` |
+| static IR drop | 3% at 1.25 times full load (0.6% tile, 1.8% top at the workload) | tile 0.48% | `runs/tile_04_routed.rst` |
+| idle and quarter-load power | 15% and 40% of full load | not measured yet; tile at full load 7.0 mW (typical corner, sign-off) | `runs/tile_04_routed.rst` |
+| sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF PASS; top: not run | `runs/tile_04_routed.rst` |
 
 ## Layout of the repository
 
@@ -68,6 +70,8 @@ tools, their versions and the steps each runs are listed in `tools/README.rst`.
 | `make finish LEVEL=rgd_tile` | clock tree, routing, fill, parasitics and GDS |
 | `make views LEVEL=rgd_tile` | the tile's abstract LEF, slow, typical and fast Liberty and, once routed, its GDS |
 | `make image LEVEL=rgd_top` | picture of the placed design (`doc/images/` holds a copy) |
+| `make xcheck`, `make xcheck LEVEL=rgd_tile` | four-state reset check of the top's RTL or of a level's netlist |
+| `make scan-sim LEVEL=rgd_tile` | scan shift through every chain of the placed (or, with `SCAN_DEF`, routed) netlist |
 | `python3 -m model.rgd_model --selftest` | reference model self-test |
 | `python3 tests/gen_cases.py` | regenerates the bench case files |
 

@@ -58,3 +58,12 @@ Runs
      - not routed
      - not routed
      - 77,302 with macros (placed)
+   * - top_02_routed
+     - rgd_top
+     - detailed routing, fill, GDS
+     - -20.8 (sign-off slack check, SS)
+     - -0.48
+     - -120.7 (shift, SS)
+     - 472 tracks over the adjusted capacity
+     - 0
+     - not measured

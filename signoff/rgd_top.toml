@@ -52,3 +52,8 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
+
+[files]
+synth = "build/rgd_top/synthesis/rgd_top.v"
+def = "build/rgd_top/results/6_final.def"
+gds = "build/rgd_top/results/6_final.gds"

@@ -68,3 +68,14 @@ export SCAN_CHAINS = 8
 export SCAN_CLOCK_GATE_ENABLE = scan_en
 export SCAN_SYNCHRONIZERS = *sync_first*
 export POST_RESIZE_TCL = $(project_dir)/flow/common/place_repair.tcl
+
+# clock tree
+# Timing is repaired only once the port budgets follow the tree, as in the
+# tile, and SLVT buffers keep the insertion from the port to the tile pins
+# within the top's 280 ps share.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
+                      BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(project_dir)/flow/common/cts_repair.tcl
+export CONSTRAINTS_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10

@@ -17,13 +17,12 @@ figure and the run that made it.
 ## Targets and results
 
 Figures come from the runs named beside them. The tile is routed and signed
-off. The top is placed, with ideal clocks, and not yet routed, so its timing
-figure comes from placement at the slow corner with 5% derates and 21 ps of
-setup uncertainty.
+off. The top has been routed once, and only its slack and routing checks have
+been run, with the tile timed by its views.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, func | 714 ps, no negative slack at SS (setup) and SS and FF (hold) | tile routed: setup +11.3 ps at SS, hold +9.1 ps at FF; top placed: -5.8 ps | `runs/tile_04_routed.rst`, `runs/top_01_first_placement.rst` |
+| core clock, func | 714 ps, no negative slack at SS (setup) and SS and FF (hold) | tile routed: setup +11.3 ps at SS, hold +9.1 ps at FF; top routed: setup -20.8 ps at SS, shift hold -121 ps | `runs/tile_04_routed.rst`, `runs/top_02_routed.rst` |
 | sustained round interval | at most 12 cycles | 12.00 at full load, 9.02 from a source that never idles | bench runs `workload` and `saturate` on the RTL |
 | tile cube latency | at most 96 cycles | 68 (`CUBE_LAT`) | bench run `workload` on the RTL |
 | tile size | estimate 36,000 cells | 21,854 after synthesis, 26,361 routed, 72.1 um square | `runs/tile_04_routed.rst` |
@@ -35,7 +34,7 @@ setup uncertainty.
 | clock insertion and skew | 650 ps and 120 ps across the hierarchy | tile alone 184 ps and 14 ps at SS (its share is 300 ps and 50 ps); top tree not built | `runs/tile_04_routed.rst` |
 | static IR drop | 3% at 1.25 times full load (0.6% tile, 1.8% top at the workload) | tile 0.48% | `runs/tile_04_routed.rst` |
 | idle and quarter-load power | 15% and 40% of full load | not measured yet; tile at full load 7.0 mW (typical corner, sign-off) | `runs/tile_04_routed.rst` |
-| sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF PASS; top: not run | `runs/tile_04_routed.rst` |
+| sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF PASS; top: only slack (fails) and routing (passes) run | `runs/tile_04_routed.rst`, `runs/top_02_routed.rst` |
 
 ## Layout of the repository
 

@@ -61,3 +61,6 @@ $(call view_corner,SLOW_LIB_FILES,slow,VIEW_LEF=$(abspath $(views)/$(LEVEL).lef)
 $(call view_corner,TC_NLDM_LIB_FILES,typical,)
 $(call view_corner,FAST_LIB_FILES,fast,)
 endef
+
+# equivalence of the last netlist with the RTL
+include tools/eqcheck.mk

@@ -12,7 +12,7 @@ netlist := $(synthesis)/$(LEVEL).v
 
 # The CI target runs every level in sub-makes of its own, so it reads no
 # level's settings here: they are exported and would reach those sub-makes.
-ifneq ($(filter-out ci test help,$(or $(MAKECMDGOALS),help)),)
+ifneq ($(filter-out ci test help signoff,$(or $(MAKECMDGOALS),help)),)
 include $(config)
 endif
 include tools/tools.mk
@@ -57,7 +57,10 @@ help:
 	@echo "make early     LEVEL=name   early sign-off on the placed DEF"
 	@echo "make views     LEVEL=name   abstract LEF, Liberty and GDS of a partition"
 	@echo "make image     LEVEL=name   picture of the placed design"
+	@echo "make equivalence LEVEL=name routed netlist against the RTL"
 	@echo "make clean     LEVEL=name   remove build/name"
+	@echo "make ci                     the checks that CI runs"
+	@echo "make signoff                every level to GDS, sign-off and own scripts"
 	@echo "levels: $(notdir $(patsubst %/config.mk,%,$(wildcard flow/*/config.mk)))"
 
 synth: $(results)/1_synth.odb
@@ -152,6 +155,12 @@ test: ci
 ci:
 	python3 flow/ci_steps.py
 
+# every level from a clean checkout to GDS, the sign-off command on each, and
+# the project's own scripts
+.PHONY: signoff
+signoff:
+	python3 flow/ci_steps.py --signoff
+
 # reset and scan simulations
 include tools/poppy.mk
 
@@ -160,6 +169,7 @@ include tools/poppy.mk
 sim := $(build)/sim
 rtl_files := $(sort $(wildcard rtl/common/*.sv rtl/tile/*.sv rtl/top/*.sv))
 ram_models := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv
+rtl_cell_models := tb/models/ICGx1_ASAP7_75t_R.sv tb/models/DLLx1_ASAP7_75t_R.sv
 kit_models := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v) \
 	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
 cell_models := $(foreach vt,R L SL,build/sim/cells/asap7_$(vt).v)
@@ -181,7 +191,7 @@ xcheck: $(cell_models) $(xcheck_models_$(LEVEL)) $(netlist) $(xcheck_bench)
 	$(if $(xcheck_bench),,$(error no reset check bench for $(LEVEL)))
 	$(call simulate_netlist,$(sim)/xcheck,$(basename $(notdir $(xcheck_bench))),$^,,,XCHECK)
 else
-xcheck: $(rtl_files) tb/models/ICGx1_ASAP7_75t_R.sv $(ram_models) $(xcheck_bench_rgd_top)
+xcheck: $(rtl_files) $(rtl_cell_models) $(ram_models) $(xcheck_bench_rgd_top)
 	$(call simulate,build/sim/xcheck_rtl,reset_xcheck_tb,$^,,,XCHECK)
 endif
 
@@ -197,6 +207,10 @@ $(scan_netlist): $(SCAN_DEF) tests/def_netlist.tcl
 		NETLIST_DEF=$(abspath $<) NETLIST_FILE=$(abspath $@) \
 		openroad -no_init -no_splash -exit tests/def_netlist.tcl > $@.log 2>&1 || (tail -20 $@.log; false)
 
+# At the top every chain also runs through all eight chains of one tile,
+# and the lockup latches add no shift cycle.
+scan_through_rgd_top = $$(wc -l < $(abspath build/rgd_tile/results/scan_chains.txt))
+
 scan-sim: $(cell_models) $(scan_models_$(LEVEL)) $(scan_netlist) tests/scan_shift_tb.sv $(results)/scan_chains.txt
 	$(call simulate_netlist,$(sim)/scan,scan_shift_tb,$(filter-out %.txt,$^),SCAN_DUT=$(DESIGN_NAME) $(scan_defines_$(LEVEL)),\
-		$$(awk '{count[$$1]++} END {for (chain in count) printf "+chain%d_length=%d ", chain, count[chain]}' $(abspath $(results)/scan_chains.txt)),SCAN)
+		$$(awk -v through=$(or $(scan_through_$(LEVEL)),0) '$$2 !~ /^scan_lockup/ {count[$$1]++} END {for (chain in count) printf "+chain%d_length=%d ", chain, count[chain] + through}' $(abspath $(results)/scan_chains.txt)),SCAN)

@@ -20,6 +20,7 @@
   "bench": {
     "top": "rgd_tb",
     "files": [
+      "rtl/common/rgd_lockup.sv",
       "rtl/common/rgd_reset_sync.sv",
       "rtl/common/rgd_sync.sv",
       "rtl/common/sram_256x128.sv",

@@ -131,7 +131,7 @@ Top ports
      - in, out
      - 8
      - clk
-     - scan chains, stitched in the layout
+     - scan chains, chain ``k`` through the eight chains of tile ``k``
 
 Both streams transfer a beat in each cycle in which valid and ready are high.
 Once valid is high it stays high, with data, slot and last unchanged, until the
@@ -208,8 +208,9 @@ Registers
      - ``CUBE_LAT``
      - RO
      - 0
-     - bits 7:0 the longest tile cube since reset, from ``start`` to the last
-       result word, in cycles
+     - bits 7:0 the longest tile cube since reset, in cycles from ``start`` to
+       the cycle in which the top takes the last result word from its result
+       slice
    * - 0x040
      - ``TEST_CTRL``
      - WO

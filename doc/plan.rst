@@ -330,6 +330,23 @@ All eight tiles start on the same window in the same cycle, once each has its
 back buffer loaded and has finished its previous cube. The radius is taken
 from the configuration register at the start and holds for the cube.
 
+Result path
+~~~~~~~~~~~
+
+Each tile hands its result words to a register slice (``result_slice``,
+instances ``u_result_slice_0`` to ``u_result_slice_7``) that is placed beside
+it, and collect takes the words from the slices. A slice is a two-entry skid
+buffer. Its ``res_ready`` to the tile and its valid, word and index toward
+collect come straight from registers. A tile's output arrives late in the cycle
+and must cross the block from a corner tile, so no path may run from it through
+collect's logic to a register in the same cycle. A slice takes a word in every
+cycle in which it has room, so a tile can hand over consecutive words while
+collect serves the other tiles, and its ready is low only while both entries
+are full. A word can reach collect one cycle
+after the tile shows it. The slices are clocked and reset with collect, whose
+stage gate is open from ``start`` until the window has gone to the coarse
+stage, and a tile has no result word outside that time.
+
 Memories
 --------
 
@@ -431,6 +448,40 @@ inside the tile, and 70 ps of margin. The skew is shared as 50 ps inside a tile,
 30 ps between tile pins and 40 ps between the top's registers and the tiles'
 mean.
 
+Scan chains
+~~~~~~~~~~~
+
+Top chain ``k`` enters at ``scan_in[k]``, passes the eight chains of tile ``k``
+(``u_tile_k``) in order 0 to 7, then the top's own flip-flops, and leaves at
+``scan_out[k]``. A lockup latch stands before the first tile chain, between
+consecutive tile chains and after the last. It is the kit's DLLx1 cell behind
+the wrapper ``rgd_lockup``, transparent while its clock is low, and it is
+clocked by the ungated ``clk`` that the tiles receive. A bit launched at a
+rising edge therefore passes the latch only at the next falling edge, which
+gives every entry into and exit from a tile chain half a shift period of hold
+margin against the skew between a tile's clock tree and the top's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - latch
+     - input
+     - output
+   * - ``u_lockup_k_0``
+     - ``scan_in[k]``
+     - ``u_tile_k`` ``scan_in[0]``
+   * - ``u_lockup_k_j``, j = 1 to 7
+     - ``u_tile_k`` ``scan_out[j-1]``
+     - ``u_tile_k`` ``scan_in[j]``
+   * - ``u_lockup_k_8``
+     - ``u_tile_k`` ``scan_out[7]``
+     - ``scan_out[k]``
+
+The RTL holds the latches and the connections through the tiles. A tile's
+chains are stitched in its layout, so in the RTL its ``scan_out`` is 0 and so is
+the top's. The layout of the top inserts the top's own flip-flops between
+``u_lockup_k_8`` and ``scan_out[k]``.
+
 Size
 ----
 
@@ -440,11 +491,12 @@ element of the match array needs about 40 cells and four flip-flops, because
 edges, carry and leftover bits are kept per site column rather than per site.
 ``L`` = 8 is the largest accepted cube edge and the nearest to the estimate, so
 the block is built at 8 and the planned tile size is corrected to 23,000 cells.
-The top's own logic gives about 42,500 cells against the estimate of 25,000.
-It holds about 11,000 registers: the 512-bit event and round registers of the
+The top's own logic gives about 44,400 cells against the estimate of 25,000.
+It holds about 12,500 registers: the 512-bit event and round registers of the
 loader, the 1,024-bit edge and frame buffers of the frame stage and the output,
-the level 1 map of the coarse stage, the skid buffer and the request chain. The
-planned top size is corrected to 42,500 cells, within the ceiling of 50,000.
+the level 1 map of the coarse stage, the skid buffer, the request chain and the
+eight result slices of 137 flip-flops each. The planned top size is corrected
+to 44,400 cells, within the ceiling of 50,000.
 
 Floorplan
 ---------

@@ -45,9 +45,6 @@ module rgd_top #(
     rgd_top_cube_edge_must_be_6_or_8 u_unsupported_cube_edge ();
   end
 
-  // chains are stitched in the layout
-  assign scan_out = 8'd0;
-
   // clocks and resets
   logic                  clk_always;
   logic                  clk_input;
@@ -146,6 +143,10 @@ module rgd_top #(
   logic                  tile_start;
   logic [2:0]            tile_radius;
   logic [7:0]            tile_done;
+  logic [7:0]            tile_res_valid;
+  logic [7:0]            tile_res_ready;
+  logic [7:0][63:0]      tile_res_data;
+  logic [7:0][2:0]       tile_res_index;
   logic [7:0]            res_valid;
   logic [7:0]            res_ready;
   logic [7:0][63:0]      res_data;
@@ -168,6 +169,7 @@ module rgd_top #(
   logic [7:0]            face_s_i_valid;
   logic [7:0][1:0]       face_s_i_kind;
   logic [7:0][63:0]      face_s_i_data;
+  logic [7:0][7:0]       tile_scan_in;
   logic [7:0][7:0]       tile_scan_out;
 
   // window record
@@ -1046,10 +1048,10 @@ module rgd_top #(
     .ld_last        (ld_last),
     .start          (tile_start),
     .done           (tile_done[0]),
-    .res_valid      (res_valid[0]),
-    .res_ready      (res_ready[0]),
-    .res_data       (res_data[0]),
-    .res_index      (res_index[0]),
+    .res_valid      (tile_res_valid[0]),
+    .res_ready      (tile_res_ready[0]),
+    .res_data       (tile_res_data[0]),
+    .res_index      (tile_res_index[0]),
     .face_e_o_valid (face_e_o_valid[0]),
     .face_e_o_kind  (face_e_o_kind[0]),
     .face_e_o_data  (face_e_o_data[0]),
@@ -1070,7 +1072,7 @@ module rgd_top #(
     .face_s_i_data  (face_s_i_data[0]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (8'd0),
+    .scan_in        (tile_scan_in[0]),
     .scan_out       (tile_scan_out[0])
   );
 
@@ -1086,10 +1088,10 @@ module rgd_top #(
     .ld_last        (ld_last),
     .start          (tile_start),
     .done           (tile_done[1]),
-    .res_valid      (res_valid[1]),
-    .res_ready      (res_ready[1]),
-    .res_data       (res_data[1]),
-    .res_index      (res_index[1]),
+    .res_valid      (tile_res_valid[1]),
+    .res_ready      (tile_res_ready[1]),
+    .res_data       (tile_res_data[1]),
+    .res_index      (tile_res_index[1]),
     .face_e_o_valid (face_e_o_valid[1]),
     .face_e_o_kind  (face_e_o_kind[1]),
     .face_e_o_data  (face_e_o_data[1]),
@@ -1110,7 +1112,7 @@ module rgd_top #(
     .face_s_i_data  (face_s_i_data[1]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (8'd0),
+    .scan_in        (tile_scan_in[1]),
     .scan_out       (tile_scan_out[1])
   );
 
@@ -1126,10 +1128,10 @@ module rgd_top #(
     .ld_last        (ld_last),
     .start          (tile_start),
     .done           (tile_done[2]),
-    .res_valid      (res_valid[2]),
-    .res_ready      (res_ready[2]),
-    .res_data       (res_data[2]),
-    .res_index      (res_index[2]),
+    .res_valid      (tile_res_valid[2]),
+    .res_ready      (tile_res_ready[2]),
+    .res_data       (tile_res_data[2]),
+    .res_index      (tile_res_index[2]),
     .face_e_o_valid (face_e_o_valid[2]),
     .face_e_o_kind  (face_e_o_kind[2]),
     .face_e_o_data  (face_e_o_data[2]),
@@ -1150,7 +1152,7 @@ module rgd_top #(
     .face_s_i_data  (face_s_i_data[2]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (8'd0),
+    .scan_in        (tile_scan_in[2]),
     .scan_out       (tile_scan_out[2])
   );
 
@@ -1166,10 +1168,10 @@ module rgd_top #(
     .ld_last        (ld_last),
     .start          (tile_start),
     .done           (tile_done[3]),
-    .res_valid      (res_valid[3]),
-    .res_ready      (res_ready[3]),
-    .res_data       (res_data[3]),
-    .res_index      (res_index[3]),
+    .res_valid      (tile_res_valid[3]),
+    .res_ready      (tile_res_ready[3]),
+    .res_data       (tile_res_data[3]),
+    .res_index      (tile_res_index[3]),
     .face_e_o_valid (face_e_o_valid[3]),
     .face_e_o_kind  (face_e_o_kind[3]),
     .face_e_o_data  (face_e_o_data[3]),
@@ -1190,7 +1192,7 @@ module rgd_top #(
     .face_s_i_data  (face_s_i_data[3]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (8'd0),
+    .scan_in        (tile_scan_in[3]),
     .scan_out       (tile_scan_out[3])
   );
 
@@ -1206,10 +1208,10 @@ module rgd_top #(
     .ld_last        (ld_last),
     .start          (tile_start),
     .done           (tile_done[4]),
-    .res_valid      (res_valid[4]),
-    .res_ready      (res_ready[4]),
-    .res_data       (res_data[4]),
-    .res_index      (res_index[4]),
+    .res_valid      (tile_res_valid[4]),
+    .res_ready      (tile_res_ready[4]),
+    .res_data       (tile_res_data[4]),
+    .res_index      (tile_res_index[4]),
     .face_e_o_valid (face_e_o_valid[4]),
     .face_e_o_kind  (face_e_o_kind[4]),
     .face_e_o_data  (face_e_o_data[4]),
@@ -1230,7 +1232,7 @@ module rgd_top #(
     .face_s_i_data  (face_s_i_data[4]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (8'd0),
+    .scan_in        (tile_scan_in[4]),
     .scan_out       (tile_scan_out[4])
   );
 
@@ -1246,10 +1248,10 @@ module rgd_top #(
     .ld_last        (ld_last),
     .start          (tile_start),
     .done           (tile_done[5]),
-    .res_valid      (res_valid[5]),
-    .res_ready      (res_ready[5]),
-    .res_data       (res_data[5]),
-    .res_index      (res_index[5]),
+    .res_valid      (tile_res_valid[5]),
+    .res_ready      (tile_res_ready[5]),
+    .res_data       (tile_res_data[5]),
+    .res_index      (tile_res_index[5]),
     .face_e_o_valid (face_e_o_valid[5]),
     .face_e_o_kind  (face_e_o_kind[5]),
     .face_e_o_data  (face_e_o_data[5]),
@@ -1270,7 +1272,7 @@ module rgd_top #(
     .face_s_i_data  (face_s_i_data[5]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (8'd0),
+    .scan_in        (tile_scan_in[5]),
     .scan_out       (tile_scan_out[5])
   );
 
@@ -1286,10 +1288,10 @@ module rgd_top #(
     .ld_last        (ld_last),
     .start          (tile_start),
     .done           (tile_done[6]),
-    .res_valid      (res_valid[6]),
-    .res_ready      (res_ready[6]),
-    .res_data       (res_data[6]),
-    .res_index      (res_index[6]),
+    .res_valid      (tile_res_valid[6]),
+    .res_ready      (tile_res_ready[6]),
+    .res_data       (tile_res_data[6]),
+    .res_index      (tile_res_index[6]),
     .face_e_o_valid (face_e_o_valid[6]),
     .face_e_o_kind  (face_e_o_kind[6]),
     .face_e_o_data  (face_e_o_data[6]),
@@ -1310,7 +1312,7 @@ module rgd_top #(
     .face_s_i_data  (face_s_i_data[6]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (8'd0),
+    .scan_in        (tile_scan_in[6]),
     .scan_out       (tile_scan_out[6])
   );
 
@@ -1326,10 +1328,10 @@ module rgd_top #(
     .ld_last        (ld_last),
     .start          (tile_start),
     .done           (tile_done[7]),
-    .res_valid      (res_valid[7]),
-    .res_ready      (res_ready[7]),
-    .res_data       (res_data[7]),
-    .res_index      (res_index[7]),
+    .res_valid      (tile_res_valid[7]),
+    .res_ready      (tile_res_ready[7]),
+    .res_data       (tile_res_data[7]),
+    .res_index      (tile_res_index[7]),
     .face_e_o_valid (face_e_o_valid[7]),
     .face_e_o_kind  (face_e_o_kind[7]),
     .face_e_o_data  (face_e_o_data[7]),
@@ -1350,9 +1352,196 @@ module rgd_top #(
     .face_s_i_data  (face_s_i_data[7]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (8'd0),
+    .scan_in        (tile_scan_in[7]),
     .scan_out       (tile_scan_out[7])
   );
+
+  // Result words are registered beside each tile, because the path from
+  // a corner tile through collect to its ready register misses the clock.
+  result_slice u_result_slice_0 (
+    .clk        (clk_collect),
+    .rst        (reset_collect),
+    .tile_valid (tile_res_valid[0]),
+    .tile_ready (tile_res_ready[0]),
+    .tile_data  (tile_res_data[0]),
+    .tile_index (tile_res_index[0]),
+    .res_valid  (res_valid[0]),
+    .res_ready  (res_ready[0]),
+    .res_data   (res_data[0]),
+    .res_index  (res_index[0])
+  );
+
+  result_slice u_result_slice_1 (
+    .clk        (clk_collect),
+    .rst        (reset_collect),
+    .tile_valid (tile_res_valid[1]),
+    .tile_ready (tile_res_ready[1]),
+    .tile_data  (tile_res_data[1]),
+    .tile_index (tile_res_index[1]),
+    .res_valid  (res_valid[1]),
+    .res_ready  (res_ready[1]),
+    .res_data   (res_data[1]),
+    .res_index  (res_index[1])
+  );
+
+  result_slice u_result_slice_2 (
+    .clk        (clk_collect),
+    .rst        (reset_collect),
+    .tile_valid (tile_res_valid[2]),
+    .tile_ready (tile_res_ready[2]),
+    .tile_data  (tile_res_data[2]),
+    .tile_index (tile_res_index[2]),
+    .res_valid  (res_valid[2]),
+    .res_ready  (res_ready[2]),
+    .res_data   (res_data[2]),
+    .res_index  (res_index[2])
+  );
+
+  result_slice u_result_slice_3 (
+    .clk        (clk_collect),
+    .rst        (reset_collect),
+    .tile_valid (tile_res_valid[3]),
+    .tile_ready (tile_res_ready[3]),
+    .tile_data  (tile_res_data[3]),
+    .tile_index (tile_res_index[3]),
+    .res_valid  (res_valid[3]),
+    .res_ready  (res_ready[3]),
+    .res_data   (res_data[3]),
+    .res_index  (res_index[3])
+  );
+
+  result_slice u_result_slice_4 (
+    .clk        (clk_collect),
+    .rst        (reset_collect),
+    .tile_valid (tile_res_valid[4]),
+    .tile_ready (tile_res_ready[4]),
+    .tile_data  (tile_res_data[4]),
+    .tile_index (tile_res_index[4]),
+    .res_valid  (res_valid[4]),
+    .res_ready  (res_ready[4]),
+    .res_data   (res_data[4]),
+    .res_index  (res_index[4])
+  );
+
+  result_slice u_result_slice_5 (
+    .clk        (clk_collect),
+    .rst        (reset_collect),
+    .tile_valid (tile_res_valid[5]),
+    .tile_ready (tile_res_ready[5]),
+    .tile_data  (tile_res_data[5]),
+    .tile_index (tile_res_index[5]),
+    .res_valid  (res_valid[5]),
+    .res_ready  (res_ready[5]),
+    .res_data   (res_data[5]),
+    .res_index  (res_index[5])
+  );
+
+  result_slice u_result_slice_6 (
+    .clk        (clk_collect),
+    .rst        (reset_collect),
+    .tile_valid (tile_res_valid[6]),
+    .tile_ready (tile_res_ready[6]),
+    .tile_data  (tile_res_data[6]),
+    .tile_index (tile_res_index[6]),
+    .res_valid  (res_valid[6]),
+    .res_ready  (res_ready[6]),
+    .res_data   (res_data[6]),
+    .res_index  (res_index[6])
+  );
+
+  result_slice u_result_slice_7 (
+    .clk        (clk_collect),
+    .rst        (reset_collect),
+    .tile_valid (tile_res_valid[7]),
+    .tile_ready (tile_res_ready[7]),
+    .tile_data  (tile_res_data[7]),
+    .tile_index (tile_res_index[7]),
+    .res_valid  (res_valid[7]),
+    .res_ready  (res_ready[7]),
+    .res_data   (res_data[7]),
+    .res_index  (res_index[7])
+  );
+
+  // scan chains through the tiles
+  rgd_lockup u_lockup_0_0 (.clk (clk), .d (scan_in[0]), .q (tile_scan_in[0][0]));
+  rgd_lockup u_lockup_0_1 (.clk (clk), .d (tile_scan_out[0][0]), .q (tile_scan_in[0][1]));
+  rgd_lockup u_lockup_0_2 (.clk (clk), .d (tile_scan_out[0][1]), .q (tile_scan_in[0][2]));
+  rgd_lockup u_lockup_0_3 (.clk (clk), .d (tile_scan_out[0][2]), .q (tile_scan_in[0][3]));
+  rgd_lockup u_lockup_0_4 (.clk (clk), .d (tile_scan_out[0][3]), .q (tile_scan_in[0][4]));
+  rgd_lockup u_lockup_0_5 (.clk (clk), .d (tile_scan_out[0][4]), .q (tile_scan_in[0][5]));
+  rgd_lockup u_lockup_0_6 (.clk (clk), .d (tile_scan_out[0][5]), .q (tile_scan_in[0][6]));
+  rgd_lockup u_lockup_0_7 (.clk (clk), .d (tile_scan_out[0][6]), .q (tile_scan_in[0][7]));
+  rgd_lockup u_lockup_0_8 (.clk (clk), .d (tile_scan_out[0][7]), .q (scan_out[0]));
+
+  rgd_lockup u_lockup_1_0 (.clk (clk), .d (scan_in[1]), .q (tile_scan_in[1][0]));
+  rgd_lockup u_lockup_1_1 (.clk (clk), .d (tile_scan_out[1][0]), .q (tile_scan_in[1][1]));
+  rgd_lockup u_lockup_1_2 (.clk (clk), .d (tile_scan_out[1][1]), .q (tile_scan_in[1][2]));
+  rgd_lockup u_lockup_1_3 (.clk (clk), .d (tile_scan_out[1][2]), .q (tile_scan_in[1][3]));
+  rgd_lockup u_lockup_1_4 (.clk (clk), .d (tile_scan_out[1][3]), .q (tile_scan_in[1][4]));
+  rgd_lockup u_lockup_1_5 (.clk (clk), .d (tile_scan_out[1][4]), .q (tile_scan_in[1][5]));
+  rgd_lockup u_lockup_1_6 (.clk (clk), .d (tile_scan_out[1][5]), .q (tile_scan_in[1][6]));
+  rgd_lockup u_lockup_1_7 (.clk (clk), .d (tile_scan_out[1][6]), .q (tile_scan_in[1][7]));
+  rgd_lockup u_lockup_1_8 (.clk (clk), .d (tile_scan_out[1][7]), .q (scan_out[1]));
+
+  rgd_lockup u_lockup_2_0 (.clk (clk), .d (scan_in[2]), .q (tile_scan_in[2][0]));
+  rgd_lockup u_lockup_2_1 (.clk (clk), .d (tile_scan_out[2][0]), .q (tile_scan_in[2][1]));
+  rgd_lockup u_lockup_2_2 (.clk (clk), .d (tile_scan_out[2][1]), .q (tile_scan_in[2][2]));
+  rgd_lockup u_lockup_2_3 (.clk (clk), .d (tile_scan_out[2][2]), .q (tile_scan_in[2][3]));
+  rgd_lockup u_lockup_2_4 (.clk (clk), .d (tile_scan_out[2][3]), .q (tile_scan_in[2][4]));
+  rgd_lockup u_lockup_2_5 (.clk (clk), .d (tile_scan_out[2][4]), .q (tile_scan_in[2][5]));
+  rgd_lockup u_lockup_2_6 (.clk (clk), .d (tile_scan_out[2][5]), .q (tile_scan_in[2][6]));
+  rgd_lockup u_lockup_2_7 (.clk (clk), .d (tile_scan_out[2][6]), .q (tile_scan_in[2][7]));
+  rgd_lockup u_lockup_2_8 (.clk (clk), .d (tile_scan_out[2][7]), .q (scan_out[2]));
+
+  rgd_lockup u_lockup_3_0 (.clk (clk), .d (scan_in[3]), .q (tile_scan_in[3][0]));
+  rgd_lockup u_lockup_3_1 (.clk (clk), .d (tile_scan_out[3][0]), .q (tile_scan_in[3][1]));
+  rgd_lockup u_lockup_3_2 (.clk (clk), .d (tile_scan_out[3][1]), .q (tile_scan_in[3][2]));
+  rgd_lockup u_lockup_3_3 (.clk (clk), .d (tile_scan_out[3][2]), .q (tile_scan_in[3][3]));
+  rgd_lockup u_lockup_3_4 (.clk (clk), .d (tile_scan_out[3][3]), .q (tile_scan_in[3][4]));
+  rgd_lockup u_lockup_3_5 (.clk (clk), .d (tile_scan_out[3][4]), .q (tile_scan_in[3][5]));
+  rgd_lockup u_lockup_3_6 (.clk (clk), .d (tile_scan_out[3][5]), .q (tile_scan_in[3][6]));
+  rgd_lockup u_lockup_3_7 (.clk (clk), .d (tile_scan_out[3][6]), .q (tile_scan_in[3][7]));
+  rgd_lockup u_lockup_3_8 (.clk (clk), .d (tile_scan_out[3][7]), .q (scan_out[3]));
+
+  rgd_lockup u_lockup_4_0 (.clk (clk), .d (scan_in[4]), .q (tile_scan_in[4][0]));
+  rgd_lockup u_lockup_4_1 (.clk (clk), .d (tile_scan_out[4][0]), .q (tile_scan_in[4][1]));
+  rgd_lockup u_lockup_4_2 (.clk (clk), .d (tile_scan_out[4][1]), .q (tile_scan_in[4][2]));
+  rgd_lockup u_lockup_4_3 (.clk (clk), .d (tile_scan_out[4][2]), .q (tile_scan_in[4][3]));
+  rgd_lockup u_lockup_4_4 (.clk (clk), .d (tile_scan_out[4][3]), .q (tile_scan_in[4][4]));
+  rgd_lockup u_lockup_4_5 (.clk (clk), .d (tile_scan_out[4][4]), .q (tile_scan_in[4][5]));
+  rgd_lockup u_lockup_4_6 (.clk (clk), .d (tile_scan_out[4][5]), .q (tile_scan_in[4][6]));
+  rgd_lockup u_lockup_4_7 (.clk (clk), .d (tile_scan_out[4][6]), .q (tile_scan_in[4][7]));
+  rgd_lockup u_lockup_4_8 (.clk (clk), .d (tile_scan_out[4][7]), .q (scan_out[4]));
+
+  rgd_lockup u_lockup_5_0 (.clk (clk), .d (scan_in[5]), .q (tile_scan_in[5][0]));
+  rgd_lockup u_lockup_5_1 (.clk (clk), .d (tile_scan_out[5][0]), .q (tile_scan_in[5][1]));
+  rgd_lockup u_lockup_5_2 (.clk (clk), .d (tile_scan_out[5][1]), .q (tile_scan_in[5][2]));
+  rgd_lockup u_lockup_5_3 (.clk (clk), .d (tile_scan_out[5][2]), .q (tile_scan_in[5][3]));
+  rgd_lockup u_lockup_5_4 (.clk (clk), .d (tile_scan_out[5][3]), .q (tile_scan_in[5][4]));
+  rgd_lockup u_lockup_5_5 (.clk (clk), .d (tile_scan_out[5][4]), .q (tile_scan_in[5][5]));
+  rgd_lockup u_lockup_5_6 (.clk (clk), .d (tile_scan_out[5][5]), .q (tile_scan_in[5][6]));
+  rgd_lockup u_lockup_5_7 (.clk (clk), .d (tile_scan_out[5][6]), .q (tile_scan_in[5][7]));
+  rgd_lockup u_lockup_5_8 (.clk (clk), .d (tile_scan_out[5][7]), .q (scan_out[5]));
+
+  rgd_lockup u_lockup_6_0 (.clk (clk), .d (scan_in[6]), .q (tile_scan_in[6][0]));
+  rgd_lockup u_lockup_6_1 (.clk (clk), .d (tile_scan_out[6][0]), .q (tile_scan_in[6][1]));
+  rgd_lockup u_lockup_6_2 (.clk (clk), .d (tile_scan_out[6][1]), .q (tile_scan_in[6][2]));
+  rgd_lockup u_lockup_6_3 (.clk (clk), .d (tile_scan_out[6][2]), .q (tile_scan_in[6][3]));
+  rgd_lockup u_lockup_6_4 (.clk (clk), .d (tile_scan_out[6][3]), .q (tile_scan_in[6][4]));
+  rgd_lockup u_lockup_6_5 (.clk (clk), .d (tile_scan_out[6][4]), .q (tile_scan_in[6][5]));
+  rgd_lockup u_lockup_6_6 (.clk (clk), .d (tile_scan_out[6][5]), .q (tile_scan_in[6][6]));
+  rgd_lockup u_lockup_6_7 (.clk (clk), .d (tile_scan_out[6][6]), .q (tile_scan_in[6][7]));
+  rgd_lockup u_lockup_6_8 (.clk (clk), .d (tile_scan_out[6][7]), .q (scan_out[6]));
+
+  rgd_lockup u_lockup_7_0 (.clk (clk), .d (scan_in[7]), .q (tile_scan_in[7][0]));
+  rgd_lockup u_lockup_7_1 (.clk (clk), .d (tile_scan_out[7][0]), .q (tile_scan_in[7][1]));
+  rgd_lockup u_lockup_7_2 (.clk (clk), .d (tile_scan_out[7][1]), .q (tile_scan_in[7][2]));
+  rgd_lockup u_lockup_7_3 (.clk (clk), .d (tile_scan_out[7][2]), .q (tile_scan_in[7][3]));
+  rgd_lockup u_lockup_7_4 (.clk (clk), .d (tile_scan_out[7][3]), .q (tile_scan_in[7][4]));
+  rgd_lockup u_lockup_7_5 (.clk (clk), .d (tile_scan_out[7][4]), .q (tile_scan_in[7][5]));
+  rgd_lockup u_lockup_7_6 (.clk (clk), .d (tile_scan_out[7][5]), .q (tile_scan_in[7][6]));
+  rgd_lockup u_lockup_7_7 (.clk (clk), .d (tile_scan_out[7][6]), .q (tile_scan_in[7][7]));
+  rgd_lockup u_lockup_7_8 (.clk (clk), .d (tile_scan_out[7][7]), .q (scan_out[7]));
 
   // window record
   collect u_collect (

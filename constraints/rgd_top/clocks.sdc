@@ -1,5 +1,5 @@
 # core clock
-set clk_period [dict get {func 714 mbist 714 shift 10000} $mode]
+set clk_period [dict get {func 714 mbist 714 shift 10000 layout 714} $mode]
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 21 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]

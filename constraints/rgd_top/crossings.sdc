@@ -19,9 +19,13 @@ set_max_delay 714 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks 
 set_max_delay 714 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 
 # A synchronizer's first stage samples at any time by design, so it has no
-# hold check against the other clock.
-set_false_path -hold -from [get_clocks pclk] -to $core_sync_inputs
-set_false_path -hold -from [get_clocks clk] -to $apb_sync_inputs
+# hold check against the other clock. The layout's view keeps that check,
+# because in shift mode the two clocks are one tester clock and these paths
+# are timed there, so the layout repairs their hold as well.
+if {$mode ne "layout"} {
+  set_false_path -hold -from [get_clocks pclk] -to $core_sync_inputs
+  set_false_path -hold -from [get_clocks clk] -to $apb_sync_inputs
+}
 
 # The resets are asynchronous inputs that only their own synchronizers read,
 # bounded to the period of the clock behind each.

@@ -1,4 +1,4 @@
-set mode func
+set mode layout
 set constraints [file dirname [info script]]
 source $constraints/clocks.sdc
 
@@ -14,6 +14,6 @@ source $constraints/crossings.sdc
 # The scan enable switches only in shift mode, whose period is 10 ns, and every
 # sign-off mode holds it constant, so its setup gets the shift period here. At
 # 714 ps it would be timed into the test enables of the clock gates and the
-# tiles' scan enables across the whole block. Hold stays on the launch edge.
-set_multicycle_path -setup 14 -from [get_ports scan_en]
-set_multicycle_path -hold 13 -from [get_ports scan_en]
+# tiles' scan enables across the whole block, and into the APB flops under
+# the crossing bound. Hold stays on the launch edge.
+set_max_delay 10000 -from [get_ports scan_en]

@@ -1,5 +1,9 @@
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing views are written without a driving cell, which the
+# timing model would otherwise count into every arc.
+if {![info exists timing_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -7,8 +11,8 @@ set core_outside [at_mean_arrival clk]
 set apb_outside [at_mean_arrival pclk]
 
 # In shift mode every port has half of the 10 ns tester period outside.
-set syndrome_budget [dict get {func 320 mbist 320 shift 5000} $mode]
-set correction_budget [dict get {func 285 mbist 285 shift 5000} $mode]
+set syndrome_budget [dict get {func 320 mbist 320 shift 5000 layout 320} $mode]
+set correction_budget [dict get {func 285 mbist 285 shift 5000 layout 285} $mode]
 set scan_budget [expr {$clk_period / 2}]
 
 # syndrome stream
@@ -43,3 +47,14 @@ set_input_delay {*}$core_outside -max $scan_budget [get_ports {scan_en scan_mode
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_mode scan_in*}]
 set_output_delay {*}$core_outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+
+# Outside shift mode scan_in reaches only the lockup latches in front of the
+# tiles and, through them, the tiles' first scan flops, whose scan enable is
+# low, so no register takes it. Its setup is not timed there, because the
+# tiles' scan_in setup of about 90 ps after a half-period budget cannot close
+# at 714 ps and would only draw repair. Hold stays timed. The tile's own
+# equivalence proof, with the scan enable low, shows that its outputs do not
+# depend on scan_in.
+if {$mode ne "shift"} {
+  set_false_path -setup -from [get_ports scan_in*]
+}

@@ -3,7 +3,6 @@ import sys
 import time
 from pathlib import Path
 
-LOGS = Path("build/ci")
 
 STEPS = [
     ("model self-test", ["python3", "-m", "model.rgd_model", "--selftest"]),
@@ -28,14 +27,39 @@ STEPS = [
     ("top early sign-off", ["signoff", "run", "signoff/rgd_top.toml", "--early", "build/rgd_top/placed.def",
                             "--out", "build/ci/rgd_top_early"]),
     ("top scan shift, placed", ["make", "scan-sim", "LEVEL=rgd_top"]),
+    ("tile equivalence, routed", ["make", "equivalence", "LEVEL=rgd_tile"]),
+    ("top routing and GDS", ["make", "finish", "LEVEL=rgd_top"]),
+    ("top routed layout and timing", ["signoff", "run", "signoff/rgd_top.toml", "--only",
+                                      "routing,antenna,slack", "--out", "build/ci/rgd_top_routed"]),
+    ("top scan shift, routed", ["make", "scan-sim", "LEVEL=rgd_top", "SCAN_DEF=build/rgd_top/results/6_final.def"]),
+    ("top equivalence, routed", ["make", "equivalence", "LEVEL=rgd_top"]),
+]
+
+# Every level from a clean checkout to GDS, the whole sign-off of each, and
+# the project's own scripts. Each step runs even when an earlier one fails.
+SIGNOFF_STEPS = [
+    ("tile routing and GDS", ["make", "finish", "LEVEL=rgd_tile"]),
+    ("tile views", ["make", "views", "LEVEL=rgd_tile"]),
+    ("tile sign-off", ["signoff", "run", "signoff/rgd_tile.toml", "--out", "build/signoff/rgd_tile"]),
+    ("tile layout check", ["make", "check", "LEVEL=rgd_tile"]),
+    ("tile reset check, netlist", ["make", "xcheck", "LEVEL=rgd_tile"]),
+    ("tile scan shift, routed", ["make", "scan-sim", "LEVEL=rgd_tile", "SCAN_DEF=build/rgd_tile/results/6_final.def"]),
+    ("tile equivalence, routed", ["make", "equivalence", "LEVEL=rgd_tile"]),
+    ("top routing and GDS", ["make", "finish", "LEVEL=rgd_top"]),
+    ("top sign-off", ["signoff", "run", "signoff/rgd_top.toml", "-j", "4", "--out", "build/signoff/rgd_top"]),
+    ("top layout check", ["make", "check", "LEVEL=rgd_top"]),
+    ("top reset check, RTL", ["make", "xcheck"]),
+    ("top scan shift, routed", ["make", "scan-sim", "LEVEL=rgd_top", "SCAN_DEF=build/rgd_top/results/6_final.def"]),
+    ("top equivalence, routed", ["make", "equivalence", "LEVEL=rgd_top"]),
 ]
 
 
 def main():
-    LOGS.mkdir(parents=True, exist_ok=True)
+    steps, logs = (SIGNOFF_STEPS, Path("build/signoff/logs")) if "--signoff" in sys.argv else (STEPS, Path("build/ci"))
+    logs.mkdir(parents=True, exist_ok=True)
     passed, failed = [], []
-    for number, (name, command) in enumerate(STEPS, 1):
-        log = LOGS / f"{number:02d}_{name.replace(' ', '_')}.log"
+    for number, (name, command) in enumerate(steps, 1):
+        log = logs / f"{number:02d}_{name.replace(' ', '_').replace(',', '')}.log"
         start = time.time()
         with open(log, "w") as out:
             done = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT)

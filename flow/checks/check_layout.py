@@ -9,6 +9,7 @@ import odb
 
 physical_only = ("TAPCELL", "FILLER", "DECAP")
 repeaters = ("BUF", "INV", "HB")
+lockups = ("DLL",)
 layer_order = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 
@@ -213,10 +214,14 @@ def reached(net, flops):
             inst = iterm.getInst()
             if not iterm.isInputSignal():
                 continue
-            if iterm.getMTerm().getName() == "SI" and inst.getName() in flops:
+            pin = iterm.getMTerm().getName()
+            if pin == "SI" and inst.getName() in flops:
                 found.append(("flop", inst))
-            elif inst.getMaster().getName().startswith(repeaters):
+            elif inst.getMaster().getName().startswith(repeaters + lockups) and pin in ("A", "D"):
                 pending += [out.getNet() for out in inst.getITerms() if out.isOutputSignal()]
+            elif inst.getMaster().isBlock() and pin.startswith("scan_in["):
+                # a hardened block's own chain, from its scan_in pin to the scan_out pin of the same index
+                found.append(("block", inst.findITerm(pin.replace("scan_in", "scan_out"))))
     return found
 
 
@@ -225,6 +230,7 @@ def check_scan(report, targets, block):
     lengths = []
     seen = set()
     problems = []
+    segments = {}
     for chain in range(targets["scan"]["chains"]):
         port = block.findBTerm(f"scan_in[{chain}]")
         net = port.getNet() if port else None
@@ -239,6 +245,15 @@ def check_scan(report, targets, block):
                 if item != f"scan_out[{chain}]":
                     problems.append(f"chain {chain} ends at {item}")
                 break
+            if kind == "block":
+                name = f"{item.getInst().getName()}/{item.getMTerm().getName()}"
+                if name in seen:
+                    problems.append(f"chain {chain} passes {name} twice")
+                    break
+                seen.add(name)
+                segments[chain] = segments.get(chain, 0) + 1
+                net = item.getNet()
+                continue
             if item.getName() in seen:
                 problems.append(f"chain {chain} loops at {item.getName()}")
                 break
@@ -247,8 +262,15 @@ def check_scan(report, targets, block):
             net = item.findITerm("QN").getNet()
         lengths.append(length)
     missing = len(flops - seen)
-    report.item("scan chains", not problems and missing == 0,
+    block_chains = [inst.getName() + "/" + iterm.getMTerm().getName() for inst in block.getInsts()
+                    if inst.getMaster().isBlock() for iterm in inst.getITerms()
+                    if iterm.getMTerm().getName().startswith("scan_out[")]
+    missing_blocks = len(set(block_chains) - seen)
+    through = sorted(set(segments.get(chain, 0) for chain in range(targets["scan"]["chains"])))
+    report.item("scan chains", not problems and missing == 0 and missing_blocks == 0,
                 f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops, {missing} flops on none"
+                + (f", through {'/'.join(map(str, through))} block chains each, {missing_blocks} block chains on none"
+                   if block_chains else "")
                 + (f"; {'; '.join(problems[:4])}" if problems else ""))
     mean = sum(lengths) / len(lengths)
     spread = 100 * (max(lengths) - min(lengths)) / mean if mean else 100

@@ -1,3 +1,10 @@
+# level's own step on the built tree
+if {[info exists ::env(POST_TREE_TCL)]} {
+  foreach script $::env(POST_TREE_TCL) {
+    source $script
+  }
+}
+
 # port budgets behind the tree
 # Port delays count from the mean clock arrival once the tree is built, so the
 # constraints are read again before any repair looks at the port paths.

@@ -67,7 +67,19 @@ foreach pattern $::env(SCAN_SYNCHRONIZERS) {
     }
   }
 }
+# Flops of the segment clock (the APB clock at the top) leave the strips and
+# form one segment of their own, entered and left through lockup latches.
+set segment_flops {}
+if {[info exists ::env(SCAN_SEGMENT_CLOCK)] && $::env(SCAN_SEGMENT_CLOCK) ne ""} {
+  foreach cell [all_registers -clock $::env(SCAN_SEGMENT_CLOCK) -edge_triggered -cells] {
+    lappend segment_flops [sta::sta_to_db_inst $cell]
+  }
+  if {[llength $segment_flops] == 0} {
+    utl::error FLW 22 "no flops on the segment clock $::env(SCAN_SEGMENT_CLOCK)"
+  }
+}
 set units {}
+set segment_units {}
 foreach inst $flops {
   if {$inst in [dict values $followers]} continue
   lassign [centre $inst] x y
@@ -75,7 +87,11 @@ foreach inst $flops {
   if {[dict exists $followers $inst]} {
     lappend members [dict get $followers $inst]
   }
-  lappend units [list $x $y $members]
+  if {$inst in $segment_flops} {
+    lappend segment_units [list $x $y $members]
+  } else {
+    lappend units [list $x $y $members]
+  }
 }
 
 # chains by location
@@ -85,11 +101,51 @@ foreach inst $flops {
 # ports on the spine edge.
 set units [lsort -real -index 0 $units]
 set band_height [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight] / $dbu}]
+set unit_count [llength $units]
+
+# segment of the other clock
+# The segment goes into the middle of the chain whose strip holds the mean
+# of its flops, and that strip takes fewer flops of its own to keep the
+# chains even. A latch on the clock of the flop before it leads in, and one
+# on the segment's own clock leads out, so each crossing has half a tester
+# period of hold margin.
+set segment {}
+set segment_chain -1
+set sizes [lrepeat $chain_count 0]
+if {[llength $segment_units] > 0} {
+  set xs [lmap unit $segment_units {lindex $unit 0}]
+  set segment_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set segment_chain [expr {$chain_count - 1}]
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set last [expr {($chain + 1) * $unit_count / $chain_count - 1}]
+    if {[lindex $units $last 0] >= $segment_x} {
+      set segment_chain $chain
+      break
+    }
+  }
+  set keyed {}
+  foreach unit $segment_units {
+    lassign $unit x y
+    set band [expr {int($y / $band_height)}]
+    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] [lindex $unit 2]]
+  }
+  set keyed [lsort -real -index 1 $keyed]
+  set keyed [lsort -integer -index 0 $keyed]
+  foreach item $keyed {
+    lappend segment {*}[lindex $item 2]
+  }
+}
+set per_chain [expr {double($unit_count + [llength $segment]) / $chain_count}]
+set boundaries {0}
+set taken 0.0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set taken [expr {$taken + $per_chain - ($chain == $segment_chain ? [llength $segment] : 0)}]
+  lappend boundaries [expr {min($unit_count, round($taken))}]
+}
+
 set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set first [expr {$chain * [llength $units] / $chain_count}]
-  set last [expr {($chain + 1) * [llength $units] / $chain_count - 1}]
-  set strip [lrange $units $first $last]
+  set strip [lrange $units [lindex $boundaries $chain] [expr {[lindex $boundaries [expr {$chain + 1}]] - 1}]]
   set split [expr {[llength $strip] / 2}]
   set legs {}
   foreach leg [list [lrange $strip 0 $split-1] [lrange $strip $split end]] direction {1 -1} {
@@ -109,14 +165,69 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend chains $legs
 }
 
+# chain starts
+# In a tile each chain starts at its scan_in port. At the top the source
+# already runs each chain through a tile and ends it on a lockup latch that
+# drives scan_out, so the top's own flops follow that latch, and the chains
+# go to the strips in the order of those latches from west to east.
+set starts {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  if {![info exists ::env(SCAN_CHAIN_START)] || $::env(SCAN_CHAIN_START) eq "port"} {
+    lappend starts [list $chain [port_net "scan_in\[$chain\]"] $chain]
+    continue
+  }
+  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set driver NULL
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+  }
+  if {$driver eq "NULL" || ![string match DLL* [[$driver getMaster] getName]]} {
+    utl::error FLW 23 "scan_out\[$chain\] is not driven by a lockup latch"
+  }
+  lassign [centre $driver] x y
+  lappend starts [list $x $net $chain]
+}
+set starts [lsort -real -index 0 $starts]
+
+proc lockup {name clock_net data_net beside} {
+  global block
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_R] $name]
+  $latch setLocation [[$beside getBBox] xMin] [[$beside getBBox] yMin]
+  $latch setPlacementStatus PLACED
+  [$latch findITerm CLK] connect $clock_net
+  [$latch findITerm D] connect $data_net
+  set out [odb::dbNet_create $block "${name}_q"]
+  [$latch findITerm Q] connect $out
+  return $out
+}
+
 # stitching
 set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
-set chain 0
-foreach members $chains {
-  set net [port_net "scan_in\[$chain\]"]
+for {set strip 0} {$strip < $chain_count} {incr strip} {
+  set members [lindex $chains $strip]
+  lassign [lindex $starts $strip] - net chain
+  if {$segment ne "" && $strip == $segment_chain} {
+    set half [expr {[llength $members] / 2}]
+    set previous [lindex $members $half-1]
+    set members [list {*}[lrange $members 0 $half-1] lockup_in {*}$segment lockup_out {*}[lrange $members $half end]]
+  }
   foreach inst $members {
+    if {$inst eq "lockup_in"} {
+      set net [lockup scan_lockup_in [[$previous findITerm CLK] getNet] $net $previous]
+      puts $chain_file "$chain scan_lockup_in"
+      continue
+    } elseif {$inst eq "lockup_out"} {
+      set net [lockup scan_lockup_out [[$previous findITerm CLK] getNet] $net $previous]
+      puts $chain_file "$chain scan_lockup_out"
+      continue
+    }
     [$inst findITerm SI] connect $net
     set net [output_net $inst]
+    set previous $inst
     puts $chain_file "$chain [$inst getName]"
   }
   set port [$block findBTerm "scan_out\[$chain\]"]
@@ -133,8 +244,7 @@ foreach members $chains {
       odb::dbNet_destroy $old_net
     }
   }
-  utl::info FLW 20 "scan chain $chain: [llength $members] flops"
-  incr chain
+  utl::info FLW 20 "scan chain $chain: [llength [lsearch -all -not -glob $members lockup_*]] flops"
 }
 close $chain_file
 

@@ -59,12 +59,15 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.65
 
 # scan
-# The top's own flops form eight chains here. The chains through the tiles,
-# with a lockup latch where a chain leaves a tile and the pclk segment, are
-# stitched with the tiles' routed views.
+# The source runs each of the eight chains through one tile, with a lockup
+# latch wherever it leaves the tile, and ends it on scan_out. The top's own
+# flops join each chain after its last latch, and the pclk flops form one
+# segment inside one chain, with a lockup latch at each end.
 export POST_FLOORPLAN_TCL = $(project_dir)/flow/common/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(project_dir)/flow/common/scan_stitch.tcl
 export SCAN_CHAINS = 8
+export SCAN_CHAIN_START = exit_latch
+export SCAN_SEGMENT_CLOCK = pclk
 export SCAN_CLOCK_GATE_ENABLE = scan_en
 export SCAN_SYNCHRONIZERS = *sync_first*
 export POST_RESIZE_TCL = $(project_dir)/flow/common/place_repair.tcl
@@ -75,7 +78,12 @@ export POST_RESIZE_TCL = $(project_dir)/flow/common/place_repair.tcl
 # within the top's 280 ps share.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
                       BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export PRE_CTS_TCL = $(level_dir)/sram_clock_detach.tcl
+export POST_TREE_TCL = $(level_dir)/sram_clock_attach.tcl $(level_dir)/pclk_balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(project_dir)/flow/common/cts_repair.tcl
 export CONSTRAINTS_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(level_dir)/global_route.tcl

@@ -26,13 +26,19 @@ lassign [master_size fakeram_256x64] small_width small_height
 # edges, so that their unused face inputs can be tied off from there. The
 # logic bands and the island gaps hold the top's own logic, about 42,000
 # cells after synthesis, and at 13 and 16 um they left the middle of the
-# spine too crowded to route.
+# spine too crowded to route. At 20 um the bands still ended 41 to 47 tracks
+# over in global routing, all on their horizontal layers between the island
+# and the western SRAMs, where every east-west net of the north half passes
+# under the tiles, which leave the top only M7. With 30 um islands the
+# global route still ended 24 tracks over at the island's mouths; 34 um took
+# that to 12, where a placement density of 0.60 and 6 um SRAM pin
+# channels ended 47 and 30 over.
 set core_margin 1.08
 set tile_channel 10.0
 set edge_margin 3.0
 set pin_channel 5.0
-set logic_band 20.0
-set island_min 30.0
+set logic_band 24.0
+set island_min 34.0
 
 # Placement grid. Tiles go on the M5 track pitch and on 0.192 um, the common
 # period of the M4 and M6 tracks, so that their pins land on tracks. The SRAM

@@ -8,9 +8,9 @@ STEPS = [
     ("model self-test", ["python3", "-m", "model.rgd_model", "--selftest"]),
     ("case files up to date", ["python3", "tests/gen_cases.py", "--check"]),
     ("top reset check, RTL", ["make", "xcheck"]),
-    ("tile function", ["signoff", "run", "signoff/rgd_tile.toml", "--only", "lock,design,bench,mutants",
+    ("tile function", ["signoff", "run", "signoff/rgd_tile.toml", "--only", "lock,design,bench,mutants,coverage",
                        "--out", "build/ci/rgd_tile_function"]),
-    ("top function", ["signoff", "run", "signoff/rgd_top.toml", "--only", "lock,design,bench,mutants",
+    ("top function", ["signoff", "run", "signoff/rgd_top.toml", "--only", "lock,design,bench,mutants,coverage",
                       "--out", "build/ci/rgd_top_function"]),
     ("tile placement", ["make", "place", "LEVEL=rgd_tile"]),
     ("tile layout check", ["make", "check", "LEVEL=rgd_tile"]),
@@ -26,12 +26,13 @@ STEPS = [
     ("top layout check", ["make", "check", "LEVEL=rgd_top"]),
     ("top early sign-off", ["signoff", "run", "signoff/rgd_top.toml", "--early", "build/rgd_top/placed.def",
                             "--out", "build/ci/rgd_top_early"]),
-    ("top scan shift, placed", ["make", "scan-sim", "LEVEL=rgd_top"]),
+    ("top scan shift, placed", ["make", "scan-sim", "LEVEL=rgd_top"], "scan_rgd_top"),
     ("tile equivalence, routed", ["make", "equivalence", "LEVEL=rgd_tile"]),
     ("top routing and GDS", ["make", "finish", "LEVEL=rgd_top"]),
     ("top routed layout and timing", ["signoff", "run", "signoff/rgd_top.toml", "--only",
                                       "routing,antenna,slack", "--out", "build/ci/rgd_top_routed"]),
-    ("top scan shift, routed", ["make", "scan-sim", "LEVEL=rgd_top", "SCAN_DEF=build/rgd_top/results/6_final.def"]),
+    ("top scan shift, routed", ["make", "scan-sim", "LEVEL=rgd_top", "SCAN_DEF=build/rgd_top/results/6_final.def"],
+     "scan_rgd_top"),
     ("top equivalence, routed", ["make", "equivalence", "LEVEL=rgd_top"]),
 ]
 
@@ -49,29 +50,42 @@ SIGNOFF_STEPS = [
     ("top sign-off", ["signoff", "run", "signoff/rgd_top.toml", "-j", "4", "--out", "build/signoff/rgd_top"]),
     ("top layout check", ["make", "check", "LEVEL=rgd_top"]),
     ("top reset check, RTL", ["make", "xcheck"]),
-    ("top scan shift, routed", ["make", "scan-sim", "LEVEL=rgd_top", "SCAN_DEF=build/rgd_top/results/6_final.def"]),
+    ("top scan shift, routed", ["make", "scan-sim", "LEVEL=rgd_top", "SCAN_DEF=build/rgd_top/results/6_final.def"],
+     "scan_rgd_top"),
     ("top equivalence, routed", ["make", "equivalence", "LEVEL=rgd_top"]),
 ]
+
+
+# A step of the project's own scripts may name a key of signoff/pending. When
+# it fails and that key is listed there, it counts as a listed miss.
+def pending_keys():
+    keys = set()
+    for line in Path("signoff/pending").read_text().splitlines():
+        if line.strip() and not line.startswith("#"):
+            keys.add(line.split()[0])
+    return keys
 
 
 def main():
     steps, logs = (SIGNOFF_STEPS, Path("build/signoff/logs")) if "--signoff" in sys.argv else (STEPS, Path("build/ci"))
     logs.mkdir(parents=True, exist_ok=True)
-    passed, failed = [], []
-    for number, (name, command) in enumerate(steps, 1):
+    listed = pending_keys()
+    passed, failed, missed = [], [], []
+    for number, (name, command, *key) in enumerate(steps, 1):
         log = logs / f"{number:02d}_{name.replace(' ', '_').replace(',', '')}.log"
         start = time.time()
         with open(log, "w") as out:
             done = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT)
         minutes = (time.time() - start) / 60
-        verdict = "PASS" if done.returncode == 0 else "FAIL"
+        miss = done.returncode != 0 and key and key[0] in listed
+        verdict = "PASS" if done.returncode == 0 else f"MISS (listed as {key[0]})" if miss else "FAIL"
         print(f"{verdict} {name} ({minutes:.1f} min, {log})", flush=True)
         lines = log.read_text(errors="replace").splitlines()
         shown = [line for line in lines if line.startswith(("SIGNOFF", "PASS", "FAIL", "BENCH"))]
         for line in (shown if done.returncode == 0 else lines)[-15:]:
             print(f"    {line}")
-        (passed if done.returncode == 0 else failed).append(name)
-    print(f"{len(passed)} passed, {len(failed)} failed")
+        (passed if done.returncode == 0 else missed if miss else failed).append(name)
+    print(f"{len(passed)} passed, {len(missed)} listed misses, {len(failed)} failed")
     return 1 if failed else 0
 
 

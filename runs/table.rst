@@ -67,3 +67,12 @@ Runs
      - 472 tracks over the adjusted capacity
      - 0
      - not measured
+   * - top_03_routed_signoff
+     - rgd_top
+     - whole sign-off (GDS)
+     - 0 (sign-off, SS)
+     - 0
+     - -35.1 (shift, FF)
+     - 59 edges over by one track
+     - 0
+     - 11,352 um2 top cells

@@ -10,31 +10,34 @@ stream. Configuration is on APB. The block is built in ASAP7 at 1.4 GHz with
 
 ![placed top](doc/images/rgd_top_placed.png)
 
-**This block is not signed off.** The tile has passed sign-off, but the top
-is only placed. The table below gives each target against its latest measured
-figure and the run that made it.
+**This block is not signed off.** The tile passes sign-off. The top is
+routed to GDS and has had one whole sign-off run, which fails on items that
+`signoff/pending` lists with their figures. The table below gives each target
+against its latest measured figure and the run that made it.
+
+The RTL is frozen from commit dd7c4a5. A later RTL change needs a reason
+from a report, a review finding or a failing test, given in its commit.
 
 ## Targets and results
 
-Figures come from the runs named beside them. The tile is routed and signed
-off. The top has been routed once, and only its slack and routing checks have
-been run, with the tile timed by its views.
+Figures come from the runs named beside them. Both levels were rebuilt and
+signed off whole in `runs/top_03_routed_signoff.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, func | 714 ps, no negative slack at SS (setup) and SS and FF (hold) | tile routed: setup +11.3 ps at SS, hold +9.1 ps at FF; top routed: setup -20.8 ps at SS, shift hold -121 ps | `runs/tile_04_routed.rst`, `runs/top_02_routed.rst` |
-| sustained round interval | at most 12 cycles | 12.00 at full load, 9.02 from a source that never idles | bench runs `workload` and `saturate` on the RTL |
+| core clock, func | 714 ps, no negative slack at SS (setup) and SS and FF (hold) | tile: setup +9.9 ps, hold +5.9 ps; top: setup met (0 ps worst, SS), hold -35.1 ps at FF in shift on `presetn` | `runs/top_03_routed_signoff.rst` |
+| sustained round interval | at most 12 cycles | 12.00 at full load, 9.09 from a source that never idles | bench runs `workload` and `saturate` on the RTL |
 | tile cube latency | at most 96 cycles | 68 (`CUBE_LAT`) | bench run `workload` on the RTL |
 | tile size | estimate 36,000 cells | 21,854 after synthesis, 26,361 routed, 72.1 um square | `runs/tile_04_routed.rst` |
-| top's own logic | estimate 25,000, ceiling 50,000 cells | 41,850 after synthesis, 53,909 placed | `runs/top_01_first_placement.rst` |
+| top's own logic | estimate 25,000, ceiling 50,000 cells | 44,357 after synthesis, 57,199 routed | `runs/top_03_routed_signoff.rst` |
 | tile starting utilization | 64% | 64.0% | `make check LEVEL=rgd_tile` |
 | channels between tiles | at most 12 um | 9.98 to 10.03 um | `make check LEVEL=rgd_top` |
-| SLVT share | at most 32% of cells | tile 20.0% routed, top 5.1% placed | `runs/tile_04_routed.rst`, `make check LEVEL=rgd_top` |
-| clock-gated flip-flops | at least 95% | 99.7% tile, 97.4% top, placed | `make check` at each level |
-| clock insertion and skew | 650 ps and 120 ps across the hierarchy | tile alone 184 ps and 14 ps at SS (its share is 300 ps and 50 ps); top tree not built | `runs/tile_04_routed.rst` |
+| SLVT share | at most 32% of cells | tile 20.0%, top 4.5% routed | `runs/tile_04_routed.rst`, `make check LEVEL=rgd_top` |
+| clock-gated flip-flops | at least 95% | 99.7% tile, 97.6% top | `make check` at each level |
+| clock insertion and skew | 650 ps and 120 ps across the hierarchy | tile alone 184 ps and 14 ps at SS; across the hierarchy not yet reported, H-tree not built | `runs/tile_04_routed.rst` |
 | static IR drop | 3% at 1.25 times full load (0.6% tile, 1.8% top at the workload) | tile 0.48% | `runs/tile_04_routed.rst` |
-| idle and quarter-load power | 15% and 40% of full load | not measured yet; tile at full load 7.0 mW (typical corner, sign-off) | `runs/tile_04_routed.rst` |
-| sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF PASS; top: only slack (fails) and routing (passes) run | `runs/tile_04_routed.rst`, `runs/top_02_routed.rst` |
+| idle and quarter-load power | 15% and 40% of full load | not measured yet; full load 101.8 mW for the top, 7.0 mW a tile (sign-off, typical corner) | `runs/top_03_routed_signoff.rst` |
+| sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF PASS; top: SIGNOFF FAIL (structure, crossings, equiv, rtl, record; slack and mutants open) | `runs/top_03_routed_signoff.rst` |
 
 ## Layout of the repository
 

@@ -26,13 +26,12 @@ STEPS = [
     ("top layout check", ["make", "check", "LEVEL=rgd_top"]),
     ("top early sign-off", ["signoff", "run", "signoff/rgd_top.toml", "--early", "build/rgd_top/placed.def",
                             "--out", "build/ci/rgd_top_early"]),
-    ("top scan shift, placed", ["make", "scan-sim", "LEVEL=rgd_top"], "scan_rgd_top"),
+    ("top scan shift, placed", ["make", "scan-sim", "LEVEL=rgd_top"]),
     ("tile equivalence, routed", ["make", "equivalence", "LEVEL=rgd_tile"]),
     ("top routing and GDS", ["make", "finish", "LEVEL=rgd_top"]),
     ("top routed layout and timing", ["signoff", "run", "signoff/rgd_top.toml", "--only",
                                       "routing,antenna,slack", "--out", "build/ci/rgd_top_routed"]),
-    ("top scan shift, routed", ["make", "scan-sim", "LEVEL=rgd_top", "SCAN_DEF=build/rgd_top/results/6_final.def"],
-     "scan_rgd_top"),
+    ("top scan shift, routed", ["make", "scan-sim", "LEVEL=rgd_top", "SCAN_DEF=build/rgd_top/results/6_final.def"]),
     ("top equivalence, routed", ["make", "equivalence", "LEVEL=rgd_top"]),
 ]
 
@@ -50,8 +49,7 @@ SIGNOFF_STEPS = [
     ("top sign-off", ["signoff", "run", "signoff/rgd_top.toml", "-j", "4", "--out", "build/signoff/rgd_top"]),
     ("top layout check", ["make", "check", "LEVEL=rgd_top"]),
     ("top reset check, RTL", ["make", "xcheck"]),
-    ("top scan shift, routed", ["make", "scan-sim", "LEVEL=rgd_top", "SCAN_DEF=build/rgd_top/results/6_final.def"],
-     "scan_rgd_top"),
+    ("top scan shift, routed", ["make", "scan-sim", "LEVEL=rgd_top", "SCAN_DEF=build/rgd_top/results/6_final.def"]),
     ("top equivalence, routed", ["make", "equivalence", "LEVEL=rgd_top"]),
 ]
 

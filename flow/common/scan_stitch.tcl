@@ -242,6 +242,10 @@ for {set strip 0} {$strip < $chain_count} {incr strip} {
     }
     if {[llength [$old_net getITerms]] == 0} {
       odb::dbNet_destroy $old_net
+    } else {
+      # The exit latch's net keeps the port's name once the port moves on,
+      # and a netlist written from the layout would join the two again.
+      $old_net rename "scan_exit_$chain"
     }
   }
   utl::info FLW 20 "scan chain $chain: [llength [lsearch -all -not -glob $members lockup_*]] flops"

@@ -28,8 +28,10 @@ if {$mode ne "layout"} {
 }
 
 # The resets are asynchronous inputs that only their own synchronizers read,
-# bounded to the period of the clock behind each.
+# bounded to the period of the clock behind each. Their hold is not checked
+# outside the layout, which keeps it for shift mode.
 set_max_delay 714 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
-set_false_path -hold -from [get_ports presetn]
+if {$mode ne "layout"} {
+  set_false_path -hold -from [get_ports {rst_n presetn}]
+}

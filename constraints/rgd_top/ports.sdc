@@ -36,9 +36,13 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {apb_prdata* apb_pready apb_p
 # resets
 # In test mode the resets pass straight from their ports, driven by the
 # tester in step with its clock. Otherwise they are asynchronous inputs,
-# bounded with the crossings.
+# bounded with the crossings. The layout takes their shift-mode hold, so that
+# it repairs hold into the synchronizers' first stages, and leaves their setup
+# to the bound.
 if {$mode eq "shift"} {
   set_input_delay {*}$core_outside -max $scan_budget [get_ports {rst_n presetn}]
+}
+if {$mode in {shift layout}} {
   set_input_delay {*}$core_outside -min 0 [get_ports {rst_n presetn}]
 }
 
@@ -50,11 +54,12 @@ set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
 # Outside shift mode scan_in reaches only the lockup latches in front of the
 # tiles and, through them, the tiles' first scan flops, whose scan enable is
-# low, so no register takes it. Its setup is not timed there, because the
-# tiles' scan_in setup of about 90 ps after a half-period budget cannot close
-# at 714 ps and would only draw repair. Hold stays timed. The tile's own
-# equivalence proof, with the scan enable low, shows that its outputs do not
-# depend on scan_in.
+# low, so no register takes it. Its setup is not timed there, from the port
+# or from the latches into the tiles, because the tiles' scan_in setup of
+# about 90 ps after the latch's half period cannot close at 714 ps and would
+# only draw repair. Hold stays timed. The tile's own equivalence proof, with
+# the scan enable low, shows that its outputs do not depend on scan_in.
 if {$mode ne "shift"} {
   set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -to [get_pins u_tile_*/scan_in*]
 }

@@ -57,3 +57,60 @@ model = ["tb/models/fakeram_256x64.sv"]
 synth = "build/rgd_top/synthesis/rgd_top.v"
 def = "build/rgd_top/results/6_final.def"
 gds = "build/rgd_top/results/6_final.gds"
+
+# The layout stitches the top's own flops behind each tile chain, moves
+# scan_out to the last of them and adds the pclk segment's two latches, so
+# the functional comparison holds the scan enable low and leaves the chain
+# ports out.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own flops are swapped and stitched, and the pclk segment latches added, in the floorplan and placement steps"
+
+# structure
+[[allow]]
+what = "latch"
+names = ["u_lockup_*", "scan_lockup_in", "scan_lockup_out"]
+reason = "lockup latches where each scan chain enters and leaves a tile, and where it enters and leaves the pclk segment, each open on the low phase of the clock of the flop before it"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "every register is a 32-bit word, so the byte address bits are not decoded"
+
+# crossings between clk and pclk, and from the ports
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clk_rst.u_core_reset_sync.u_sync.sync_first"]
+modes = ["func", "mbist"]
+reason = "the core reset is asynchronous at the pin and released through a two-stage synchronizer on the always-on clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_clk_rst.u_apb_reset_sync.u_sync.sync_first"]
+modes = ["func", "mbist"]
+reason = "the APB reset is asynchronous at the pin and released through a two-stage synchronizer on pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_if.request", "u_reg_bank.acknowledge", "u_clk_rst.core_reset_state"]
+reason = "four-phase request and acknowledge between pclk and clk, and the core's reset state seen by the APB side, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_if.request_write", "u_apb_if.request_addr", "u_apb_if.request_wdata"]
+reason = "the access fields are held while the request is high and loaded on the core side only when the synchronized request is accepted"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bank.response_rdata", "u_reg_bank.response_error"]
+reason = "the response is held while the acknowledge is high and loaded on the APB side only when the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_lockup_*_0.u_cell"]
+reason = "scan_in is a test input, constant outside shift mode; its entry latch feeds only the tiles' first scan flops, whose scan enable is low"

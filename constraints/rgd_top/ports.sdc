@@ -57,8 +57,9 @@ set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 # low, so no register takes it. Its setup is not timed there, from the port
 # or from the latches into the tiles, because the tiles' scan_in setup of
 # about 90 ps after the latch's half period cannot close at 714 ps and would
-# only draw repair. Hold stays timed. The tile's own equivalence proof, with
-# the scan enable low, shows that its outputs do not depend on scan_in.
+# only draw repair. Hold stays timed. The proof is the tile's equivalence
+# check, which holds the scan enable low and proves every register's next
+# state equal to that of the RTL, where scan_in is read by nothing.
 if {$mode ne "shift"} {
   set_false_path -setup -from [get_ports scan_in*]
   set_false_path -setup -to [get_pins u_tile_*/scan_in*]

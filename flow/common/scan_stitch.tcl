@@ -56,17 +56,21 @@ foreach inst [$block getInsts] {
     lappend flops $inst
   }
 }
+# The second stage is found by its name, since its D input is the first
+# stage's QN through an inverter or the synchronizer's reset gate.
 set followers {}
 foreach pattern $::env(SCAN_SYNCHRONIZERS) {
   foreach inst $flops {
-    if {![string match $pattern [$inst getName]]} continue
-    foreach load [[output_net $inst] getITerms] {
-      if {[[$load getMTerm] getName] eq "D" && [[$load getInst] findITerm SI] ne "NULL"} {
-        dict set followers $inst [$load getInst]
-      }
+    set name [$inst getName]
+    if {![string match $pattern $name]} continue
+    set stage [$block findInst [string map {sync_first sync_second} $name]]
+    if {$stage eq "NULL" || [$stage findITerm SI] eq "NULL"} {
+      utl::error FLW 24 "no second stage found after $name"
     }
+    dict set followers $inst $stage
   }
 }
+
 # Flops of the segment clock (the APB clock at the top) leave the strips and
 # form one segment of their own, entered and left through lockup latches.
 set segment_flops {}
@@ -212,6 +216,9 @@ for {set strip 0} {$strip < $chain_count} {incr strip} {
   lassign [lindex $starts $strip] - net chain
   if {$segment ne "" && $strip == $segment_chain} {
     set half [expr {[llength $members] / 2}]
+    while {[dict exists $followers [lindex $members $half-1]]} {
+      incr half
+    }
     set previous [lindex $members $half-1]
     set members [list {*}[lrange $members 0 $half-1] lockup_in {*}$segment lockup_out {*}[lrange $members $half end]]
   }

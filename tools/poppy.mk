@@ -14,3 +14,13 @@ endef
 # Netlists run on the kit's cell models with their specify blocks off, which
 # leaves every cell without delay.
 simulate_netlist = $(call simulate,$(1),$(2),$(3),$(4),$(5),$(6),-nospecify)
+
+# $(call simulate_activity,FOLDER,BENCH,SOURCES,DEFINES,PLUSARGS,VERDICT,SAIF,SCOPE,FROM)
+# A netlist run that writes the switching activity of SCOPE (a dotted
+# instance path) as SAIF, from FROM (ps) to the end of the run. The file
+# holds one entry per net of each module and none for the cells.
+# Flops without a reset start at a seeded random value, as they power up in
+# silicon. From X they would hold their nets unknown, and the simulator
+# counts no toggle to or from X.
+simulate_activity = $(call simulate,$(1),$(2),$(3),$(4),$(5),$(6),-nospecify -initreg random:1 \
+	--build-threads $(SIM_THREADS) --activity $(7) --activity-scope $(8) --activity-from $(9))

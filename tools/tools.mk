@@ -57,7 +57,7 @@ view_corner = env DATABASE=$(abspath $<) \
 
 define write_views
 mkdir -p $(views)
-$(call view_corner,SLOW_LIB_FILES,slow,VIEW_LEF=$(abspath $(views)/$(LEVEL).lef))
+$(call view_corner,SLOW_LIB_FILES,slow,VIEW_LEF=$(abspath $(views)/$(LEVEL).lef) VIEW_SDC_OUT=$(abspath $(views)/$(LEVEL).sdc))
 $(call view_corner,TC_NLDM_LIB_FILES,typical,)
 $(call view_corner,FAST_LIB_FILES,fast,)
 endef

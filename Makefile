@@ -214,3 +214,5 @@ scan_through_rgd_top = $$(wc -l < $(abspath build/rgd_tile/results/scan_chains.t
 scan-sim: $(cell_models) $(scan_models_$(LEVEL)) $(scan_netlist) tests/scan_shift_tb.sv $(results)/scan_chains.txt
 	$(call simulate_netlist,$(sim)/scan,scan_shift_tb,$(filter-out %.txt,$^),SCAN_DUT=$(DESIGN_NAME) $(scan_defines_$(LEVEL)),\
 		$$(awk -v through=$(or $(scan_through_$(LEVEL)),0) '$$2 !~ /^scan_lockup/ {count[$$1]++} END {for (chain in count) printf "+chain%d_length=%d ", chain, count[chain] + through}' $(abspath $(results)/scan_chains.txt)),SCAN)
+
+include flow/power/power.mk

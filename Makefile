@@ -215,4 +215,5 @@ scan-sim: $(cell_models) $(scan_models_$(LEVEL)) $(scan_netlist) tests/scan_shif
 	$(call simulate_netlist,$(sim)/scan,scan_shift_tb,$(filter-out %.txt,$^),SCAN_DUT=$(DESIGN_NAME) $(scan_defines_$(LEVEL)),\
 		$$(awk -v through=$(or $(scan_through_$(LEVEL)),0) '$$2 !~ /^scan_lockup/ {count[$$1]++} END {for (chain in count) printf "+chain%d_length=%d ", chain, count[chain] + through}' $(abspath $(results)/scan_chains.txt)),SCAN)
 
+include flow/flat/flat.mk
 include flow/power/power.mk

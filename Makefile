@@ -100,7 +100,7 @@ $(results)/5_route.odb: $(results)/4_cts.odb $(stamps)/later
 $(results)/6_final.odb: $(results)/5_route.odb
 	$(layout) do-finish
 
-$(results)/6_final.spef: $(results)/6_final.odb
+$(results)/6_final.spef $(results)/6_final.v: $(results)/6_final.odb
 
 $(results)/6_final.gds: $(results)/6_final.def
 	$(layout) do-gds
@@ -122,7 +122,8 @@ check: $(results)/2_floorplan.def $(build)/placed.def
 views := $(build)/views
 VIEW_SOURCE ?= $(if $(wildcard $(results)/6_final.odb),6_final,3_place)
 VIEW_SPEF ?= $(if $(filter 6_final,$(VIEW_SOURCE)),$(results)/6_final.spef)
-view_files := $(views)/$(LEVEL).lef $(if $(filter 6_final,$(VIEW_SOURCE)),$(views)/$(LEVEL).gds)
+view_files := $(views)/$(LEVEL).lef \
+	$(if $(filter 6_final,$(VIEW_SOURCE)),$(addprefix $(views)/$(LEVEL).,gds v spef))
 
 views: $(view_files)
 
@@ -130,6 +131,10 @@ $(views)/$(LEVEL).lef: $(results)/$(VIEW_SOURCE).odb $(VIEW_SPEF) constraints/$(
 	$(write_views)
 
 $(views)/$(LEVEL).gds: $(results)/6_final.gds
+	mkdir -p $(views)
+	cp $< $@
+
+$(views)/$(LEVEL).v $(views)/$(LEVEL).spef: $(views)/$(LEVEL).%: $(results)/6_final.% $(results)/6_final.odb
 	mkdir -p $(views)
 	cp $< $@
 

@@ -22,3 +22,6 @@ write_timing_model -cell_name $::env(DESIGN_NAME) -library_name $::env(VIEW_LIBR
 if {[info exists ::env(VIEW_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
 }
+if {[info exists ::env(VIEW_SDC_OUT)]} {
+  write_sdc -no_timestamp $::env(VIEW_SDC_OUT)
+}

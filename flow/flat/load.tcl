@@ -152,7 +152,7 @@ foreach name $found(full) {
   }
   set net [get_nets -quiet -of_objects $pin]
   set loads 0
-  if {[llength $net]} {
+  if {[llength $net] && $net ne "NULL"} {
     foreach other [net_pins $net] {
       if {[$other is_leaf] && [$other is_load]} {
         incr loads
@@ -201,6 +201,16 @@ step "constraints"
 set clock_tree_built 1
 source $sdc
 set_propagated_clock [all_clocks]
+
+# The SDC ends the scan_in setup exception on the tiles' scan_in pins, which
+# are endpoints only while the tiles are macros. Flat they are hierarchical
+# pins, so the same exception is taken through them. Flat timing runs in
+# func mode only, where the exception holds.
+set tile_scan_inputs [get_pins -quiet u_tile_*/scan_in*]
+if {[llength $tile_scan_inputs] == 0} {
+  fail "no tile scan_in pins for the scan_in exception"
+}
+set_false_path -setup -through $tile_scan_inputs
 
 # The SDC's set_load on the ports is timed only once the SPEF is read again.
 inputs_unchanged

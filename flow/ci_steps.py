@@ -51,6 +51,12 @@ SIGNOFF_STEPS = [
     ("top reset check, RTL", ["make", "xcheck"]),
     ("top scan shift, routed", ["make", "scan-sim", "LEVEL=rgd_top", "SCAN_DEF=build/rgd_top/results/6_final.def"]),
     ("top equivalence, routed", ["make", "equivalence", "LEVEL=rgd_top"]),
+    ("top views", ["make", "views", "LEVEL=rgd_top"]),
+    ("flat timing", ["make", "flat"]),
+    ("clock tree across the hierarchy", ["make", "clock-tree-report"], "clock_hierarchy"),
+    ("power tables", ["make", "power"]),
+    ("top IR drop", ["make", "ir", "LEVEL=rgd_top"]),
+    ("tile IR drop", ["make", "ir", "LEVEL=rgd_tile"]),
 ]
 
 

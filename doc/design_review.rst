@@ -29,8 +29,8 @@ column gives what has been run so far. Bench runs are named by their
      - gate-level runs from random and all-ones starts (sign-off gatesim); the
        four-state reset simulation; ``reset_core`` (reset while tiles idle and
        gated); scan load followed by reset
-     - ``reset_core`` passes on the RTL; the tile's sign-off ran every bench run
-       on its synthesized and routed netlists from random and all-ones
+     - ``reset_core`` passes on the RTL; both levels' sign-off ran every bench
+       run on the synthesized and routed netlists from random and all-ones
        starts, and passed; ``make xcheck`` passes on the top's RTL and the
        tile's netlist; a scan load followed by a reset is not yet run
    * - 2
@@ -60,7 +60,9 @@ column gives what has been run so far. Bench runs are named by their
        first gated edge. Face input registers are always on.
      - ``quarter`` (long idle gaps, compared with the model); assertion in the
        tile that no load beat is taken while its gate is closed
-     - ``quarter`` passes on the RTL; the assertion is not written yet
+     - ``quarter`` passes on the RTL and on both routed netlists; the
+       assertion is not written, because the bench may not look inside the
+       design
    * - 5
      - MBIST started at full load loses rounds and frames, and all 22 SRAMs at
        once draw about 59 mW.
@@ -102,20 +104,26 @@ column gives what has been run so far. Bench runs are named by their
      - high
      - Read and write buses are chained by pair through registered stages.
      - the top's global-route congestion map and overflow at first placement
-     - chained in the RTL; the top is placed but not yet routed
+     - chained in the RTL; the routed top's global routing ends 20 gcell
+       edges over by one track each (0.6% of the die above capacity), and
+       detailed routing ends with no violation (``runs/top_04_signoff_config.rst``)
    * - 10
      - ``syn_ready`` depends on ``syn_slot`` in the same cycle, leaving 53 ps.
      - medium
      - ``syn_ready`` is a register and a two-beat skid buffer holds the beats.
      - top port timing in ``func`` and ``mbist`` at SS
-     - ``syn_ready`` is a register; port timing not yet signed off
+     - ``syn_ready`` is a register; the routed top's sign-off slack check
+       passes in ``func``, ``shift`` and ``mbist`` at SS, TT and FF
+       (``runs/top_04_signoff_config.rst``)
    * - 11
      - A face path between row neighbours fails hold by about 35 ps at 80 ps
        of skew, unseen by the tile's own sign-off.
      - medium
      - Tile constraints hold face inputs for hold at 80 ps of skew plus OCV.
      - flat timing across the hierarchy, hold at SS and FF on every face path
-     - constraint in place; flat timing not yet run
+     - flat timing of the routed top with the eight routed tiles (``make
+       flat``): every face path between tiles has at least 28.0 ps of setup
+       at SS and 143.8 ps of hold at FF (``runs/top_04_signoff_config.rst``)
    * - 12
      - An error between round 7 of one window and round 0 of the next gives one
        defect in each. Each matches a time boundary, so no correction is ever
@@ -145,8 +153,10 @@ column gives what has been run so far. Bench runs are named by their
        offset. The ``pclk`` flip-flops form one chain segment with a lockup
        latch at each end, and the crossing is timed.
      - shift-mode timing at the top; scan shift simulation through every chain
-     - open: the rule is in the plan, but the top's first chains are stitched
-       by location with no lockup latch, and are listed as pending
+     - the ``pclk`` segment is stitched with a lockup latch at each end;
+       shift-mode setup and hold pass at the top, and ``make scan-sim`` flushes
+       every chain of the routed top, through the tiles, with no mismatch
+       (``runs/top_04_signoff_config.rst``)
    * - 15
      - Clearing a live bit during a round lets the rest of the round complete a
        window for an idle slot, or advance a new job's round counter.

@@ -63,12 +63,52 @@ straps. Of the 3% drop allowed at 1.25 times full-load power, which is 2.4% at
 the workload's power, 1.8% belongs to the top's grid and 0.6% to each tile's.
 The chip's own grid above the bumps is outside this budget.
 
+The table gives the block's power at the typical corner from gate-level runs
+of the testbench on the routed netlists (``make power``). SRAM power is an
+estimate from 3.0 mW per 256x128 and 1.8 mW per 256x64 SRAM, scaled by each
+chip select's duty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mW
+     - idle
+     - quarter load
+     - full load
+   * - eight tiles
+     - 2.19
+     - 13.52
+     - 56.21
+   * - top's own cells
+     - 3.45
+     - 8.49
+     - 24.46
+   * - standard cells
+     - 5.65 (7.0%)
+     - 22.01 (27.3%)
+     - 80.67
+   * - SRAMs (estimate)
+     - 0.00
+     - 1.01
+     - 4.43
+
+At full load the top's grid drops 1.08% and a tile's 0.38% (worst of VDD and
+VSS, ``make ir``), which is 1.36% and 0.47% at 1.25 times full load. Leakage
+at the slow corner is about seven times that at the typical corner, but is
+under 0.3 mW of the total there.
+
+.. figure:: images/rgd_top_ir_vss.png
+
+   Full-load VSS drop of the top on M1, written by ``make ir LEVEL=rgd_top``.
+   The tiles and SRAMs are drawn as the loads at their pins.
+
 Views
 -----
 
-``make views LEVEL=rgd_tile`` writes the tile's abstract LEF and its slow,
-typical and fast Liberty, one session a corner, into ``build/rgd_tile/views``.
-The block's own LEF and Liberty are not built yet, since the top is not
-routed. Liberty views are written without a driving cell on the inputs,
-so the timing model holds only the block's own delays. SRAM timing rests on
-typical-only abstracts, and every figure that depends on it is an estimate.
+``make views`` writes a routed level's abstract LEF, its slow, typical and
+fast Liberty (one session a corner), its GDS, netlist and SPEF, and the SDC
+that the views were timed with, into ``build/LEVEL/views``. The Liberty views
+are written without a driving cell on the inputs, so the timing model holds
+only the block's own delays. The SDC is the functional mode with the scan
+ports left free. SRAM timing rests on typical-only abstracts, and every
+figure that depends on it is an estimate.

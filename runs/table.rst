@@ -76,3 +76,12 @@ Runs
      - 59 edges over by one track
      - 0
      - 11,352 um2 top cells
+   * - top_04_signoff_config
+     - rgd_top
+     - whole sign-off (GDS)
+     - 0 (sign-off, SS)
+     - 0
+     - +8.7 (sign-off)
+     - 3 edges over by one track
+     - 0
+     - 11,463 um2 top cells

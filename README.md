@@ -11,33 +11,36 @@ stream. Configuration is on APB. The block is built in ASAP7 at 1.4 GHz with
 ![placed top](doc/images/rgd_top_placed.png)
 
 **This block is not signed off.** The tile passes sign-off. The top is
-routed to GDS and has had one whole sign-off run, which fails on items that
-`signoff/pending` lists with their figures. The table below gives each target
-against its latest measured figure and the run that made it.
+routed to GDS, and its last whole sign-off run passes every check but the
+mutant check, which stays open with a row of its own in `signoff/pending`,
+and the record, which had no row for the top until that run.
+The clock report across the hierarchy misses the skew limit by 0.9 ps, on
+the SRAM clock pins. The table below gives each target against its latest
+measured figure and the run that made it.
 
 The RTL is frozen from commit dd7c4a5. A later RTL change needs a reason
 from a report, a review finding or a failing test, given in its commit.
 
 ## Targets and results
 
-Figures come from the runs named beside them. Both levels were rebuilt and
-signed off whole in `runs/top_03_routed_signoff.rst`.
+Figures come from the runs named beside them. Both levels were rebuilt
+and the top signed off whole in `runs/top_04_signoff_config.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, func | 714 ps, no negative slack at SS (setup) and SS and FF (hold) | tile: setup +9.9 ps, hold +5.9 ps; top: setup met (0 ps worst, SS), hold -35.1 ps at FF in shift on `presetn` | `runs/top_03_routed_signoff.rst` |
+| core clock, func | 714 ps, no negative slack at SS (setup) and SS and FF (hold) | tile: setup +9.9 ps, hold +5.9 ps; top: setup 0 ps, hold met in every mode and corner; flat across the hierarchy: setup +8.8 ps (SS), hold +10.2 ps (FF) | `runs/top_04_signoff_config.rst` |
 | sustained round interval | at most 12 cycles | 12.00 at full load, 9.09 from a source that never idles | bench runs `workload` and `saturate` on the RTL |
 | tile cube latency | at most 96 cycles | 68 (`CUBE_LAT`) | bench run `workload` on the RTL |
 | tile size | estimate 36,000 cells | 21,854 after synthesis, 26,361 routed, 72.1 um square | `runs/tile_04_routed.rst` |
-| top's own logic | estimate 25,000, ceiling 50,000 cells | 44,357 after synthesis, 57,199 routed | `runs/top_03_routed_signoff.rst` |
+| top's own logic | estimate 25,000, ceiling 50,000 cells | 45,848 after synthesis, 57,979 routed | `runs/top_04_signoff_config.rst` |
 | tile starting utilization | 64% | 64.0% | `make check LEVEL=rgd_tile` |
 | channels between tiles | at most 12 um | 9.98 to 10.03 um | `make check LEVEL=rgd_top` |
-| SLVT share | at most 32% of cells | tile 20.0%, top 4.5% routed | `runs/tile_04_routed.rst`, `make check LEVEL=rgd_top` |
+| SLVT share | at most 32% of cells | tile 20.0%, top 3.7% routed | `runs/tile_04_routed.rst`, `make check LEVEL=rgd_top` |
 | clock-gated flip-flops | at least 95% | 99.7% tile, 97.6% top | `make check` at each level |
-| clock insertion and skew | 650 ps and 120 ps across the hierarchy | tile alone 184 ps and 14 ps at SS; across the hierarchy not yet reported, H-tree not built | `runs/tile_04_routed.rst` |
-| static IR drop | 3% at 1.25 times full load (0.6% tile, 1.8% top at the workload) | tile 0.48% | `runs/tile_04_routed.rst` |
-| idle and quarter-load power | 15% and 40% of full load | not measured yet; full load 101.8 mW for the top, 7.0 mW a tile (sign-off, typical corner) | `runs/top_03_routed_signoff.rst` |
-| sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF PASS; top: SIGNOFF FAIL (structure, crossings, equiv, rtl, record; slack and mutants open) | `runs/top_03_routed_signoff.rst` |
+| clock insertion and skew | 650 ps and 120 ps across the hierarchy | 484.2 ps and 120.9 ps at SS over every register and SRAM clock pin (flip-flops alone 39 ps); H-tree not built | `make clock-tree-report`, `runs/top_04_signoff_config.rst` |
+| static IR drop | 3% at 1.25 times full load (0.6% tile, 1.8% top at the workload) | top 1.08%, tile 0.38% at full load, fed at the bumps | `make ir`, `runs/top_04_signoff_config.rst` |
+| idle and quarter-load power | 15% and 40% of full load | 7.0% and 27.3% of 80.67 mW standard-cell power at the typical corner | `make power`, `runs/top_04_signoff_config.rst` |
+| sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF PASS; top: SIGNOFF OPEN (mutants 24 of 30, bar 26) | `runs/top_04_signoff_config.rst` |
 
 ## Layout of the repository
 
@@ -70,10 +73,15 @@ tools, their versions and the steps each runs are listed in `tools/README.rst`.
 | `make check LEVEL=rgd_tile` | placed design against the floorplan and scan targets |
 | `make early LEVEL=rgd_tile` | early sign-off on the placed design |
 | `make finish LEVEL=rgd_tile` | clock tree, routing, fill, parasitics and GDS |
-| `make views LEVEL=rgd_tile` | the tile's abstract LEF, slow, typical and fast Liberty and, once routed, its GDS |
+| `make views LEVEL=rgd_tile` | a level's abstract LEF, slow, typical and fast Liberty and, once routed, its GDS, netlist, SPEF and SDC |
 | `make image LEVEL=rgd_top` | picture of the placed design (`doc/images/` holds a copy) |
 | `make xcheck`, `make xcheck LEVEL=rgd_tile` | four-state reset check of the top's RTL or of a level's netlist |
 | `make scan-sim LEVEL=rgd_tile` | scan shift through every chain of the placed (or, with `SCAN_DEF`, routed) netlist |
+| `make equivalence LEVEL=rgd_top` | routed netlist of a level proved equal to its RTL |
+| `make flat` | flat timing of the routed top with its eight routed tiles, SS and FF, with every face path between tiles |
+| `make clock-tree-report` | clock insertion and skew across the hierarchy against the specification's limits |
+| `make power`, `make ir LEVEL=rgd_top` | idle, quarter-load and full-load power tables, and the full-load IR drop of a level fed at the bumps |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, and the scripts above |
 | `python3 -m model.rgd_model --selftest` | reference model self-test |
 | `python3 tests/gen_cases.py` | regenerates the bench case files |
 

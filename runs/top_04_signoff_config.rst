@@ -112,7 +112,11 @@ The clock misses come from the 22 SRAM clock pins, which lie at 390 to
 at 364 to 387 ps. One attempt started each far SRAM's clock chain as many
 levels above its leaf as the chain has buffers. It brought the skew over
 all registers to 96.3 ps, but the top's port registers then spread by 71 ps
-at sign-off (limit 35.7 ps), so it was not kept.
+at sign-off (limit 35.7 ps). Built on this commit alone, the same change
+left the ``syn`` port paths 56.7 ps short of setup at SS and shift-mode hold
+on ``rst_n`` 168 ps short (sign-off ``--only clocks,slack``), because the
+chains load the upper tree nets that also clock the port registers. It was
+not kept.
 
 Global routing ended 3 gcell edges over the adjusted capacity by one track
 each (worst 113% at x 205 um, y 149 um, at the dmap column's edge), and

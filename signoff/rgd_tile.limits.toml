@@ -20,3 +20,7 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0               # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.021]
+
+[[goal]]
+figure = "die_area_um2"          # outline at RTL freeze: 64% starting utilization, 72.1 um square
+max = 5250.0

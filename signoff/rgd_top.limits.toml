@@ -67,3 +67,7 @@ max = 12.0
 [[goal]]
 figure = "bench_cube_latency_cycles"      # longest tile cube, start to last result word
 max = 96.0
+
+[[goal]]
+figure = "die_area_um2"          # outline at RTL freeze: two rows of four tiles, 10 um channels, 22-SRAM spine
+max = 120000.0

@@ -78,8 +78,8 @@ export POST_RESIZE_TCL = $(project_dir)/flow/common/place_repair.tcl
 # within the top's 280 ps share.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
                       BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
-export PRE_CTS_TCL = $(level_dir)/sram_clock_detach.tcl
-export POST_TREE_TCL = $(level_dir)/sram_clock_attach.tcl $(level_dir)/pclk_balance.tcl
+export PRE_CTS_TCL = $(level_dir)/macro_clock_detach.tcl
+export POST_TREE_TCL = $(level_dir)/clock_tree.tcl $(level_dir)/pclk_balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(project_dir)/flow/common/cts_repair.tcl
 export CONSTRAINTS_SDC = $(SDC_FILE)

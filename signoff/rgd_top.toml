@@ -1,6 +1,11 @@
 include = "signoff/rgd_top.limits.toml"
 design = "design.json"
 
+# About 58,000 cells with eight hardened tiles: the mutant check's proofs,
+# which set aside a mutant that changes no output, need more than the default
+# time-outs at this size.
+patience = 4
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rgd_top/func.sdc"]

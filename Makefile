@@ -220,5 +220,120 @@ scan-sim: $(cell_models) $(scan_models_$(LEVEL)) $(scan_netlist) tests/scan_shif
 	$(call simulate_netlist,$(sim)/scan,scan_shift_tb,$(filter-out %.txt,$^),SCAN_DUT=$(DESIGN_NAME) $(scan_defines_$(LEVEL)),\
 		$$(awk -v through=$(or $(scan_through_$(LEVEL)),0) '$$2 !~ /^scan_lockup/ {count[$$1]++} END {for (chain in count) printf "+chain%d_length=%d ", chain, count[chain] + through}' $(abspath $(results)/scan_chains.txt)),SCAN)
 
+.PHONY: gate-check xcheck-fault scan-reset scan-reset-fault cube-edge
+
+# the tile's CUBE_EDGE defaults against the top's, and the same check on a
+# tile copy with another default, which must fail
+cube-edge: tests/cube_edge_check.py rtl/top/rgd_top.sv rtl/tile/rgd_tile.sv flow/rgd_tile/config.mk
+	python3 tests/cube_edge_check.py
+	mkdir -p $(sim)/cube_edge
+	sed 's/^  parameter int CUBE_EDGE = [0-9]*/  parameter int CUBE_EDGE = 6/' rtl/tile/rgd_tile.sv > $(sim)/cube_edge/rgd_tile.sv
+	! python3 tests/cube_edge_check.py --tile $(sim)/cube_edge/rgd_tile.sv
+
+# root gate assertions of the tile, on its RTL, on two copies that take a
+# load beat or lose a face message behind the closed gate, and with a face
+# message consumed there by force
+gate := build/sim/gate
+gate_rtl := $(sort $(wildcard rtl/common/*.sv rtl/tile/*.sv))
+gate_sources = $(patsubst rtl/%,$(gate)/$(1)/%,$(gate_rtl)) tb/models/ICGx1_ASAP7_75t_R.sv tests/tile_gate_tb.sv
+
+gate-check: $(gate_rtl) tb/models/ICGx1_ASAP7_75t_R.sv tests/tile_gate_tb.sv
+	$(call simulate,$(gate)/rtl,tile_gate_tb,$(gate_rtl) tb/models/ICGx1_ASAP7_75t_R.sv tests/tile_gate_tb.sv,,,GATE)
+	rm -rf $(gate)/ready $(gate)/face
+	cp -r rtl $(gate)/ready
+	cp -r rtl $(gate)/face
+	sed -i -e "s/^  assign wanted = .*/  assign wanted = 1'b1;/" -e "s/^  assign busy = ld_ready || /  assign busy = /" \
+		$(gate)/ready/tile/rgd_tile_load.sv
+	sed -i "/u_face_west_in (/,/);/s/clk_always/clk_gated/" $(gate)/face/tile/rgd_tile.sv
+	$(call simulate_fails,$(gate)/ready_run,tile_gate_tb,$(call gate_sources,ready),,,load beat accepted while the root gate is closed)
+	$(call simulate_fails,$(gate)/face_run,tile_gate_tb,$(call gate_sources,face),,,lost while the root gate is closed)
+	$(call simulate_fails,$(gate)/consume_run,tile_gate_tb,$(gate_rtl) tb/models/ICGx1_ASAP7_75t_R.sv tests/tile_gate_tb.sv,,\
+		+consume_closed,face message consumed while the root gate is closed)
+
+# The reset check must fail on a copy of the level's netlist in which one
+# register no longer resets.
+fault_reset_rgd_tile := u_control.rst
+fault_register_rgd_tile := u_control.done
+fault_reset_rgd_top := u_clk_rst.reset_load
+fault_register_rgd_top := u_loader.busy
+remove_reset = python3 tests/remove_reset.py --reset $(fault_reset_$(LEVEL)) --register $(fault_register_$(LEVEL))
+
+xcheck-fault: $(cell_models) $(xcheck_models_$(LEVEL)) $(xcheck_bench) tests/remove_reset.py
+	$(if $(and $(xcheck_bench),$(fault_register_$(LEVEL))),,$(error no reset check fault for $(LEVEL)))
+	test -f $(netlist)
+	mkdir -p $(sim)/xcheck_fault
+	$(remove_reset) --netlist $(netlist) --output $(sim)/xcheck_fault/$(LEVEL).v
+	$(call simulate_fails,$(sim)/xcheck_fault/run,$(basename $(notdir $(xcheck_bench))),\
+		$(cell_models) $(xcheck_models_$(LEVEL)) $(sim)/xcheck_fault/$(LEVEL).v $(xcheck_bench),,,^XCHECK FAIL)
+
+# Scan load followed by each reset alone, on a routed level. The flops that a
+# reset takes to a known value in the synthesized netlist, started unknown,
+# must hold the same value in the routed netlist after random, all-ones and
+# all-zeros loads, and no control output may be unknown afterwards. The
+# chains invert at every flop, so all-ones and all-zeros give each flop both
+# values.
+SCAN_RESET_DEF ?= $(results)/6_final.def
+scan_reset := $(sim)/scan_reset
+scan_reset_netlist := $(scan_reset)/$(LEVEL).v
+scan_reset_loads := random ones zeros
+scan_reset_resets_rgd_tile := core
+scan_reset_resets_rgd_top := core apb
+scan_reset_defines_rgd_tile := SCAN_DUT=rgd_tile
+scan_reset_defines_rgd_top := SCAN_DUT=rgd_top SCAN_PCLK
+scan_reset_tiles_rgd_top := --macro-chains build/rgd_tile/results/scan_chains.txt \
+	--macro-instances $(addprefix u_tile_,0 1 2 3 4 5 6 7)
+scan_reset_routed_models_rgd_top := build/rgd_tile/results/6_final.v $(ram_models)
+scan_reset_synth_models_rgd_top := build/rgd_tile/synthesis/rgd_tile.v $(ram_models)
+scan_reset_options := -nospecify -I $(abspath $(scan_reset))
+scan_reset_shifts = +load_shifts=$$(awk -v through=$(or $(scan_through_$(LEVEL)),0) \
+	'$$2 !~ /^scan_lockup/ {count[$$1]++} END {for (chain in count) if (count[chain] > most) most = count[chain]; print most + through}' \
+	$(abspath $(results)/scan_chains.txt))
+
+define scan_reset_reference
+$(call simulate,$(scan_reset)/reference_$(1),scan_reset_tb,$(cell_models) $(netlist) $(scan_reset_synth_models_$(LEVEL)) tests/scan_reset_tb.sv,\
+	$(scan_reset_defines_$(LEVEL)),+reset=$(1) +write_reference=$(abspath $(scan_reset))/reference_$(1).txt,SCAN RESET,$(scan_reset_options))
+
+endef
+
+define scan_reset_load
+$(call simulate,$(scan_reset)/$(1)_$(2),scan_reset_tb,$(cell_models) $(3) $(scan_reset_routed_models_$(LEVEL)) tests/scan_reset_tb.sv,\
+	$(scan_reset_defines_$(LEVEL)),+reset=$(1) +load=$(2) $(scan_reset_shifts) \
+	+reference=$(abspath $(scan_reset))/reference_$(1).txt +names=$(abspath $(scan_reset))/flops.txt,SCAN RESET,$(scan_reset_options))
+
+endef
+
+# Build products are read where they stand and are not remade here.
+define scan_reset_prepare
+$(if $(scan_reset_resets_$(LEVEL)),,$(error no scan reset check for $(LEVEL)))
+test -f $(SCAN_RESET_DEF) && test -f $(netlist) && test -f $(results)/scan_chains.txt
+mkdir -p $(scan_reset)
+[ $(scan_reset_netlist) -nt $(SCAN_RESET_DEF) ] || env NETLIST_LEFS='$(strip $(call flow_value,TECH_LEF) $(call flow_value,SC_LEF) $(call flow_value,ADDITIONAL_LEFS))' \
+	NETLIST_DEF=$(abspath $(SCAN_RESET_DEF)) NETLIST_FILE=$(abspath $(scan_reset_netlist)) \
+	openroad -no_init -no_splash -exit tests/def_netlist.tcl > $(scan_reset_netlist).log 2>&1 || (tail -20 $(scan_reset_netlist).log; false)
+python3 tests/scan_reset_flops.py --chains $(results)/scan_chains.txt $(scan_reset_tiles_$(LEVEL)) \
+	--include $(scan_reset)/scan_reset_flops.svh --names $(scan_reset)/flops.txt
+$(foreach reset,$(scan_reset_resets_$(LEVEL)),$(call scan_reset_reference,$(reset)))
+endef
+
+scan-reset: $(cell_models) tests/scan_reset_tb.sv tests/scan_reset_flops.py
+	$(scan_reset_prepare)
+	$(foreach reset,$(scan_reset_resets_$(LEVEL)),$(foreach load,$(scan_reset_loads),$(call scan_reset_load,$(reset),$(load),$(scan_reset_netlist))))
+
+define scan_reset_fault_load
+$(call simulate_logged,$(scan_reset)/fault_$(1),scan_reset_tb,$(cell_models) $(scan_reset)/fault.v $(scan_reset_routed_models_$(LEVEL)) tests/scan_reset_tb.sv,\
+	$(scan_reset_defines_$(LEVEL)),+reset=core +load=$(1) $(scan_reset_shifts) \
+	+reference=$(abspath $(scan_reset))/reference_core.txt +names=$(abspath $(scan_reset))/flops.txt,$(scan_reset_options))
+
+endef
+
+# the same check on a routed copy in which one register no longer resets,
+# which one of the two complementary loads must show
+scan-reset-fault: $(cell_models) tests/scan_reset_tb.sv tests/scan_reset_flops.py tests/remove_reset.py
+	$(scan_reset_prepare)
+	$(remove_reset) --netlist $(scan_reset_netlist) --output $(scan_reset)/fault.v
+	$(foreach load,ones zeros,$(call scan_reset_fault_load,$(load)))
+	cat $(scan_reset)/fault_ones/status $(scan_reset)/fault_zeros/status | grep -qv '^0$$'
+	grep -h '^[0-9.]* ns: $(fault_register_$(LEVEL)): QN is' $(scan_reset)/fault_*/run.log
+
 include flow/flat/flat.mk
 include flow/power/power.mk

@@ -351,4 +351,46 @@ module rgd_tile #(
     .last_taken (cube_end)
   );
 
+`ifndef SYNTHESIS
+  // Root gate checks. The gate latches its enable while clk is low, so the
+  // enable seen at a rising edge tells whether the gated branch takes it.
+  logic             check_armed = 1'b0;
+  logic             gate_closed;
+  logic [2:0]       face_arrival;
+  logic [2:0]       face_held;
+  logic [2:0]       face_closed = '0;
+  logic [2:0][63:0] face_port_data;
+  logic [2:0][63:0] face_held_data;
+  logic [2:0][63:0] face_closed_data;
+
+  assign gate_closed = check_armed && !local_rst && !gate_enable && !scan_en;
+  assign face_arrival = {face_s_i_valid, face_e_i_valid && has_east, face_w_i_valid && has_west};
+  assign face_held = {spine_valid, east_valid, west_valid};
+  assign face_port_data = {face_s_i_data, face_e_i_data, face_w_i_data};
+  assign face_held_data = {spine_data, east_data, west_data};
+
+  always @(posedge clk) begin
+    if (local_rst === 1'b1) begin
+      check_armed <= 1'b1;
+    end
+    face_closed <= gate_closed ? face_arrival : 3'd0;
+    face_closed_data <= face_port_data;
+
+    if (gate_closed) begin
+      assert (!(ld_valid && ld_ready))
+        else $error("load beat accepted while the root gate is closed");
+      assert (!(consume_west || consume_east || consume_spine))
+        else $error("face message consumed while the root gate is closed");
+    end
+
+    // a message that arrives behind the closed gate is held for the sequencer
+    for (int face = 0; face < 3; face++) begin
+      if (face_closed[face]) begin
+        assert (face_held[face] && face_held_data[face] == face_closed_data[face])
+          else $error("%s face message lost while the root gate is closed", face == 0 ? "west" : face == 1 ? "east" : "spine");
+      end
+    end
+  end
+`endif
+
 endmodule

@@ -44,7 +44,7 @@ $(eval $(call content_stamp,later,$(later_inputs)))
 .PHONY: FORCE
 FORCE:
 
-.PHONY: help synth floorplan place cts route finish check early views image clean
+.PHONY: help synth floorplan place cts route finish check early views image routed-image clean
 
 help:
 	@echo "make synth     LEVEL=name   netlist and first database"
@@ -57,6 +57,7 @@ help:
 	@echo "make early     LEVEL=name   early sign-off on the placed DEF"
 	@echo "make views     LEVEL=name   abstract LEF, Liberty and GDS of a partition"
 	@echo "make image     LEVEL=name   picture of the placed design"
+	@echo "make routed-image LEVEL=name picture of the routed design with its clock nets"
 	@echo "make equivalence LEVEL=name routed netlist against the RTL"
 	@echo "make clean     LEVEL=name   remove build/name"
 	@echo "make ci                     the checks that CI runs"
@@ -141,11 +142,20 @@ $(views)/$(LEVEL).v $(views)/$(LEVEL).spef: $(views)/$(LEVEL).%: $(results)/6_fi
 IMAGE_RESOLUTION ?= 0.3
 
 image: $(build)/placed.png
+routed-image: $(build)/routed.png
+
+# The routed picture shows the clock nets over the cells and macros.
+define layout_image
+env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(1) IMAGE_FILE=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) IMAGE_CLOCK_NETS=$(2) \
+	IMAGE_LEFS='$(strip $(call flow_value,TECH_LEF) $(call flow_value,SC_LEF) $(call flow_value,ADDITIONAL_LEFS))' \
+	openroad -no_init -exit flow/common/layout_image.tcl > $@.log 2>&1 || (tail -20 $@.log; false)
+endef
 
 $(build)/placed.png: $(build)/placed.def flow/common/layout_image.tcl
-	env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
-		IMAGE_LEFS='$(strip $(call flow_value,TECH_LEF) $(call flow_value,SC_LEF) $(call flow_value,ADDITIONAL_LEFS))' \
-		openroad -no_init -exit flow/common/layout_image.tcl > $@.log 2>&1 || (tail -20 $@.log; false)
+	$(call layout_image,$<,0)
+
+$(build)/routed.png: $(results)/6_final.def flow/common/layout_image.tcl
+	$(call layout_image,$<,1)
 
 early: $(build)/placed.def
 	signoff run signoff/$(LEVEL).toml --early $<

@@ -270,7 +270,7 @@ proc steps {delay} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set tile_arrivals [arrivals $tiles]
-set earliest [lindex $tiles [lsearch -real $tile_arrivals [tcl::mathfunc::min {*}$tile_arrivals]]]
+set earliest [lindex [lsort -real -index 1 [lmap iterm $tiles arrival $tile_arrivals {list $iterm $arrival}]] 0 0]
 set before [late_arrival $earliest]
 pad_sink $earliest
 estimate_parasitics -placement

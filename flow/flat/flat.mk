@@ -44,7 +44,7 @@ flat_session = env FLAT_CORNER=$(1) \
 	CLOCK_TILE_SKEW_LIMIT=$(CLOCK_TILE_SKEW_LIMIT) CLOCK_PIN_SKEW_LIMIT=$(CLOCK_PIN_SKEW_LIMIT) \
 	CLOCK_TOP_SKEW_LIMIT=$(CLOCK_TOP_SKEW_LIMIT) \
 	FLAT_STEP=$(2) \
-	sta -no_init -no_splash -threads $(FLAT_THREADS) -exit flow/flat/session.tcl > $(flat_build)/$(2)_$(1).log 2>&1
+	sta -no_init -no_splash -threads $(FLAT_THREADS) -exit flow/flat/session.tcl > $(flat_build)/$(or $(3),$(2))_$(1).log 2>&1
 
 # The corners run side by side, one session each, and the target fails at
 # the end if any did. The inputs are read from the other levels' build
@@ -85,3 +85,40 @@ flat:
 
 clock-tree-report:
 	@$(call flat_corners,clock_tree)
+
+# timing model of the tile against flat timing
+# Each tile pin is timed once with the tile's routed netlist and parasitics
+# and once with its Liberty view, setup at SS and hold at FF as at sign-off.
+# The sessions run one after the other to keep within FLAT_THREADS.
+MODEL_CORNERS ?= SS FF
+MODEL_TILE_LIB_SS ?= build/rgd_tile/views/rgd_tile_slow.lib
+MODEL_TILE_LIB_FF ?= build/rgd_tile/views/rgd_tile_fast.lib
+
+# The model may show at most 5 ps more slack than flat timing on a port
+# path, a quarter of the setup uncertainty, since sign-off would count that
+# slack, and at most 40 ps less, about what the 5% derate applied a second
+# time to the tile's clock and port delays and the lost clock reconvergence
+# credit inside the tile come to.
+MODEL_OPTIMISM ?= 5
+MODEL_PESSIMISM ?= 40
+
+model_inputs := $(abspath $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SDC)) flow/flat/load.tcl flow/flat/port_paths.tcl
+model_flat_inputs := $(model_inputs) $(abspath $(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF))
+
+$(flat_build)/port_paths_flat_%.txt: $(model_flat_inputs)
+	mkdir -p $(flat_build)
+	$(call flat_session,$*,port_paths,port_paths_flat) || (rm -f $@; tail -20 $(flat_build)/port_paths_flat_$*.log; false)
+	test -f $@
+
+$(flat_build)/port_paths_model_%.txt: $(model_inputs) FORCE
+	mkdir -p $(flat_build)
+	env FLAT_TILE_MODEL=$(abspath $(MODEL_TILE_LIB_$*)) $(call flat_session,$*,port_paths,port_paths_model) \
+		|| (rm -f $@; tail -20 $(flat_build)/port_paths_model_$*.log; false)
+	test -f $@
+
+.PHONY: model-compare
+model-compare: $(foreach corner,$(MODEL_CORNERS),$(flat_build)/port_paths_flat_$(corner).txt \
+		$(flat_build)/port_paths_model_$(corner).txt) flow/flat/model_compare.py
+	python3 flow/flat/model_compare.py --reports $(flat_build) --corners $(MODEL_CORNERS) \
+		$(foreach corner,$(MODEL_CORNERS),--model $(corner)=$(abspath $(MODEL_TILE_LIB_$(corner)))) \
+		--optimism $(MODEL_OPTIMISM) --pessimism $(MODEL_PESSIMISM) --out $(flat_build)/model_compare.rpt

@@ -32,8 +32,15 @@ proc find_pin {name} {
 }
 
 # inputs
-foreach name {FLAT_CORNER FLAT_CELL_LIBS FLAT_MACRO_LIBS FLAT_TOP FLAT_TILE FLAT_TOP_DATABASE FLAT_TOP_NETLIST
-              FLAT_TOP_SPEF FLAT_TILE_DATABASE FLAT_TILE_NETLIST FLAT_TILE_SPEF FLAT_SDC FLAT_REPORTS} {
+# With FLAT_TILE_MODEL set to a Liberty view, every tile is that timing
+# model instead of its routed netlist and parasitics, as at sign-off.
+set tile_model [expr {[info exists ::env(FLAT_TILE_MODEL)] ? [string trim $::env(FLAT_TILE_MODEL)] : ""}]
+set names {FLAT_CORNER FLAT_CELL_LIBS FLAT_MACRO_LIBS FLAT_TOP FLAT_TILE FLAT_TOP_DATABASE FLAT_TOP_NETLIST
+           FLAT_TOP_SPEF FLAT_SDC FLAT_REPORTS}
+if {$tile_model eq ""} {
+  lappend names FLAT_TILE_DATABASE FLAT_TILE_NETLIST FLAT_TILE_SPEF
+}
+foreach name $names {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     fail "$name is not set"
   }
@@ -45,14 +52,21 @@ set top_design $::env(FLAT_TOP)
 set tile_design $::env(FLAT_TILE)
 set top_netlist $::env(FLAT_TOP_NETLIST)
 set top_spef $::env(FLAT_TOP_SPEF)
-set tile_netlist $::env(FLAT_TILE_NETLIST)
-set tile_spef $::env(FLAT_TILE_SPEF)
 set sdc $::env(FLAT_SDC)
 set reports $::env(FLAT_REPORTS)
 file mkdir $reports
 
-foreach file [concat $cell_libs $macro_libs $::env(FLAT_TOP_DATABASE) $::env(FLAT_TILE_DATABASE) \
-                $top_netlist $top_spef $tile_netlist $tile_spef $sdc] {
+set databases [list $::env(FLAT_TOP_DATABASE) [list $top_netlist $top_spef]]
+if {$tile_model eq ""} {
+  set tile_netlist $::env(FLAT_TILE_NETLIST)
+  set tile_spef $::env(FLAT_TILE_SPEF)
+  set tile_files [list $::env(FLAT_TILE_DATABASE) $tile_netlist $tile_spef]
+  lappend databases $::env(FLAT_TILE_DATABASE) [list $tile_netlist $tile_spef]
+} else {
+  set tile_files [list $tile_model]
+}
+
+foreach file [concat $cell_libs $macro_libs $::env(FLAT_TOP_DATABASE) $top_netlist $top_spef $tile_files $sdc] {
   if {![file readable $file]} {
     fail "missing input $file"
   }
@@ -60,8 +74,7 @@ foreach file [concat $cell_libs $macro_libs $::env(FLAT_TOP_DATABASE) $::env(FLA
 
 # The netlists and parasitics are written with the routed database, so an
 # older file belongs to an earlier layout.
-foreach {database written} [list $::env(FLAT_TOP_DATABASE) [list $top_netlist $top_spef] \
-                                 $::env(FLAT_TILE_DATABASE) [list $tile_netlist $tile_spef]] {
+foreach {database written} $databases {
   foreach file $written {
     if {[file mtime $file] < [file mtime $database]} {
       fail "$file is older than $database"
@@ -71,8 +84,7 @@ foreach {database written} [list $::env(FLAT_TOP_DATABASE) [list $top_netlist $t
 
 # Another run can rewrite a level's results while this one reads them. The
 # SDC sources its neighbours, which are watched with it.
-set input_files [concat $cell_libs $macro_libs $::env(FLAT_TOP_DATABASE) $::env(FLAT_TILE_DATABASE) \
-              $top_netlist $top_spef $tile_netlist $tile_spef \
+set input_files [concat $cell_libs $macro_libs $::env(FLAT_TOP_DATABASE) $top_netlist $top_spef $tile_files \
               [lsort [glob -nocomplain -directory [file dirname $sdc] *.sdc]]]
 set input_times [lmap file $input_files {file mtime $file}]
 proc inputs_unchanged {} {
@@ -85,10 +97,12 @@ proc inputs_unchanged {} {
 
 # libraries and netlists
 step "netlists"
-foreach lib [concat $cell_libs $macro_libs] {
+foreach lib [concat $cell_libs $macro_libs $tile_model] {
   read_liberty $lib
 }
-read_verilog $tile_netlist
+if {$tile_model eq ""} {
+  read_verilog $tile_netlist
+}
 read_verilog $top_netlist
 if {![link_design $top_design]} {
   fail "$top_design does not link"
@@ -113,6 +127,7 @@ set tile_names [lmap tile $tiles {get_full_name $tile}]
 # parasitics, the top first and then each copy of the tile
 proc read_parasitics {} {
   read_spef $::top_spef
+  if {$::tile_model ne ""} return
   foreach tile $::tile_names {
     read_spef -path $tile $::tile_spef
   }
@@ -206,11 +221,13 @@ set_propagated_clock [all_clocks]
 # are endpoints only while the tiles are macros. Flat they are hierarchical
 # pins, so the same exception is taken through them. Flat timing runs in
 # func mode only, where the exception holds.
-set tile_scan_inputs [get_pins -quiet u_tile_*/scan_in*]
-if {[llength $tile_scan_inputs] == 0} {
-  fail "no tile scan_in pins for the scan_in exception"
+if {$tile_model eq ""} {
+  set tile_scan_inputs [get_pins -quiet u_tile_*/scan_in*]
+  if {[llength $tile_scan_inputs] == 0} {
+    fail "no tile scan_in pins for the scan_in exception"
+  }
+  set_false_path -setup -through $tile_scan_inputs
 }
-set_false_path -setup -through $tile_scan_inputs
 
 # The SDC's set_load on the ports is timed only once the SPEF is read again.
 inputs_unchanged

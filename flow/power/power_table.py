@@ -67,6 +67,36 @@ def read_annotation(path):
     return annotated, unannotated
 
 
+def read_units(path, power):
+    """Standard-cell power by unit in mW, which must add up to the report's cells."""
+    if not os.path.exists(path):
+        raise Failure(f"{path}: missing")
+    units = {}
+    with open(path) as table:
+        lines = table.read().splitlines()
+    if not lines or lines[0] != "unit,internal (W),switching (W),leakage (W),total (W)":
+        raise Failure(f"{path}: no header")
+    for count, line in enumerate(lines[1:], 2):
+        fields = line.split(",")
+        try:
+            values = [1e3 * float(value) for value in fields[1:]]
+        except ValueError:
+            values = []
+        if len(fields) != 5 or len(values) != 4:
+            raise Failure(f"{path}:{count}: unread line: {line}")
+        units[fields[0]] = values[3]
+    macros = units.pop("macros", 0.0)
+    summed = sum(units.values())
+    if abs(summed - cells(power)) > 1e-3 * cells(power) + 1e-6:
+        raise Failure(f"{path}: units add up to {summed:.6f} mW, the report's cells to {cells(power):.6f} mW")
+    if abs(macros - power["Macro"][3]) > 1e-3 * max(power["Macro"][3], 1e-3):
+        raise Failure(f"{path}: macros {macros:.6f} mW, the report {power['Macro'][3]:.6f} mW")
+    clock = units.get("clock network", 0.0)
+    if abs(clock - power["Clock"][3]) > 1e-2 * power["Clock"][3] + 1e-6:
+        raise Failure(f"{path}: clock network {clock:.6f} mW, the report's clock group {power['Clock'][3]:.6f} mW")
+    return units
+
+
 def read_window(path):
     if not os.path.exists(path):
         raise Failure(f"{path}: missing")
@@ -183,16 +213,18 @@ def measure(args, srams):
             raise Failure(f"{case}: activity covers {duration} ps, the window {end - start:.3f} ns")
         top = read_power(os.path.join(folder, "reports", "dut.power"))
         read_annotation(os.path.join(folder, "reports", "dut.annotation"))
+        units = {"top": read_units(os.path.join(folder, "reports", "dut.units"), top)}
         tiles = {}
         for tile in args.tiles:
             tiles[tile] = read_power(os.path.join(folder, "reports", f"{tile}.power"))
             read_annotation(os.path.join(folder, "reports", f"{tile}.annotation"))
+            units[tile] = read_units(os.path.join(folder, "reports", f"{tile}.units"), tiles[tile])
             if tiles[tile]["Macro"][3] > 0:
                 raise Failure(f"{case}: {tile} reports macro power")
         sram_mw = {name: args.sram[master] * duties[name] for name, master in srams.items()}
         figures[case] = {
             "start": start, "end": end, "cycles": cycles,
-            "top": top, "tiles": tiles, "duties": duties, "sram_mw": sram_mw,
+            "top": top, "tiles": tiles, "units": units, "duties": duties, "sram_mw": sram_mw,
         }
         if cells(top) <= 0 or any(cells(power) <= 0 for power in tiles.values()):
             raise Failure(f"{case}: zero standard-cell power")
@@ -241,7 +273,10 @@ def table(args, figures, srams, checks, layouts):
         f"{cell(min(cells(p) for p in figures[c]['tiles'].values()))} to "
         f"{cell(max(cells(p) for p in figures[c]['tiles'].values()))}" for c in args.cases])
     row("eight tiles", [cell(sum(cells(p) for p in figures[c]["tiles"].values())) for c in args.cases])
+    row("eight tiles, clock network", [
+        cell(sum(p["Clock"][3] for p in figures[c]["tiles"].values())) for c in args.cases])
     row("top's own cells", [cell(cells(figures[c]["top"])) for c in args.cases])
+    row("top's own cells, clock network", [cell(figures[c]["top"]["Clock"][3]) for c in args.cases])
     row("block standard cells", [cell(checks[c]["block"]) for c in args.cases])
     row("share of full load", [f"{checks[c]['share']:.1f}%" for c in args.cases])
     row("limit", [f"{args.limit[c]:.0f}%" if c in args.limit else "" for c in args.cases])
@@ -263,6 +298,29 @@ def table(args, figures, srams, checks, layouts):
             + [cell(sum(power[name][2] for name in cell_groups)), cell(cells(power))])
     lines.append("")
 
+    for level, label in (("top", "the top's own cells"), (args.tile, f"tile {args.tile}")):
+        lines += [
+            f"Standard-cell power of {label} by unit. A unit is named by the first part of its cells' "
+            "names, which keep the RTL hierarchy. Clock buffers and gates are counted apart as the clock "
+            "network wherever they sit, and cells added by the layout tools without a unit's name are "
+            "unnamed.",
+            "",
+            ".. list-table::",
+            "   :header-rows: 1",
+            "",
+        ]
+        row("mW", [names.get(case, case) for case in args.cases])
+        grouped = {}
+        for unit in sorted({unit for c in args.cases for unit in figures[c]["units"][level]}):
+            grouped.setdefault(re.sub(r"_\d+$", "_N", unit), []).append(unit)
+        order = sorted(grouped, key=lambda group: (group in ("clock network", "unnamed cells"), group))
+        for group in order:
+            members = grouped[group]
+            label_text = f"{group} ({len(members)})" if len(members) > 1 else group
+            row(label_text, [cell(sum(figures[c]["units"][level].get(m, 0.0) for m in members)) for c in args.cases])
+        row("total", [cell(sum(figures[c]["units"][level].values())) for c in args.cases])
+        lines.append("")
+
     lines += [
         "The SRAM estimate takes each macro's chip-select duty over the window.",
         "",
@@ -277,6 +335,19 @@ def table(args, figures, srams, checks, layouts):
         row(f"{prefix} ({len(members)})", [master, f"{args.sram[master]:.1f}"] + [
             f"{100 * min(figures[c]['duties'][m] for m in members):.1f}% to "
             f"{100 * max(figures[c]['duties'][m] for m in members):.1f}%" for c in args.cases])
+    lines.append("")
+
+    lines += [
+        "Each SRAM's estimate in mW, its figure at full duty times its measured duty.",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+    ]
+    row("SRAM", [names.get(case, case) for case in args.cases])
+    for name in sorted(srams, key=lambda name: [int(part) if part.isdigit() else part
+                                               for part in re.split(r"(\d+)", name)]):
+        row(name, [f"{figures[c]['sram_mw'][name]:.3f}" for c in args.cases])
     lines.append("")
     return "\n".join(lines)
 

@@ -24,9 +24,12 @@ power_volts := 0.7
 
 # The layouts are read through absolute paths, which no rule of the flow
 # matches, so that a power run never starts a layout stage.
-power_tile_results := $(abspath build/rgd_tile/results)
-power_top_results := $(abspath build/rgd_top/results)
-power_tile_views := $(abspath build/rgd_tile/views)
+POWER_TILE_RESULTS ?= build/rgd_tile/results
+POWER_TOP_RESULTS ?= build/rgd_top/results
+POWER_TILE_VIEWS ?= build/rgd_tile/views
+power_tile_results := $(abspath $(POWER_TILE_RESULTS))
+power_top_results := $(abspath $(POWER_TOP_RESULTS))
+power_tile_views := $(abspath $(POWER_TILE_VIEWS))
 power_def_rgd_tile := $(power_tile_results)/6_final.def
 power_def_rgd_top := $(power_top_results)/6_final.def
 power_spef_rgd_tile := $(power_tile_results)/6_final.spef
@@ -164,6 +167,11 @@ $(power_build)/ir/rgd_tile/VDD.vsrc: $(power_def_rgd_top) flow/power/ir_sources.
 		--instance $(power_tile) --layer M6 --size 0.5 --volts $(power_volts) --out $(dir $@) \
 		> $(dir $@)sources.log 2>&1 || (tail -20 $(dir $@)sources.log; false)
 
+# The specification's drop limit holds at 1.25 times full-load power, and
+# the grid is solved there.
+IR_POWER_SCALE ?= 1.25
+IR_SUM_LIMIT ?= 3
+
 $(ir_build)/ir.log: $(ir_build)/layout.odb $(ir_build)/VDD.vsrc $(ir_report_$(LEVEL)) $(ir_macro_power_$(LEVEL)) \
 		$(power_spef_$(LEVEL)) flow/power/ir.tcl flow/$(LEVEL)/layer_rc.tcl
 	rm -f $(ir_build)/*.png $(ir_build)/*.voltage.csv
@@ -172,15 +180,29 @@ $(ir_build)/ir.log: $(ir_build)/layout.odb $(ir_build)/VDD.vsrc $(ir_report_$(LE
 		IR_SDC=$(abspath constraints/$(LEVEL)/func.sdc) IR_SPEF=$(power_spef_$(LEVEL)) \
 		IR_SCOPE=$(ir_scope_$(LEVEL)) IR_ACTIVITY=$(abspath $(ir_activity_$(LEVEL))) \
 		IR_MACRO_POWER=$(if $(ir_macro_power_$(LEVEL)),$(abspath $(ir_macro_power_$(LEVEL)))) \
-		IR_VOLTS=$(power_volts) IR_SOURCES=$(abspath $(ir_build)) IR_OUT=$(abspath $(ir_build)) \
+		IR_VOLTS=$(power_volts) IR_POWER_SCALE=$(IR_POWER_SCALE) IR_SOURCES=$(abspath $(ir_build)) IR_OUT=$(abspath $(ir_build)) \
 		IR_IMAGE_LAYERS='$(ir_layers_$(LEVEL))' IR_IMAGE_GRID=$(ir_grid_$(LEVEL)) \
 		IR_IMAGE_RESOLUTION=$(ir_resolution_$(LEVEL)) \
 		openroad -no_init -no_splash -exit -threads $(POWER_THREADS) flow/power/ir.tcl > $@.new 2>&1 \
 		|| (tail -20 $@.new; false)
 	mv $@.new $@
 
+# IR_IMAGES, where given, also receives the M1 map of each supply net,
+# named by level and net.
+IR_IMAGES ?=
+
 ir: $(ir_build)/ir.log flow/power/ir_table.py
 	python3 flow/power/ir_table.py --level $(LEVEL) --folder $(ir_build) --limits signoff/$(LEVEL).limits.toml \
-		--volts $(power_volts) --layout $(ir_build)/layout.odb.layout \
+		--volts $(power_volts) --scale $(IR_POWER_SCALE) --layout $(ir_build)/layout.odb.layout \
 		--activity-layout $(power_build)/workload/reports/$(LEVEL).layout --sources '$(ir_fed_$(LEVEL))' \
-		--out $(ir_build)/ir.rst
+		$(if $(ir_macro_power_$(LEVEL)),--macro-power $(ir_macro_power_$(LEVEL))) --out $(ir_build)/ir.rst
+	$(if $(IR_IMAGES),mkdir -p $(IR_IMAGES) && for net in VDD VSS; do \
+		cp $(ir_build)/$$net.M1.png $(IR_IMAGES)/$(LEVEL)_ir_$$(echo $$net | tr A-Z a-z).png || exit 1; done)
+
+# The drops of the two levels add, and their sum is held to the whole limit.
+ir_levels := rgd_top rgd_tile
+
+.PHONY: ir-total
+ir-total: $(foreach level,$(ir_levels),$(power_build)/ir/$(level)/ir.log) flow/power/ir_table.py
+	python3 flow/power/ir_table.py --sum $(foreach level,$(ir_levels),$(level)=$(power_build)/ir/$(level)) \
+		--volts $(power_volts) --scale $(IR_POWER_SCALE) --sum-limit $(IR_SUM_LIMIT) --out $(power_build)/ir/total.rst

@@ -125,6 +125,8 @@ VIEW_SOURCE ?= $(if $(wildcard $(results)/6_final.odb),6_final,3_place)
 VIEW_SPEF ?= $(if $(filter 6_final,$(VIEW_SOURCE)),$(results)/6_final.spef)
 view_files := $(views)/$(LEVEL).lef \
 	$(if $(filter 6_final,$(VIEW_SOURCE)),$(addprefix $(views)/$(LEVEL).,gds v spef))
+view_modes_rgd_top := func shift mbist
+view_files += $(if $(filter 6_final,$(VIEW_SOURCE)),$(foreach mode,$(view_modes_$(LEVEL)),$(views)/$(LEVEL)_$(mode).sdc))
 
 views: $(view_files)
 
@@ -138,6 +140,14 @@ $(views)/$(LEVEL).gds: $(results)/6_final.gds
 $(views)/$(LEVEL).v $(views)/$(LEVEL).spef: $(views)/$(LEVEL).%: $(results)/6_final.% $(results)/6_final.odb
 	mkdir -p $(views)
 	cp $< $@
+
+# each sign-off mode's constraints with the port delays of the routed tree,
+# at the slow corner
+$(views)/$(LEVEL)_%.sdc: constraints/$(LEVEL)/%.sdc $(results)/6_final.v $(results)/6_final.spef flow/common/write_mode_sdc.tcl
+	mkdir -p $(views)
+	env MODE_LIBS='$(call flow_value,SLOW_LIB_FILES)' MODE_NETLIST=$(results)/6_final.v MODE_TOP=$(LEVEL) \
+		MODE_SPEF=$(results)/6_final.spef MODE_SDC=$< MODE_SDC_OUT=$@ \
+		sta -no_init -no_splash -exit flow/common/write_mode_sdc.tcl > $@.log 2>&1 || (tail -20 $@.log; false)
 
 IMAGE_RESOLUTION ?= 0.3
 

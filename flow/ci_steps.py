@@ -68,9 +68,11 @@ SIGNOFF_STEPS = [
     ("top views", ["make", "views", "LEVEL=rgd_top"]),
     ("flat timing", ["make", "flat"]),
     ("clock tree across the hierarchy", ["make", "clock-tree-report"], "clock_hierarchy"),
+    ("tile timing model against flat timing", ["make", "model-compare"]),
     ("power tables", ["make", "power"]),
     ("top IR drop", ["make", "ir", "LEVEL=rgd_top"]),
     ("tile IR drop", ["make", "ir", "LEVEL=rgd_tile"]),
+    ("IR drop of both levels", ["make", "ir-total"]),
 ]
 
 

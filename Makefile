@@ -143,11 +143,11 @@ $(views)/$(LEVEL).v $(views)/$(LEVEL).spef: $(views)/$(LEVEL).%: $(results)/6_fi
 
 # each sign-off mode's constraints with the port delays of the routed tree,
 # at the slow corner
-$(views)/$(LEVEL)_%.sdc: constraints/$(LEVEL)/%.sdc $(results)/6_final.v $(results)/6_final.spef flow/common/write_mode_sdc.tcl
+$(views)/$(LEVEL)_%.sdc: constraints/$(LEVEL)/%.sdc $(results)/6_final.v $(results)/6_final.spef flow/views/mode_sdc.tcl
 	mkdir -p $(views)
 	env MODE_LIBS='$(call flow_value,SLOW_LIB_FILES)' MODE_NETLIST=$(results)/6_final.v MODE_TOP=$(LEVEL) \
 		MODE_SPEF=$(results)/6_final.spef MODE_SDC=$< MODE_SDC_OUT=$@ \
-		sta -no_init -no_splash -exit flow/common/write_mode_sdc.tcl > $@.log 2>&1 || (tail -20 $@.log; false)
+		sta -no_init -no_splash -exit flow/views/mode_sdc.tcl > $@.log 2>&1 || (tail -20 $@.log; false)
 
 IMAGE_RESOLUTION ?= 0.3
 

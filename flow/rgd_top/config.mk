@@ -87,3 +87,4 @@ export HOLD_SLACK_MARGIN = 10
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(level_dir)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(level_dir)/route_final.tcl

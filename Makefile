@@ -357,3 +357,9 @@ scan-reset-fault: $(cell_models) tests/scan_reset_tb.sv tests/scan_reset_flops.p
 
 include flow/flat/flat.mk
 include flow/power/power.mk
+
+# the five worst setup endpoints of the top's last sign-off run at SS in
+# func mode, with where each path starts and ends on the floorplan
+.PHONY: worst-paths
+worst-paths:
+	python3 flow/reports/worst_paths.py build/signoff/rgd_top func SS build/rgd_top/results/6_final.def

@@ -21,16 +21,16 @@ rgd_top,bench_cycles,18369
 rgd_top,bench_measure_end_ns,11438
 rgd_top,bench_measure_start_ns,4858
 rgd_top,bench_round_interval_cycles,12
-rgd_top,cell_area_um2,11463.1
+rgd_top,cell_area_um2,10979.9
 rgd_top,core_area_um2,117693
 rgd_top,die_area_um2,119214
 rgd_top,excepted_endpoints,338
 rgd_top,exceptions,13
-rgd_top,hold_slack_ns,0.008652
+rgd_top,hold_slack_ns,0.009347
 rgd_top,max_delays_ns,10.714
 rgd_top,period_ns,0.714
-rgd_top,power_mw,103.758
+rgd_top,power_mw,103.098
 rgd_top,setup_slack_ns,0
 rgd_top,synth_cells,45848
 rgd_top,timed_endpoints,93638
-rgd_top,wire_length_um,854378
+rgd_top,wire_length_um,827642

@@ -70,7 +70,8 @@ def main():
     rows = []
     for line in table.read_text().splitlines():
         fields = line.split("\t")
-        if fields[0] != "slack" or fields[2] != args.check:
+        # setup, latch setup and output setup (hold alike)
+        if fields[0] != "slack" or fields[2].split()[-1] != args.check:
             continue
         if len(fields) != 7:
             sys.exit(f"worst_paths: unread line in {table}: {line}")

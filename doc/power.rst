@@ -1,0 +1,428 @@
+.. Generated file: written by ``make power`` (flow/power/power.mk, flow/power/power_table.py)
+   in the clean ``make signoff`` at commit d85fa4f recorded in
+   runs/top_05_designed_clock_tree.rst, and copied here unchanged.
+
+Block power at the typical corner
+=================================
+
+Standard-cell power of the routed netlists at the typical corner (TT, 0.70 V, 25 C) with the routed parasitics and clock tree, from the switching activity of gate-level runs of the testbench. The tile is ``build/rgd_tile/results/6_final.def`` of 2026-12-23 03:52 (SHA-1 1bd0c7cf0156), the top ``build/rgd_top/results/6_final.def`` of 2026-12-23 04:07 (SHA-1 6641efa36475). Each tile is analysed on its own activity inside the block, and the top without its macros. SRAM power is an estimate from the specification's figures scaled by each chip select's duty in the same window, and so is every total that contains it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mW
+     - idle
+     - quarter load
+     - full load
+   * - window (ns)
+     - 1429 to 8009
+     - 4040 to 8427
+     - 4858 to 11438
+   * - window (cycles)
+     - 9216
+     - 6144
+     - 9216
+   * - tile u_tile_5
+     - 0.27
+     - 1.70
+     - 7.03
+   * - tiles, least and most
+     - 0.27 to 0.27
+     - 1.68 to 1.70
+     - 7.01 to 7.04
+   * - eight tiles
+     - 2.19
+     - 13.52
+     - 56.21
+   * - eight tiles, clock network
+     - 1.50
+     - 5.16
+     - 19.17
+   * - top's own cells
+     - 3.18
+     - 8.09
+     - 23.62
+   * - top's own cells, clock network
+     - 2.48
+     - 4.44
+     - 10.62
+   * - block standard cells
+     - 5.37
+     - 21.62
+     - 79.83
+   * - share of full load
+     - 6.7%
+     - 27.1%
+     - 100.0%
+   * - limit
+     - 15%
+     - 40%
+     - 
+   * - SRAMs (estimate)
+     - 0.00
+     - 1.01
+     - 4.43
+   * - block total (estimate)
+     - 5.37
+     - 22.63
+     - 84.26
+
+At full load the standard-cell power divides as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mW
+     - sequential
+     - combinational
+     - clock
+     - leakage
+     - total
+   * - tile u_tile_5
+     - 4.21
+     - 0.43
+     - 2.40
+     - 0.07
+     - 7.03
+   * - top
+     - 7.80
+     - 5.20
+     - 10.62
+     - 0.20
+     - 23.62
+
+Standard-cell power of the top's own cells by unit. A unit is named by the first part of its cells' names, which keep the RTL hierarchy. Clock buffers and gates are counted apart as the clock network wherever they sit, and cells added by the layout tools without a unit's name are unnamed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mW
+     - idle
+     - quarter load
+     - full load
+   * - g_chain[0]
+     - 0.00
+     - 0.10
+     - 0.43
+   * - g_chain[1]
+     - 0.00
+     - 0.10
+     - 0.31
+   * - g_chain[2]
+     - 0.00
+     - 0.10
+     - 0.20
+   * - g_chain[3]
+     - 0.00
+     - 0.05
+     - 0.10
+   * - g_record[0]
+     - 0.00
+     - 0.02
+     - 0.08
+   * - g_record[1]
+     - 0.00
+     - 0.02
+     - 0.08
+   * - u_apb_if
+     - 0.01
+     - 0.01
+     - 0.01
+   * - u_clk_rst
+     - 0.04
+     - 0.04
+     - 0.04
+   * - u_coarse
+     - 0.00
+     - 0.08
+     - 0.35
+   * - u_collect
+     - 0.00
+     - 0.03
+     - 0.13
+   * - u_corr_out
+     - 0.00
+     - 0.02
+     - 0.10
+   * - u_dmap_N (2)
+     - 0.00
+     - 0.00
+     - 0.00
+   * - u_frame
+     - 0.00
+     - 0.29
+     - 1.39
+   * - u_frame_N (4)
+     - 0.01
+     - 0.01
+     - 0.01
+   * - u_loader
+     - 0.00
+     - 0.39
+     - 1.78
+   * - u_lockup_0_N (9)
+     - 0.01
+     - 0.01
+     - 0.01
+   * - u_lockup_1_N (9)
+     - 0.01
+     - 0.01
+     - 0.01
+   * - u_lockup_2_N (9)
+     - 0.01
+     - 0.01
+     - 0.01
+   * - u_lockup_3_N (9)
+     - 0.01
+     - 0.01
+     - 0.01
+   * - u_lockup_4_N (9)
+     - 0.01
+     - 0.01
+     - 0.01
+   * - u_lockup_5_N (9)
+     - 0.01
+     - 0.01
+     - 0.01
+   * - u_lockup_6_N (9)
+     - 0.01
+     - 0.01
+     - 0.01
+   * - u_lockup_7_N (9)
+     - 0.01
+     - 0.01
+     - 0.01
+   * - u_mbist
+     - 0.00
+     - 0.00
+     - 0.00
+   * - u_reg_bank
+     - 0.34
+     - 0.34
+     - 0.34
+   * - u_result_slice_N (8)
+     - 0.00
+     - 0.31
+     - 1.31
+   * - u_sched
+     - 0.00
+     - 0.03
+     - 0.14
+   * - u_syn_in
+     - 0.01
+     - 0.15
+     - 0.55
+   * - u_win_N (16)
+     - 0.03
+     - 0.03
+     - 0.03
+   * - u_win_arbiter
+     - 0.00
+     - 0.08
+     - 0.33
+   * - clock network
+     - 2.48
+     - 4.44
+     - 10.62
+   * - unnamed cells
+     - 0.17
+     - 1.36
+     - 5.20
+   * - total
+     - 3.18
+     - 8.09
+     - 23.62
+
+Standard-cell power of tile u_tile_5 by unit. A unit is named by the first part of its cells' names, which keep the RTL hierarchy. Clock buffers and gates are counted apart as the clock network wherever they sit, and cells added by the layout tools without a unit's name are unnamed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mW
+     - idle
+     - quarter load
+     - full load
+   * - u_array
+     - 0.01
+     - 0.77
+     - 3.65
+   * - u_control
+     - 0.01
+     - 0.01
+     - 0.01
+   * - u_face_east_in
+     - 0.00
+     - 0.00
+     - 0.00
+   * - u_face_east_out
+     - 0.00
+     - 0.02
+     - 0.10
+   * - u_face_spine_in
+     - 0.00
+     - 0.00
+     - 0.00
+   * - u_face_spine_out
+     - 0.00
+     - 0.02
+     - 0.10
+   * - u_face_west_in
+     - 0.00
+     - 0.00
+     - 0.00
+   * - u_face_west_out
+     - 0.00
+     - 0.02
+     - 0.10
+   * - u_load
+     - 0.00
+     - 0.00
+     - 0.02
+   * - u_result
+     - 0.00
+     - 0.04
+     - 0.20
+   * - u_sequencer
+     - 0.00
+     - 0.00
+     - 0.02
+   * - clock network
+     - 0.19
+     - 0.65
+     - 2.40
+   * - unnamed cells
+     - 0.06
+     - 0.14
+     - 0.43
+   * - total
+     - 0.27
+     - 1.70
+     - 7.03
+
+The SRAM estimate takes each macro's chip-select duty over the window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAMs
+     - macro
+     - mW at full duty
+     - duty, idle
+     - duty, quarter load
+     - duty, full load
+   * - u_dmap_N.u_ram (2)
+     - fakeram_256x64
+     - 1.8
+     - 0.0% to 0.0%
+     - 10.4% to 10.4%
+     - 44.0% to 44.1%
+   * - u_frame_N.u_ram (4)
+     - fakeram_256x64
+     - 1.8
+     - 0.0% to 0.0%
+     - 0.0% to 4.2%
+     - 2.8% to 8.3%
+   * - u_win_N.u_ram (16)
+     - fakeram_256x128
+     - 3.0
+     - 0.0% to 0.0%
+     - 0.0% to 4.7%
+     - 3.8% to 5.7%
+
+Each SRAM's estimate in mW, its figure at full duty times its measured duty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - idle
+     - quarter load
+     - full load
+   * - u_dmap_0.u_ram
+     - 0.000
+     - 0.188
+     - 0.794
+   * - u_dmap_1.u_ram
+     - 0.000
+     - 0.188
+     - 0.791
+   * - u_frame_0.u_ram
+     - 0.000
+     - 0.075
+     - 0.128
+   * - u_frame_1.u_ram
+     - 0.000
+     - 0.000
+     - 0.150
+   * - u_frame_2.u_ram
+     - 0.000
+     - 0.000
+     - 0.131
+   * - u_frame_3.u_ram
+     - 0.000
+     - 0.000
+     - 0.050
+   * - u_win_0.u_ram
+     - 0.000
+     - 0.141
+     - 0.120
+   * - u_win_1.u_ram
+     - 0.000
+     - 0.141
+     - 0.121
+   * - u_win_2.u_ram
+     - 0.000
+     - 0.141
+     - 0.157
+   * - u_win_3.u_ram
+     - 0.000
+     - 0.141
+     - 0.172
+   * - u_win_4.u_ram
+     - 0.000
+     - 0.000
+     - 0.172
+   * - u_win_5.u_ram
+     - 0.000
+     - 0.000
+     - 0.172
+   * - u_win_6.u_ram
+     - 0.000
+     - 0.000
+     - 0.172
+   * - u_win_7.u_ram
+     - 0.000
+     - 0.000
+     - 0.172
+   * - u_win_8.u_ram
+     - 0.000
+     - 0.000
+     - 0.172
+   * - u_win_9.u_ram
+     - 0.000
+     - 0.000
+     - 0.172
+   * - u_win_10.u_ram
+     - 0.000
+     - 0.000
+     - 0.172
+   * - u_win_11.u_ram
+     - 0.000
+     - 0.000
+     - 0.153
+   * - u_win_12.u_ram
+     - 0.000
+     - 0.000
+     - 0.115
+   * - u_win_13.u_ram
+     - 0.000
+     - 0.000
+     - 0.115
+   * - u_win_14.u_ram
+     - 0.000
+     - 0.000
+     - 0.115
+   * - u_win_15.u_ram
+     - 0.000
+     - 0.000
+     - 0.115

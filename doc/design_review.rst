@@ -32,7 +32,11 @@ column gives what has been run so far. Bench runs are named by their
      - ``reset_core`` passes on the RTL; both levels' sign-off ran every bench
        run on the synthesized and routed netlists from random and all-ones
        starts, and passed; ``make xcheck`` passes on the top's RTL and the
-       tile's netlist; a scan load followed by a reset is not yet run
+       tile's netlist, and fails on a netlist with one reset removed (``make
+       xcheck-fault``); a scan load followed by each reset alone (``make
+       scan-reset``) leaves every control output known and every reset flop at
+       its reset value at both routed levels, and fails on a routed copy with
+       one reset removed (``runs/top_05_designed_clock_tree.rst``)
    * - 2
      - Always-on registers clocked beside the root gate arrive about 270 ps
        before the gated flip-flops.
@@ -60,9 +64,12 @@ column gives what has been run so far. Bench runs are named by their
        first gated edge. Face input registers are always on.
      - ``quarter`` (long idle gaps, compared with the model); assertion in the
        tile that no load beat is taken while its gate is closed
-     - ``quarter`` passes on the RTL and on both routed netlists; the
-       assertion is not written, because the bench may not look inside the
-       design
+     - ``quarter`` passes on the RTL and on both routed netlists; the tile's
+       RTL asserts, outside synthesis, that no load beat is accepted and no
+       face message consumed or lost while its root gate is closed; every
+       bench run at both levels' sign-off ran with the assertions and passed,
+       and ``make gate-check`` sees each fire on a planted fault
+       (``runs/top_05_designed_clock_tree.rst``)
    * - 5
      - MBIST started at full load loses rounds and frames, and all 22 SRAMs at
        once draw about 59 mW.
@@ -104,17 +111,19 @@ column gives what has been run so far. Bench runs are named by their
      - high
      - Read and write buses are chained by pair through registered stages.
      - the top's global-route congestion map and overflow at first placement
-     - chained in the RTL; the routed top's global routing ends 20 gcell
-       edges over by one track each (0.6% of the die above capacity), and
-       detailed routing ends with no violation (``runs/top_04_signoff_config.rst``)
+     - chained in the RTL; the routed top's global routing ends 5 gcell
+       edges over the adjusted capacity by one track each, all at SRAM
+       edges, and detailed routing ends with no violation; listed in
+       ``signoff/pending`` (``runs/top_05_designed_clock_tree.rst``)
    * - 10
      - ``syn_ready`` depends on ``syn_slot`` in the same cycle, leaving 53 ps.
      - medium
      - ``syn_ready`` is a register and a two-beat skid buffer holds the beats.
      - top port timing in ``func`` and ``mbist`` at SS
      - ``syn_ready`` is a register; the routed top's sign-off slack check
-       passes in ``func``, ``shift`` and ``mbist`` at SS, TT and FF
-       (``runs/top_04_signoff_config.rst``)
+       passes in ``func``, ``shift`` and ``mbist`` at SS, TT and FF, the
+       ``syn`` input paths with at least +14.5 ps of setup at SS
+       (``runs/top_05_designed_clock_tree.rst``)
    * - 11
      - A face path between row neighbours fails hold by about 35 ps at 80 ps
        of skew, unseen by the tile's own sign-off.
@@ -122,8 +131,9 @@ column gives what has been run so far. Bench runs are named by their
      - Tile constraints hold face inputs for hold at 80 ps of skew plus OCV.
      - flat timing across the hierarchy, hold at SS and FF on every face path
      - flat timing of the routed top with the eight routed tiles (``make
-       flat``): every face path between tiles has at least 28.0 ps of setup
-       at SS and 143.8 ps of hold at FF (``runs/top_04_signoff_config.rst``)
+       flat``): every face path between tiles has at least 16.8 ps of
+       setup at SS and 141.3 ps of hold at FF
+       (``runs/top_05_designed_clock_tree.rst``)
    * - 12
      - An error between round 7 of one window and round 0 of the next gives one
        defect in each. Each matches a time boundary, so no correction is ever
@@ -156,7 +166,7 @@ column gives what has been run so far. Bench runs are named by their
      - the ``pclk`` segment is stitched with a lockup latch at each end;
        shift-mode setup and hold pass at the top, and ``make scan-sim`` flushes
        every chain of the routed top, through the tiles, with no mismatch
-       (``runs/top_04_signoff_config.rst``)
+       (``runs/top_05_designed_clock_tree.rst``)
    * - 15
      - Clearing a live bit during a round lets the rest of the round complete a
        window for an idle slot, or advance a new job's round counter.

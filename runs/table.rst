@@ -85,3 +85,12 @@ Runs
      - 3 edges over by one track
      - 0
      - 11,463 um2 top cells
+   * - top_05_designed_clock_tree
+     - rgd_tile and rgd_top
+     - whole sign-off of both levels from a clean checkout (GDS, views)
+     - 0 (sign-off, SS; +8.2 at a flip-flop or SRAM pin)
+     - 0
+     - +9.3 (sign-off)
+     - 5 edges over by one track
+     - 0
+     - 10,980 um2 top cells

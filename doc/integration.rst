@@ -1,40 +1,155 @@
 Tomball-RGD integration notes
 =============================
 
-The ASIC carries four Tomball-RGD blocks. Each is a hard macro of about
-420 x 270 um with all signal ports on its north edge, on M7, and power taken
-from the chip's bumps through its own M8 and M9 mesh. This note gives what
-the chip level must provide and what it can rely on. Ports and registers are
-specified in the interface document, and the decoding in the plan.
+The ASIC carries four Tomball-RGD blocks. This note gives the chip team what
+the block is, what it needs from the chip and what the release 1.0 views
+hold. Ports and registers are specified in the interface document, and the
+decoding and floorplan in the plan. Every figure names the run that made
+it; the runs are recorded in ``runs/``, and the release figures come from
+``runs/top_05_designed_clock_tree.rst`` (the clean ``make signoff`` at
+commit d85fa4f).
+
+Outline and pins
+----------------
+
+The block is a hard macro of 427.842 x 278.640 um (119,214 um2 of die), in
+ASAP7 with the kit's 7.5-track cells and 22 fakeram SRAMs, and uses M1 to M7
+for signals and M8 and M9 for power. Its abstract (``rgd_top.lef``) has:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - side and layer
+     - place along the north edge (x, um)
+   * - all 377 signal pins
+     - north edge, M7, three tracks apart at least
+     - 136.9 to 290.9
+   * - ``clk``
+     - north, M7
+     - 214.0, at the middle of the edge
+   * - ``pclk``, ``presetn``
+     - north, M7
+     - 176.1, 175.9
+   * - ``rst_n``
+     - north, M7
+     - 212.8
+   * - ``syn_*`` (137 pins)
+     - north, M7
+     - 175.3 to 244.4
+   * - ``corr_*`` (137 pins)
+     - north, M7
+     - 176.3 to 220.8
+   * - ``apb_*`` (81 pins)
+     - north, M7
+     - 195.5 to 290.1
+   * - ``scan_*`` (18 pins)
+     - north, M7
+     - 136.9 to 290.9
+   * - ``VDD``, ``VSS``
+     - 86 vertical M9 straps each, 1.5 um wide, over the whole block
+     - every 5 um, alternating
+
+The abstract obstructs M1 to M9 over the whole block, so the chip's
+signal routes go round it and reach the pins on M7 from the north edge,
+between x = 136.9 and 290.9 um. The chip's bumps sit directly on the
+block's M9 straps (see Power and IR drop).
 
 Clocks
 ------
 
-``clk`` runs at 1.4 GHz and ``pclk`` at 100 MHz, asynchronous to each other.
-The ``clk`` pin sits at the middle of the north edge. Inside the block the
-clock runs down the central channel to the spine and splits to the eight tile
-clock pins. The block is built to an insertion of at most 650 ps from its
-``clk`` pin to any register, with at most 120 ps of skew, so that the four
-blocks can be balanced by the chip's tree at their pins. The figures of the
-built tree are given in the README once the tree exists. In scan shift both
-clocks must come from one tester clock with no phase offset.
+``clk`` runs at 1.4 GHz (714 ps) and ``pclk`` at 100 MHz, asynchronous to
+each other. Inside the block the clock runs from the north pin down the
+central channel to the spine, where an H-tree drives the eight tile clock
+pins and a tree of its own the 22 SRAM clock pins; the top's registers hang
+on the flow's tree below the same spine. ``make clock-tree-report`` measures
+it across the hierarchy, over every flip-flop and SRAM clock pin of the top
+and of the eight tiles (``make clock-tree-report`` in the run of ``runs/top_05_designed_clock_tree.rst``, latency midway between early and late arrival):
+
+.. list-table::
+   :header-rows: 1
+
+   * - from the ``clk`` pin
+     - SS
+     - FF
+     - limit
+   * - insertion to any register or SRAM clock pin
+     - 421.5 ps
+     - 256.9 ps
+     - 650 ps
+   * - skew over every register and SRAM clock pin
+     - 48.7 ps
+     - 35.3 ps
+     - 120 ps
+   * - insertion to a tile clock pin
+     - 216.3 to 228.4 ps
+     - 133.1 to 145.1 ps
+     - 280 ps
+   * - SRAM clock pins
+     - 391.4 to 404.0 ps
+     - 249.1 to 256.8 ps
+     -
+   * - the top's registers
+     - 372.8 to 421.5 ps
+     - 221.6 to 256.9 ps
+     -
+   * - the tiles' registers
+     - 385.1 to 411.2 ps
+     - 231.1 to 254.6 ps
+     -
+   * - the top's registers from the tiles' mean
+     - 26.6 ps
+     - 23.2 ps
+     - 40 ps
+   * - insertion with the late derate, for reference
+     - 451.7 ps
+     - 275.8 ps
+     -
+
+Balance the four blocks at their ``clk`` pins with the insertion above:
+the chip's tree should arrive at the four pins within its own skew budget,
+and the insertion differs by 164.6 ps between SS and FF, which the chip's
+tree must allow for where it balances the blocks against other logic.
+``pclk`` has a small tree of its own, whose latency the mode SDCs carry.
+
+In scan shift both clocks must come from one tester clock with no phase
+offset: the ``pclk`` flip-flops form one segment of a chain with a lockup
+latch at each end.
 
 Resets and power-up
 -------------------
 
 Both resets are active low and asynchronous at the pins, and each is
-synchronized inside its own domain. ``rst_n`` must stay low for at least 40
-``clk`` cycles and three ``pclk`` cycles, and ``presetn`` for at least three
-``pclk`` cycles, with the clocks running, because every register resets
-synchronously. After both resets are released, software writes ``CTRL`` if a
-radius other than 4 is wanted and then sets the live bits of the slots in use.
-The core reset reaches the stream ports within four ``clk`` cycles.
+synchronized inside its own domain. Every register resets synchronously,
+and the clock gates are held open while their reset is asserted, so the
+clocks must run during reset:
 
-Port timing
------------
+1. Power up with ``rst_n`` and ``presetn`` low.
+2. Start ``clk`` and ``pclk``. Hold ``rst_n`` low for at least 40 ``clk``
+   cycles and three ``pclk`` cycles, and ``presetn`` for at least three
+   ``pclk`` cycles.
+3. Release the resets. The core reset reaches the stream ports within four
+   ``clk`` cycles; ``syn_ready`` and ``corr_valid`` stay low until it has
+   passed its synchronizer.
+4. Write ``CTRL`` if a radius other than 4 is wanted, then set the live bits
+   of the slots in use. An access in the first four ``pclk`` cycles after
+   ``rst_n`` rises may end with PSLVERR and have no effect: software should
+   retry it.
 
-Every budget counts from the mean clock arrival at the block's port registers.
-Inputs are driven by a BUFx2 and outputs see 4 fF.
+``make scan-reset`` shows, at both routed levels, that after a scan load of
+all ones or all zeros each reset alone brings every reset register to its
+reset value and every control output to a known value (``runs/top_05_designed_clock_tree.rst``).
+
+Port timing by mode
+-------------------
+
+Every budget counts from the mean clock arrival at the block's port
+registers. Inputs are driven by a BUFx2 and outputs see 4 fF. The SDC of
+each mode (``rgd_top_func.sdc``, ``rgd_top_shift.sdc``,
+``rgd_top_mbist.sdc``) states the budgets with the routed tree's port
+latency written in, so the chip can time against it directly. The slacks below come from the
+sign-off run's slack tables in ``runs/top_05_designed_clock_tree.rst``,
+over every mode that times the ports.
 
 .. list-table::
    :header-rows: 1
@@ -42,31 +157,88 @@ Inputs are driven by a BUFx2 and outputs see 4 fF.
    * - ports
      - budget outside the block
      - modes
+     - worst slack at the block's port paths, setup at SS and hold at FF
    * - ``syn_*``
      - 320 ps of the 714 ps cycle, both directions
      - func, mbist
+     - inputs +14.5 ps setup, +21.3 ps hold; ``syn_ready`` +135.6 ps setup,
+       +102.6 ps hold
    * - ``corr_*``
      - 285 ps, both directions
      - func, mbist
+     - ``corr_ready`` +15.4 ps setup, inputs +23.5 ps hold; outputs +129.1 ps
+       setup, +61.4 ps hold
    * - ``apb_*``
      - 5 ns of the ``pclk`` cycle
      - every mode
+     - over 4.3 ns setup; +9.3 ps hold
    * - ``scan_*``
      - 5 ns of the 10 ns tester cycle
      - shift
+     - ``scan_in`` to the entry lockup latches 0 ps setup with time
+       borrowed by the latch (met); +19.3 ps hold
+
+``scan_mode`` and ``scan_en`` are static in func and mbist (held low) and
+``scan_mode`` high in shift; the modes' SDCs hold them by case analysis.
 
 Power and IR drop
 -----------------
 
-Alternating VDD and VSS bumps at 50 um pitch over the whole block feed its M9
-straps. Of the 3% drop allowed at 1.25 times full-load power, which is 2.4% at
-the workload's power, 1.8% belongs to the top's grid and 0.6% to each tile's.
-The chip's own grid above the bumps is outside this budget.
+Alternating VDD and VSS bumps at 50 um pitch over the whole block feed its
+M9 straps. The limit is 3% per rail at 1.25 times full-load power for the
+block's two levels together; the chip's own grid above the bumps is
+outside it. The drops of the two levels add, since a tile's grid hangs from the
+top's. From the run of ``runs/top_05_designed_clock_tree.rst`` (``make ir``
+at each level and ``make ir-total``), at 1.25 times full-load power with
+the workload's activity at the typical corner:
 
-The table gives the block's power at the typical corner from gate-level runs
-of the testbench on the routed netlists (``make power``). SRAM power is an
-estimate from 3.0 mW per 256x128 and 1.8 mW per 256x64 SRAM, scaled by each
-chip select's duty.
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - top (share 2.25%)
+     - tile 5 (share 0.75%)
+     - sum (limit 3%)
+   * - VDD
+     - 4.36 mV, 0.62%
+     - 2.92 mV, 0.42%
+     - 7.28 mV, 1.04%
+   * - VSS
+     - 5.98 mV, 0.85%
+     - 3.33 mV, 0.48%
+     - 9.31 mV, 1.33%
+
+The top's grid draws 105.33 mW at 1.25 times full load, of which 5.54 mW
+is the SRAMs' share, an estimate from the specification's SRAM figures and
+each SRAM's measured enable duty; the top's figures rest on that estimate.
+The worst nodes are clock buffers in the north logic band (VSS at 240.7,
+198.2 um) and in tile 5's clock tree (69.9, 28.6 um in the tile).
+
+.. figure:: images/rgd_top_ir_vdd.png
+
+   VDD drop of the top on M1 at 1.25 times full-load power, written by
+   ``make ir LEVEL=rgd_top IR_IMAGES=doc/images``. The tiles and SRAMs are
+   drawn as the loads at their pins.
+
+.. figure:: images/rgd_top_ir_vss.png
+
+   VSS drop of the top on M1, the same run.
+
+.. figure:: images/rgd_tile_ir_vdd.png
+
+   VDD drop of tile 5 on M1, fed at the vias from the top's M7 straps onto
+   its M6 grid, written by ``make ir LEVEL=rgd_tile IR_IMAGES=doc/images``.
+
+.. figure:: images/rgd_tile_ir_vss.png
+
+   VSS drop of tile 5 on M1, the same run.
+
+Power by load, at the typical corner, from gate-level runs of the
+testbench on the routed netlists with their parasitics (``make power``,
+step 24 of the run of ``runs/top_05_designed_clock_tree.rst``; the full
+tables, by unit and by SRAM, are in ``doc/power.rst``). The SRAM figures
+are estimates from 3.0 mW per 256x128 and 1.8 mW per 256x64 SRAM at an
+enable every cycle, scaled by each SRAM's measured enable duty.
 
 .. list-table::
    :header-rows: 1
@@ -79,36 +251,109 @@ chip select's duty.
      - 2.19
      - 13.52
      - 56.21
+   * - of which their clock networks
+     - 1.50
+     - 5.16
+     - 19.17
    * - top's own cells
-     - 3.45
-     - 8.49
-     - 24.46
+     - 3.18
+     - 8.09
+     - 23.62
+   * - of which its clock network
+     - 2.48
+     - 4.44
+     - 10.62
    * - standard cells
-     - 5.65 (7.0%)
-     - 22.01 (27.3%)
-     - 80.67
+     - 5.37 (6.7%, limit 15%)
+     - 21.62 (27.1%, limit 40%)
+     - 79.83
    * - SRAMs (estimate)
      - 0.00
      - 1.01
      - 4.43
+   * - block (estimate)
+     - 5.37
+     - 22.63
+     - 84.26
 
-At full load the top's grid drops 1.08% and a tile's 0.38% (worst of VDD and
-VSS, ``make ir``), which is 1.36% and 0.47% at 1.25 times full load. Leakage
-at the slow corner is about seven times that at the typical corner, but is
-under 0.3 mW of the total there.
-
-.. figure:: images/rgd_top_ir_vss.png
-
-   Full-load VSS drop of the top on M1, written by ``make ir LEVEL=rgd_top``.
-   The tiles and SRAMs are drawn as the loads at their pins.
+Idle is no slot live with APB polling, quarter load 16 live slots, full
+load all 64 live with 10% defects and one round every 12 cycles. The
+sign-off command's power check, which reads the tiles and SRAMs through
+their Liberty views and its own settings, gives 103.1 mW for the block on
+the same layout; it is not broken down, and this table does not rest on
+it.
 
 Views
 -----
 
-``make views`` writes a routed level's abstract LEF, its slow, typical and
-fast Liberty (one session a corner), its GDS, netlist and SPEF, and the SDC
-that the views were timed with, into ``build/LEVEL/views``. The Liberty views
-are written without a driving cell on the inputs, so the timing model holds
-only the block's own delays. The SDC is the functional mode with the scan
-ports left free. SRAM timing rests on typical-only abstracts, and every
-figure that depends on it is an estimate.
+``make views LEVEL=rgd_tile`` and ``make views LEVEL=rgd_top`` write each
+level's views into ``build/LEVEL/views`` from its routed database; ``make
+signoff`` builds them from a clean checkout. The release views were built
+at commit d85fa4f in the run of ``runs/top_05_designed_clock_tree.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - what it is
+     - how to read it in
+   * - ``rgd_top.gds``
+     - the block's GDS, with the eight tiles merged in; the SRAMs are the
+       kit's fakeram abstracts, whose GDS is empty
+     - merge with the chip's GDS; take the SRAM layouts from the memory
+       supplier
+   * - ``rgd_top.lef``
+     - abstract: outline, pins and obstructions on M1 to M9
+     - ``read_lef`` after the technology LEF
+   * - ``rgd_top.v``, ``rgd_top.spef``
+     - routed netlist and its parasitics at the extraction corner
+     - ``read_verilog``, then ``read_spef -path`` on the block's instance
+       for flat chip timing
+   * - ``rgd_top_func.sdc``, ``rgd_top_shift.sdc``, ``rgd_top_mbist.sdc``
+     - each mode's constraints with the routed tree's port latency
+     - ``read_sdc`` on the block alone, or as a guide for the chip's budgets
+   * - ``rgd_top_slow.lib``, ``rgd_top_typical.lib``, ``rgd_top_fast.lib``
+     - the block's timing model at SS, TT and FF, each written in a session
+       of its own, without a driving cell on the inputs
+     - ``read_liberty`` per corner
+   * - ``rgd_tile.gds``, ``rgd_tile.lef``
+     - the hardened tile, for a chip that places tiles itself
+     - as above
+   * - ``rgd_tile_slow.lib``, ``rgd_tile_typical.lib``, ``rgd_tile_fast.lib``
+     - the tile's timing model, one session a corner, without a driving
+       cell
+     - ``read_liberty`` per corner
+   * - ``rgd_tile.v``, ``rgd_tile.spef``, ``rgd_tile.sdc``
+     - the tile's routed netlist, parasitics and the SDC its views were
+       timed with
+     - as above
+
+The tile's timing model agrees with flat timing of its routed netlist and
+SPEF, path by path over the spine and face ports (``make model-compare``,
+step 23 of the run of ``runs/top_05_designed_clock_tree.rst``): over 3,880 timed tile pins at SS and 3,944 at FF, the model
+reads at most 0.4 ps more setup slack (SS) and 3.7 ps more hold slack (FF)
+than flat timing, and up to 38.4 ps less setup slack (at a result port of
+tile 5 with 343 ps of flat slack) and 27.5 ps less hold slack (at the
+``start`` pins). The project's bounds are +5 ps and -40 ps. The worst port
+path left is 8.7 ps of setup (flat; 7.7 ps by the model) at SS and 29.6 ps
+of hold at FF (both). So the model is safe to time the block with: where it
+departs from the layout it is pessimistic, and its optimism is small
+against the slack left. For the true margin, trust flat timing (``make
+flat``).
+
+What was not checked
+--------------------
+
+- SRAM timing and power rest on the kit's fakeram abstracts, which have a
+  typical view only; every figure that depends on them is an estimate.
+- No metal fill beyond the flow's, no DRC deck beyond the kit's, and no
+  LVS of the SRAMs, whose layout is empty here.
+- Dynamic IR drop and electromigration were not analysed; the static drop
+  is solved at 1.25 times full-load power.
+- Crosstalk delay and noise were not analysed; the tools used here have no
+  signal-integrity analysis.
+- Glitch power is left out: activity comes from zero-delay simulation.
+- The global route of the top ends 5 gcell edges one track over
+  the adjusted capacity; detailed routing ends with no violation.
+- The mutant check of the top stays open (24 of 30 caught, bar 26); see the
+  pending list.

@@ -14,7 +14,8 @@ Release 1.0 is the commit that carries this README. Its figures come from
 one clean `make signoff` at commit d85fa4f (build folder empty, both levels
 from RTL to GDS, the sign-off command on each and every own script),
 recorded in `runs/top_05_designed_clock_tree.rst`; later commits change
-only documents. The chip team's notes, with the views and how to read them
+only documents and the report script of `make worst-paths`, which no
+build or check step uses. The chip team's notes, with the views and how to read them
 in, are in `doc/integration.rst`.
 
 **What is signed off.** The tile, `rgd_tile`: SIGNOFF PASS in that run,

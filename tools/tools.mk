@@ -64,3 +64,7 @@ endef
 
 # equivalence of the last netlist with the RTL
 include tools/eqcheck.mk
+
+# the simulation macros: simulate, simulate_netlist, simulate_activity,
+# simulate_logged and simulate_fails
+include tools/poppy.mk

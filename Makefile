@@ -186,8 +186,8 @@ ci:
 signoff:
 	python3 flow/ci_steps.py --signoff
 
-# reset and scan simulations
-include tools/poppy.mk
+# reset and scan simulations, on the simulation macros that tools/tools.mk
+# includes
 
 .PHONY: xcheck scan-sim
 

@@ -306,7 +306,7 @@ Weaknesses closed by runs
        with 6 fails
    * - the tool list kept outside ``tools/``, with the equivalence tool missing
      - ``tools/required.txt``, read by ``.ci/run``
-     - every tool the build calls is listed, ``eqcheck`` with them
+     - every tool the build calls is listed, the equivalence checker with them
 
 Timing
 ------

@@ -146,6 +146,54 @@ APB accesses follow the AMBA APB protocol with wait states. Every register is
 in the core domain, so each access waits for a handshake into the core and
 back, about eight ``pclk`` cycles.
 
+Frame latency
+~~~~~~~~~~~~~
+
+The frame latency of a window is the number of ``clk`` cycles from the edge
+that takes its last syndrome beat (``syn_last`` of round 7) to the edge that
+takes the first beat of the correction frame that it updates. ``R`` is the
+radius in ``CTRL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - frame latency, cycles
+   * - a window alone in the pipeline, the first of its slot after the slot
+       was made live
+     - exactly 184 + ``R``
+   * - a window alone in the pipeline, any later window of its slot
+     - exactly 191 + ``R``
+   * - any window, with ``corr_ready`` high and the syndrome stream at or
+       below its rated rate (one round every 12 cycles on average)
+     - at least 184 + ``R``, at most 191 + ``R`` + 96 (``n`` + 1), where
+       ``n`` is the number of frames of earlier windows that have not been
+       taken in whole when this window's last beat is taken
+
+"Alone" means that every earlier frame has been taken, no syndrome beat
+arrives until the first beat of this frame, and ``corr_ready`` is high. The
+exact figures do not depend on the window's defects: the tiles, the coarse
+stage and the frame stage run fixed schedules, and only the radius sets the
+number of growth steps. At ``L`` = 8 the latency is made of the loader's 36
+reads and the tile load (one beat a round), the tile cube (halo, ``R`` growth
+steps, walls, coarse-graining, result words), collect, the coarse stage (eight
+reads of the window record's leftover words, then levels 1 to 3), the frame
+stage and the output register. A first window's frame starts from zero, so the
+frame stage reads no old frame words, and its first beat leaves 7 cycles
+sooner.
+
+Under load a window waits for the windows ahead of it, since every stage
+takes one window at a time in order, and each stage's interval is at most 96
+cycles at the rated rate. Above the rated rate (a source that never idles)
+and while ``corr_ready`` holds frames back, the latency has no bound of its
+own: it grows with the queue of complete windows, at most 64.
+
+The coarse stage reads each of the eight leftover words of a window's record
+once per window, one read a cycle from the cycle after it starts, and the frame
+stage reads each of the 16 frame words of the slot once per window (none for a
+first window). The power figures of the specification's power section rest on
+the workload run's simulated activity, and so on these counts.
+
 Registers
 ---------
 

@@ -304,7 +304,7 @@ class Paths:
             self.time[t] ^= 1 << (y * self.geo.W + x)
 
 
-def _coarse_levels(geo, tiles, paths):
+def _coarse_levels(geo, tiles, paths, counts=None):
     h = geo.half
     defects = set()
     for tile in tiles:
@@ -318,6 +318,8 @@ def _coarse_levels(geo, tiles, paths):
     size = (2 * geo.L, geo.L, ROUNDS // 2)
     for level in (1, 2):
         s = 1 << level
+        if counts is not None:
+            counts.append(len(defects))
 
         # passes x even, x odd, y even, y odd, t even, t odd
         for axis in range(3):
@@ -351,6 +353,8 @@ def _coarse_levels(geo, tiles, paths):
         size = tuple((n + 1) // 2 for n in size)
 
     # level 3
+    if counts is not None:
+        counts.append(len(defects))
     columns, rows = size[0], size[1]
     order = sorted(defects, key=lambda site: (site[2] * rows + site[1]) * columns + site[0])
     for first, second in zip(order[0::2], order[1::2]):
@@ -364,6 +368,14 @@ def _coarse_levels(geo, tiles, paths):
         else:
             paths.along_x(y, x, geo.W - 1, 0)
             paths.east(y, 0)
+
+
+def coarse_defects(cube_edge, radius, events):
+    """Defects that enter coarse levels 1, 2 and 3 in a window."""
+    geo, events = _check_inputs(cube_edge, radius, events)
+    counts = []
+    _coarse_levels(geo, _decode_tiles(geo, radius, events), Paths(geo), counts)
+    return counts
 
 
 def decode_window(cube_edge, radius, events):

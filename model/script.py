@@ -30,6 +30,7 @@ class Script:
         self.cleared = set()
         self.after_reset = False
         self.states = list(self.block.state)
+        self.latency_rule = None
 
     def _line(self, command, *fields):
         self.lines.append(" ".join([command] + [format(field, "x") for field in fields]))
@@ -48,6 +49,8 @@ class Script:
         self._track()
         for frame_slot, frame in self.block.take_frames():
             self._line("F", frame_slot, frame)
+            if self.latency_rule is not None:
+                self.frame_latency(*self.latency_rule(self.block.radius))
 
     def round(self, slot, data):
         for b in range(4):
@@ -80,6 +83,21 @@ class Script:
 
     def cube_latency(self):
         self.lines.append("L")
+
+    def bound_every_frame(self, rule):
+        # rule(radius) gives the (low, high, step) bounds written after every
+        # expected frame from now on; None stops them
+        self.latency_rule = rule
+
+    def frame_latency(self, low, high, step=0):
+        # bounds, in cycles, from the last syndrome beat sent so far to the
+        # first beat of the last frame expected so far; the high bound grows by
+        # step for each frame that the bench still expects ahead of it
+        if not 0 <= low <= high or step < 0:
+            raise ValueError("latency bounds must satisfy 0 <= low <= high and step >= 0")
+        if not any(line.startswith("F") for line in self.lines):
+            raise ValueError("a latency bound needs an expected frame")
+        self._line("P", low, high, step)
 
     # configuration
     def _uncertain(self, slot):

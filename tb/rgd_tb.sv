@@ -141,6 +141,18 @@ module rgd_tb;
   int unsigned   frames_since_reset = 0;
   int unsigned   last_correction_cycle = 0;
 
+  // Latency of a frame, from the last accepted syndrome beat before its P line
+  // to its first correction beat. The P line gives a low and a high bound and
+  // a step, and the high bound grows by the step for each frame expected ahead
+  // of this one when the P line is read. A low bound of -1 marks a frame with
+  // no latency check.
+  int            expect_latency_low [$];
+  int            expect_latency_high [$];
+  int unsigned   expect_latency_origin [$];
+  int unsigned   expect_latency_ahead [$];
+  int unsigned   last_syndrome_cycle = 0;
+  int unsigned   latency_checks = 0;
+
   function automatic string edge_name(input int unsigned frame_bit);
     int unsigned offset;
     if (frame_bit < 512) begin
@@ -175,11 +187,23 @@ module rgd_tb;
   task automatic take_correction_beat();
     logic [1023:0] frame;
     logic [127:0]  expected;
+    int            latency;
     if (expect_frame.size() == 0) begin
       fail($sformatf("correction beat for slot %0d that no frame expects", corr_slot));
     end
     frame = expect_frame[0];
     expected = frame[128 * beat_index +: 128];
+    if (beat_index == 0 && expect_latency_low[0] >= 0) begin
+      latency = int'(cycle - expect_latency_origin[0]);
+      $display("frame latency %0d cycles, slot %0d, %0d frames ahead", latency, expect_slot[0],
+               expect_latency_ahead[0]);
+      if (latency < expect_latency_low[0] || latency > expect_latency_high[0]) begin
+        fail($sformatf("first beat of the frame of slot %0d %0d cycles after its last syndrome beat, with %0d frames ahead: expected %0d to %0d",
+                       expect_slot[0], latency, expect_latency_ahead[0], expect_latency_low[0],
+                       expect_latency_high[0]));
+      end
+      latency_checks++;
+    end
     if (corr_slot !== expect_slot[0]) begin
       fail($sformatf("correction beat %0d: slot expected %0d got %0d", beat_index, expect_slot[0], corr_slot));
     end
@@ -197,6 +221,10 @@ module rgd_tb;
       beat_index = 0;
       void'(expect_slot.pop_front());
       void'(expect_frame.pop_front());
+      void'(expect_latency_low.pop_front());
+      void'(expect_latency_high.pop_front());
+      void'(expect_latency_origin.pop_front());
+      void'(expect_latency_ahead.pop_front());
       frames_received++;
       frames_since_reset++;
     end
@@ -210,6 +238,7 @@ module rgd_tb;
   int unsigned last_round_cycle = 0;
 
   task automatic note_syndrome_beat();
+    last_syndrome_cycle = cycle;
     if (round_position == 0 && measuring) begin
       if (rounds_measured == 0) begin
         first_round_cycle = cycle;
@@ -476,6 +505,10 @@ module rgd_tb;
     rst_n = 1'b0;
     expect_slot.delete();
     expect_frame.delete();
+    expect_latency_low.delete();
+    expect_latency_high.delete();
+    expect_latency_origin.delete();
+    expect_latency_ahead.delete();
     beat_index = 0;
     round_position = 0;
     frames_since_reset = 0;
@@ -605,6 +638,10 @@ module rgd_tb;
           if (fields != 2) fail({"bad line: ", line});
           expect_slot.push_back(slot);
           expect_frame.push_back(frame);
+          expect_latency_low.push_back(-1);
+          expect_latency_high.push_back(-1);
+          expect_latency_origin.push_back(0);
+          expect_latency_ahead.push_back(0);
         end
         "I": begin
           fields = $sscanf(line, "I %h", length);
@@ -630,6 +667,15 @@ module rgd_tb;
           fields = $sscanf(line, "Z %h %h %h %h %h", address, word, mask, number, length);
           if (fields != 5) fail({"bad line: ", line});
           apb_write_across_reset(address, word, mask, number, length);
+        end
+        "P": begin
+          fields = $sscanf(line, "P %h %h %h", number, length, word);
+          if (fields != 3 || number > length) fail({"bad line: ", line});
+          if (expect_frame.size() == 0) fail({"latency bounds with no expected frame: ", line});
+          expect_latency_low[expect_latency_low.size() - 1] = int'(number);
+          expect_latency_high[expect_latency_high.size() - 1] = int'(length + word * (expect_frame.size() - 1));
+          expect_latency_origin[expect_latency_origin.size() - 1] = last_syndrome_cycle;
+          expect_latency_ahead[expect_latency_ahead.size() - 1] = expect_frame.size() - 1;
         end
         "Q": begin
           drain();
@@ -671,6 +717,7 @@ module rgd_tb;
           repeat (SETTLE_CYCLES) clk_step();
           $display("FIGURE cycles %0d", cycle);
           $display("frames received %0d", frames_received);
+          $display("frame latencies checked %0d", latency_checks);
           finished = 1'b1;
           $display("BENCH PASS");
           $finish;

@@ -10,8 +10,8 @@ sys.path.insert(0, ROOT)
 
 from model.rgd_model import (LIVE, REG_CTRL, REG_DROPPED, REG_ID, REG_LIVE0, REG_LIVE1,  # noqa: E402
                              REG_MALFORMED, REG_STATE0, REG_STATUS, REG_TEST_CTRL,
-                             REG_TEST_STATUS, REG_WINDOWS, ROUNDS, SLOTS, decode_window,
-                             tile_results)
+                             REG_TEST_STATUS, REG_WINDOWS, ROUNDS, SLOTS, coarse_defects,
+                             decode_window, tile_results)
 from model.script import Script  # noqa: E402
 from model.syndrome import FULL_LOAD_DENSITY, Patch  # noqa: E402
 
@@ -228,6 +228,7 @@ def workload():
     script.apb_read(REG_ID)
     script.apb_read(REG_CTRL)
     set_live(script, slots)
+    script.bound_every_frame(loaded_latency)
     for number in range(20):
         if number == 8:
             script.measure_start()
@@ -259,6 +260,7 @@ def quarter():
     slots = range(16)
     sources = patches(slots, 3)
     set_live(script, slots)
+    script.bound_every_frame(loaded_latency)
 
     # each slot at the full-load rate of one round per 64 x 12 cycles, sent as one burst
     for _ in range(16):
@@ -324,6 +326,7 @@ def single():
 
     script.apb_read(REG_CTRL)
     set_live(script, slots)
+    script.bound_every_frame(loaded_latency)
     for window in range(3):
         for t in range(ROUNDS):
             for slot in slots:
@@ -560,6 +563,7 @@ def back_to_back():
     sources = patches(slots, 12, density=0.05)
     radius = script.block.radius
     set_live(script, slots)
+    script.bound_every_frame(loaded_latency)
 
     # Each slot in turn sends three windows at the full stream rate. Window 2
     # waits for the carry of window 1, and window 3 for the load of window 1
@@ -636,7 +640,52 @@ def directed():
         clear_live(script, slots)
     settle(script)
     script.apb_read(REG_CTRL)
+    isolated_windows(script)
     return script
+
+
+# Frame latency, in cycles from a window's last syndrome beat to the first
+# beat of its correction frame (the interface specification, section Frame
+# latency). A window alone in the pipeline takes FIRST_WINDOW_LATENCY + R if it
+# is the first after its slot was made live and WINDOW_LATENCY + R otherwise,
+# whatever its defects. Under load, with corr_ready high and the stream within
+# its rated rate, it takes at most WINDOW_LATENCY + R + STAGE_INTERVAL for
+# each window whose frame is ahead of it and one more.
+FIRST_WINDOW_LATENCY = 184
+WINDOW_LATENCY = 191
+STAGE_INTERVAL = 96
+
+
+def loaded_latency(radius):
+    return (FIRST_WINDOW_LATENCY + radius, WINDOW_LATENCY + radius + STAGE_INTERVAL, STAGE_INTERVAL)
+
+
+def isolated_windows(script):
+    # A string of -x edges from (6, 3) to (17, 3) flipped before round 2: its
+    # two ends lie in tiles 0 and 2 and meet only at level 3.
+    string = [(x_edge(x, 3), 2) for x in range(7, 18)]
+    for radius, slot in ((2, 40), (4, 41)):
+        script.drain()
+        if script.block.radius != radius:
+            script.apb_write(REG_CTRL, radius)
+        set_live(script, [slot])
+        errors = ErrorSlot()
+        windows = [errors.window(), errors.window(), errors.window(flips=string)]
+        events = window_events(windows[2], windows[1][ROUNDS - 1])
+        counts = coarse_defects(8, radius, events)
+        if 0 in counts:
+            raise RuntimeError(f"the string reaches only {counts} defects at coarse levels 1 to 3 at R {radius}")
+        start = len(script.lines)
+        for number, rounds in enumerate(windows):
+            for data in rounds:
+                script.round(slot, data)
+            base = FIRST_WINDOW_LATENCY if number == 0 else WINDOW_LATENCY
+            script.frame_latency(base + radius, base + radius)
+            script.drain()
+        # the level 3 path is not the injected string, so the model's frames stand as they are
+        if len(frames_of(script, slot, start)) != len(windows):
+            raise RuntimeError(f"isolated windows R {radius}: not one frame a window")
+        clear_live(script, [slot])
 
 
 RUNS = {

@@ -270,6 +270,59 @@ gate-check: $(gate_rtl) tb/models/ICGx1_ASAP7_75t_R.sv tests/tile_gate_tb.sv
 	$(call simulate_fails,$(gate)/consume_run,tile_gate_tb,$(gate_rtl) tb/models/ICGx1_ASAP7_75t_R.sv tests/tile_gate_tb.sv,,\
 		+consume_closed,face message consumed while the root gate is closed)
 
+# closing of the stage and tile root gates after each core reset and after
+# the last correction beat, with the whole bench on the top's RTL, and on four
+# copies: the stage gates or the tile root gates never close after a reset,
+# the stage gates open again by themselves, or the output gate stays open
+# after the last correction beat
+.PHONY: stage-gate-check
+
+stage_gate := build/sim/stage_gate
+stage_gate_cases := idle reset_core single
+stage_gate_benches := $(rtl_cell_models) $(ram_models) tb/rgd_tb.sv tests/stage_gate_tb.sv
+stage_gate_sources = $(patsubst rtl/%,$(stage_gate)/$(1)/%,$(rtl_files)) $(stage_gate_benches)
+stage_gate_hold_fails := ^STAGE GATE FAIL: stage gate [a-z]* still open [0-9]* cycles after rst_n rose
+stage_gate_busy_fails := ^STAGE GATE FAIL: tile [0-7] root gate still open [0-9]* cycles after rst_n rose
+stage_gate_wrap_fails := ^STAGE GATE FAIL: stage gate [a-z]* opened [0-9]* cycles after rst_n rose with no syndrome beat
+stage_gate_drain_fails := ^STAGE GATE FAIL: stage gate output still open [0-9]* cycles after the last correction beat
+
+# the bench reads its case below the folder it runs in
+define stage_gate_folder
+mkdir -p $(stage_gate)/$(1)/tests
+ln -sfn $(abspath tests/cases) $(stage_gate)/$(1)/tests/cases
+endef
+
+define stage_gate_case
+$(call stage_gate_folder,$(1))
+$(call simulate,$(stage_gate)/$(1),stage_gate_tb,$(rtl_files) $(stage_gate_benches),,+test=$(1),STAGE GATE)
+
+endef
+
+stage-gate-check: $(rtl_files) $(stage_gate_benches) $(patsubst %,tests/cases/%.txt,$(stage_gate_cases))
+	$(foreach case,$(stage_gate_cases),$(call stage_gate_case,$(case)))
+	rm -rf $(stage_gate)/hold $(stage_gate)/busy $(stage_gate)/wrap $(stage_gate)/drain
+	cp -r rtl $(stage_gate)/hold
+	cp -r rtl $(stage_gate)/busy
+	cp -r rtl $(stage_gate)/wrap
+	cp -r rtl $(stage_gate)/drain
+	sed -i "s/gate_hold <= gate_hold - 3'd1;/gate_hold <= {gate_hold[2:1], 1'b0} - 3'd1;/" $(stage_gate)/hold/top/clk_rst.sv
+	sed -i "s/^  assign busy = .*/  assign busy = 1'b1;/" $(stage_gate)/busy/tile/rgd_tile_load.sv
+	sed -i "s/^    else if (gate_hold != 3'd0) begin/    else begin/" $(stage_gate)/wrap/top/clk_rst.sv
+	sed -i "s/^  assign clock_enable = !empty || beat_valid || frame_sent;/  assign clock_enable = !empty || beat_valid || frame_sent || corr_last;/" \
+		$(stage_gate)/drain/top/corr_out.sv
+	grep -q "gate_hold <= {gate_hold\[2:1\], 1'b0} - 3'd1;" $(stage_gate)/hold/top/clk_rst.sv
+	grep -q "^  assign busy = 1'b1;" $(stage_gate)/busy/tile/rgd_tile_load.sv
+	grep -q "^    else begin" $(stage_gate)/wrap/top/clk_rst.sv
+	grep -q "frame_sent || corr_last;" $(stage_gate)/drain/top/corr_out.sv
+	$(call stage_gate_folder,hold_run)
+	$(call simulate_fails,$(stage_gate)/hold_run,stage_gate_tb,$(call stage_gate_sources,hold),,+test=idle,$(stage_gate_hold_fails))
+	$(call stage_gate_folder,busy_run)
+	$(call simulate_fails,$(stage_gate)/busy_run,stage_gate_tb,$(call stage_gate_sources,busy),,+test=idle,$(stage_gate_busy_fails))
+	$(call stage_gate_folder,wrap_run)
+	$(call simulate_fails,$(stage_gate)/wrap_run,stage_gate_tb,$(call stage_gate_sources,wrap),,+test=idle,$(stage_gate_wrap_fails))
+	$(call stage_gate_folder,drain_run)
+	$(call simulate_fails,$(stage_gate)/drain_run,stage_gate_tb,$(call stage_gate_sources,drain),,+test=single,$(stage_gate_drain_fails))
+
 # The reset check must fail on a copy of the level's netlist in which one
 # register no longer resets.
 fault_reset_rgd_tile := u_control.rst

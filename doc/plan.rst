@@ -442,6 +442,32 @@ while the root gate is closed and rises only after the first gated edge. The top
 gates each pipeline stage at its root in the same way, and finer gates cover the
 rest.
 
+The idle power rests on these gates closing, at these times (cycles are
+``clk`` edges):
+
+* After ``rst_n`` rises, with no syndrome beat meanwhile, the ten stage root
+  gates (input, load, sched, collect, coarse, frame, output, chain, record,
+  test) close 7 cycles later (two synchronizer stages, the registered reset
+  copy and the four-cycle hold), and every tile root gate 9 cycles later (the
+  tile's registered ``rst``, its four-cycle hold and its registered enable).
+  Once closed they stay closed until a syndrome beat arrives or an APB write
+  needs them: a write to ``LIVE0`` or ``LIVE1`` that makes a slot live opens
+  the input gate for one cycle during the access, and starting the memory test
+  opens the test gate for the test. APB reads open none, since the register
+  bank is clocked through the always-enabled gate.
+* After the last beat of the last expected frame has been taken, with no
+  syndrome beat following, every stage gate is closed within 2 cycles of the
+  edge that takes that beat, counting that edge as 1, and every tile root gate
+  is already closed.
+
+``make stage-gate-check`` asserts these on the RTL, by hierarchical reference
+to the gate enables, with the whole bench in the runs ``idle``, ``reset_core``
+and ``single``, and is seen to fail on four copies of the RTL with a planted
+fault (stage gates held open by the reset hold, tile root gates held open by
+the load unit, the hold count wrapping round, the output gate held by
+``corr_last``). The sign-off bench reaches the design only through its ports,
+where an open gate changes no value, so it cannot see these figures.
+
 Clock insertion is at most 650 ps and skew at most 120 ps across the
 hierarchy. The insertion is shared as 280 ps from the port to a tile pin, 300 ps
 inside the tile, and 70 ps of margin. The skew is shared as 50 ps inside a tile,

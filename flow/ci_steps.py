@@ -10,6 +10,7 @@ STEPS = [
     ("top reset check, RTL", ["make", "xcheck"]),
     ("CUBE_EDGE defaults", ["make", "cube-edge"]),
     ("tile root-gate assertions", ["make", "gate-check"]),
+    ("stage and tile gate closing", ["make", "stage-gate-check"]),
     ("tile function", ["signoff", "run", "signoff/rgd_tile.toml", "--only", "lock,design,bench,mutants,coverage",
                        "--out", "build/ci/rgd_tile_function"]),
     # The top's mutant check, whose proofs take most of half an hour at its
@@ -61,6 +62,7 @@ SIGNOFF_STEPS = [
     ("top sign-off", ["signoff", "run", "signoff/rgd_top.toml", "-j", "4", "--out", "build/signoff/rgd_top"]),
     ("top layout check", ["make", "check", "LEVEL=rgd_top"]),
     ("top reset check, RTL", ["make", "xcheck"]),
+    ("stage and tile gate closing", ["make", "stage-gate-check"]),
     ("top scan shift, routed", ["make", "scan-sim", "LEVEL=rgd_top", "SCAN_DEF=build/rgd_top/results/6_final.def"]),
     ("top scan load and reset, routed", ["make", "scan-reset", "LEVEL=rgd_top"]),
     ("top scan load and reset, a reset removed", ["make", "scan-reset-fault", "LEVEL=rgd_top"]),

@@ -140,6 +140,46 @@ clocks must run during reset:
 all ones or all zeros each reset alone brings every reset register to its
 reset value and every control output to a known value (``runs/top_05_designed_clock_tree.rst``).
 
+Frame latency and idle clock gating
+-----------------------------------
+
+The interface specification (section Frame latency) fixes the cycles from a
+window's last syndrome beat to the first beat of its correction frame, with
+``R`` the radius in ``CTRL`` (4 after reset):
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - ``clk`` cycles
+     - at ``R`` = 4, 714 ps
+   * - window alone in the pipeline, first of its slot
+     - exactly 184 + ``R``
+     - 188, 134.2 ns
+   * - window alone in the pipeline, later window
+     - exactly 191 + ``R``
+     - 195, 139.2 ns
+   * - under load at the rated rate, ``corr_ready`` high, ``n`` frames
+       ahead
+     - at most 191 + ``R`` + 96 (``n`` + 1)
+     - 291 + 96 ``n``
+
+The exact figures hold whatever the window's defects. Above the rated
+rate, or while ``corr_ready`` holds frames back, the latency grows with the
+queue of complete windows (at most 64) and has no bound of its own. The
+sign-off bench fails on any frame outside these figures: six windows alone
+(first and later windows at ``R`` = 2 and 4, with no defect and with defects
+that reach coarse level 3) in the run ``directed``, and every frame of the
+runs ``workload``, ``quarter``, ``single`` and ``back_to_back`` against the
+bound.
+
+The idle power figures rest on the clock gates closing (the specification,
+section Clocks, resets and modes): the ten stage root gates close 7 cycles after ``rst_n`` rises and
+each tile's root gate 9 cycles after it; once the last expected frame has
+been taken and no syndrome beat follows, every gate is closed within 2
+cycles. APB reads open no gate. ``make stage-gate-check`` asserts these on the
+RTL.
+
 Port timing by mode
 -------------------
 

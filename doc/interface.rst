@@ -189,10 +189,11 @@ and while ``corr_ready`` holds frames back, the latency has no bound of its
 own: it grows with the queue of complete windows, at most 64.
 
 The coarse stage reads each of the eight leftover words of a window's record
-once per window, one read a cycle from the cycle after it starts, and the frame
+once per window, at most one read a cycle, and the frame
 stage reads each of the 16 frame words of the slot once per window (none for a
-first window). The power figures of the specification's power section rest on
-the workload run's simulated activity, and so on these counts.
+first window). The power tables (``make power``) take each SRAM's chip-select
+duty from gate-level runs of the bench, so their SRAM estimates rest on these
+counts.
 
 Registers
 ---------

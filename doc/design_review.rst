@@ -36,7 +36,11 @@ column gives what has been run so far. Bench runs are named by their
        xcheck-fault``); a scan load followed by each reset alone (``make
        scan-reset``) leaves every control output known and every reset flop at
        its reset value at both routed levels, and fails on a routed copy with
-       one reset removed (``runs/top_05_designed_clock_tree.rst``)
+       one reset removed (``runs/top_05_designed_clock_tree.rst``); ``make
+       stage-gate-check`` shows on the RTL that the ten stage gates stay open
+       7 cycles and the tile root gates 9 cycles after ``rst_n`` rises and then
+       close, and fails on four copies with a planted fault
+       (``runs/top_06_latency_and_gate_closing.rst``)
    * - 2
      - Always-on registers clocked beside the root gate arrive about 270 ps
        before the gated flip-flops.

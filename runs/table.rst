@@ -94,3 +94,12 @@ Runs
      - 5 edges over by one track
      - 0
      - 10,980 um2 top cells
+   * - top_06_latency_and_gate_closing
+     - rgd_tile and rgd_top
+     - whole sign-off of both levels (layouts byte-identical to top_05); frame latency and gate-closing checks; top mutants 25 of 30
+     - 0 (sign-off, SS; +8.2 at a flip-flop or SRAM pin)
+     - 0
+     - +9.3 (sign-off)
+     - 5 edges over by one track
+     - 0
+     - 10,980 um2 top cells

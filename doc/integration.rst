@@ -2,12 +2,15 @@ Tomball-RGD integration notes
 =============================
 
 The ASIC carries four Tomball-RGD blocks. This note gives the chip team what
-the block is, what it needs from the chip and what the release 1.0 views
+the block is, what it needs from the chip and what the release 1.1 views
 hold. Ports and registers are specified in the interface document, and the
 decoding and floorplan in the plan. Every figure names the run that made
-it; the runs are recorded in ``runs/``, and the release figures come from
-``runs/top_05_designed_clock_tree.rst`` (the clean ``make signoff`` at
-commit d85fa4f).
+it; the runs are recorded in ``runs/``. Release 1.1 is signed off by the
+``make signoff`` at commit 5b193a5 in
+``runs/top_06_latency_and_gate_closing.rst``, whose layouts and views are
+the same as those of the clean ``make signoff`` at commit d85fa4f in
+``runs/top_05_designed_clock_tree.rst``; the layout, timing, power and IR
+figures below name that earlier run and stand for both.
 
 Outline and pins
 ----------------
@@ -171,7 +174,7 @@ sign-off bench fails on any frame outside these figures: six windows alone
 (first and later windows at ``R`` = 2 and 4, with no defect and with defects
 that reach coarse level 3) in the run ``directed``, and every frame of the
 runs ``workload``, ``quarter``, ``single`` and ``back_to_back`` against the
-bound.
+bound (``runs/top_06_latency_and_gate_closing.rst``).
 
 The idle power figures rest on the clock gates closing (the specification,
 section Clocks, resets and modes): the ten stage root gates close 7 cycles after ``rst_n`` rises and

@@ -1,4 +1,4 @@
-# Tomball-RGD, release 1.0
+# Tomball-RGD, release 1.1
 
 Tomball-RGD is the renormalization-group surface-code decoder block of a
 fault-tolerant decoder ASIC. It decodes one stabilizer basis of up to 64 logical
@@ -10,13 +10,19 @@ um in ASAP7 at 1.4 GHz, with eight hardened tiles and 22 SRAMs.
 
 ![routed top with its clock nets](doc/images/rgd_top_routed.png)
 
-Release 1.0 is the commit that carries this README. Its figures come from
-one clean `make signoff` at commit d85fa4f (build folder empty, both levels
-from RTL to GDS, the sign-off command on each and every own script),
-recorded in `runs/top_05_designed_clock_tree.rst`; later commits change
-only documents and the report script of `make worst-paths`, which no
-build or check step uses. The chip team's notes, with the views and how to read them
-in, are in `doc/integration.rst`.
+Release 1.1 is the commit that carries this README. Its figures come from
+`make signoff` at commit 5b193a5 in a fresh clone (build folder empty at
+the start, both levels from RTL to GDS, the sign-off command on each and
+every own script), recorded in `runs/top_06_latency_and_gate_closing.rst`.
+The first invocation built both levels and passed every step up to the
+top's sign-off, which ran out of memory beside other runs; a second
+invocation in the same checkout, with the layouts up to date, passed every
+step. Both layouts are byte-identical to release 1.0's
+(`runs/top_05_designed_clock_tree.rst`), so its layout, timing, power and
+IR figures stand. Release 1.1 adds the frame latency and the clock-gate
+closing times to the specification, with checks for both. Later commits
+change only documents and records. The chip team's notes, with the views
+and how to read them in, are in `doc/integration.rst`.
 
 **What is signed off.** The tile, `rgd_tile`: SIGNOFF PASS in that run,
 and SIGNOFF PASS with `signoff run --release`.
@@ -27,19 +33,23 @@ but the mutant check, which stays open with a row in `signoff/pending`.
 mutants, since the release bars take no pending row. Open items, with
 their best figures and causes:
 
-- Top mutants: 24 of 30 caught (bar 26). The check's proof, which replaces
-  a mutant that changes no output, decides none of the six survivors: each
-  proof runs under a fixed CPU limit that the configuration's `patience = 4`
-  does not raise, so the row in `signoff/pending` starts with 'tool:'. By
-  reading of the RTL, three change no port output (6, 13, 23), one only the
-  scan path (15) and one only the power (26); one (17) sends the coarse
-  stage's first frame read a cycle later, which only an exact latency check
-  would catch: that is the bench's miss. No own check stands in for the
-  undecided proofs; the analysis of each survivor is in
-  `runs/top_05_designed_clock_tree.rst`.
+- Top mutants: 25 of 30 caught (bar 26), 17 of 20 in control logic (bar
+  14). Survivor 17 of release 1.0 is now caught by the bench's frame
+  latency check. No bench can reach the five left: 6 and 13 need states
+  that the top never reaches (a west-end tile's column 0 at growth step 2,
+  a tile starting later than its neighbours), 15 changes a latch whose input
+  the RTL ties low and which carries a scan chain in the netlist, and 23 and
+  26 only keep clock gates open. The check's proof, which would replace
+  such mutants, decides none of them: each proof runs under a fixed CPU
+  limit that the configuration's `patience = 4` does not raise, so the row
+  in `signoff/pending` starts with 'tool:'. No own proof stands in for
+  those proofs; for 23 and 26, `make stage-gate-check` asserts the gates'
+  closing times on the RTL and fails on both changes. The analysis of each
+  survivor is in `runs/top_06_latency_and_gate_closing.rst`.
 - Top global routing ends 5 gcell edges one track over the adjusted
   capacity, each at an SRAM edge; detailed routing ends with no violation.
-  Wider logic bands would cure it but take the die over its 120,000 um2
+  Five attempts are recorded in `runs/top_05_designed_clock_tree.rst`;
+  wider logic bands would cure it but take the die over its 120,000 um2
   goal.
 
 The RTL is frozen from commit dd7c4a5. A later RTL change needs a reason
@@ -47,8 +57,10 @@ from a report, a review finding or a failing test, given in its commit.
 
 ## Targets and results
 
-Unless a row says otherwise, each figure comes from the clean `make
-signoff` at d85fa4f (`runs/top_05_designed_clock_tree.rst`).
+Unless a row says otherwise, each figure comes from the `make signoff` at
+5b193a5 (`runs/top_06_latency_and_gate_closing.rst`); the layout figures are
+also those of the clean run at d85fa4f (`runs/top_05_designed_clock_tree.rst`),
+whose layouts are byte-identical.
 
 | target | limit | measured |
 |---|---|---|
@@ -67,7 +79,9 @@ signoff` at d85fa4f (`runs/top_05_designed_clock_tree.rst`).
 | static IR drop | 3% per rail at 1.25 times full-load power, both levels together | VDD 1.04%, VSS 1.33% (top 0.62% and 0.85%, tile 0.42% and 0.48%), the SRAMs' share an estimate (`make ir`, `make ir-total`) |
 | idle and quarter-load power | 15% and 40% of full-load standard-cell power | idle 5.37 mW (6.7%) and quarter load 21.62 mW (27.1%) of 79.83 mW at full load, typical corner; SRAMs 4.43 mW more at full load (estimate) (`make power`, `doc/power.rst`) |
 | top global routing | no overflow | 5 gcell edges one track over, at SRAM edges; detailed routing clean (open, `signoff/pending`) |
-| mutants | 26 of 30 over all modules, 14 of 20 in control logic | tile: passes; top: 24 of 30 (open, `signoff/pending`), control logic passes |
+| frame latency | fixed by the specification (interface, Frame latency) | 184 + R (first window of a slot) and 191 + R cycles exactly for a window alone, at most 191 + R + 96 (n + 1) under rated load; checked on 430 frames of five bench runs |
+| clock-gate closing | fixed by the specification (Clocks, resets and modes) | stage gates 7 and tile root gates 9 cycles after `rst_n` rises, every gate within 2 cycles of the last frame (`make stage-gate-check`) |
+| mutants | 26 of 30 over all modules, 14 of 20 in control logic | tile: passes; top: 25 of 30 (open, `signoff/pending`), control logic 17 of 20 |
 | sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF PASS, and PASS with `--release`; top: SIGNOFF OPEN (mutants), SIGNOFF FAIL (mutants) with `--release` |
 
 ## Layout of the repository
@@ -112,6 +126,7 @@ equivalence tools, their versions and the steps each runs are listed in
 | `make scan-sim LEVEL=rgd_tile` | scan shift through every chain of the placed (or, with `SCAN_DEF`, routed) netlist |
 | `make scan-reset LEVEL=rgd_top`, `make scan-reset-fault LEVEL=rgd_top` | a scan load followed by each reset alone on the routed netlist, and the same on a copy with one reset removed, which must fail |
 | `make gate-check` | the tile's root-gate assertions, each seen to fire on a planted fault |
+| `make stage-gate-check` | closing times of the top's stage gates and the tiles' root gates on the RTL, with the whole bench, also seen to fail on four planted faults |
 | `make cube-edge` | the tile's `CUBE_EDGE` default against the top's, also seen to fail on a changed copy |
 | `make equivalence LEVEL=rgd_top` | routed netlist of a level proved equal to its RTL |
 | `make flat` | flat timing of the routed top with its eight routed tiles, SS and FF, with every face path between tiles |

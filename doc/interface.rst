@@ -4,7 +4,8 @@ Tomball-RGD interface
 The block has a syndrome input stream, a correction output stream, an APB
 configuration port, scan ports, and two clocks with their resets. All top ports
 are on the north edge. The decoding that joins input to output is specified in
-the plan document.
+the plan document. This document describes release 1.2, which differs from
+release 1.1 only in the write to ``CUBE_LAT``.
 
 Top ports
 ---------
@@ -116,7 +117,8 @@ Top ports
      - out
      - 1
      - pclk
-     - the access failed and had no effect, valid with ``apb_pready``
+     - the access failed and, except in one case under Resets, had no effect,
+       valid with ``apb_pready``
    * - ``scan_en``
      - in
      - 1
@@ -255,11 +257,11 @@ Registers
      - frames sent
    * - 0x03C
      - ``CUBE_LAT``
-     - RO
+     - read, write clears
      - 0
-     - bits 7:0 the longest tile cube since reset, in cycles from ``start`` to
-       the cycle in which the top takes the last result word from its result
-       slice
+     - bits 7:0 the longest tile cube since reset or since the last write, in
+       cycles from ``start`` to the cycle in which the top takes the last
+       result word from its result slice
    * - 0x040
      - ``TEST_CTRL``
      - WO
@@ -287,6 +289,10 @@ An access ends with ``apb_pslverr`` high and has no effect in these cases:
 
 A write that clears a live bit is always accepted and makes that slot draining.
 
+A write to ``CUBE_LAT``, with any data, sets it to 0 in the core cycle in which
+the core performs the access, and ends without PSLVERR. Release 1.1 answers a
+write to ``CUBE_LAT`` with PSLVERR and leaves the register unchanged.
+
 Memory test
 ~~~~~~~~~~~
 
@@ -306,8 +312,18 @@ Requests that meet
    * - requests
      - outcome
    * - APB write and a core update of the same register
-     - cannot meet: every writable field is written only by APB, and ``STATE``,
-       the counters and ``TEST_STATUS`` only by the core
+     - cannot meet, except at ``CUBE_LAT``: every other writable field is
+       written only by APB, and ``STATE``, the counters and ``TEST_STATUS``
+       only by the core
+   * - ``CUBE_LAT`` write and the last result word of a cube, in the cycle in
+       which the core performs the write
+     - the cube is kept, and the register then holds that cube's latency
+   * - ``CUBE_LAT`` write and a core reset
+     - the write is not performed and ends with PSLVERR, as every access that
+       overlaps a core reset, and the register is 0 after the reset
+   * - APB access and an APB reset
+     - the access is reopened after the reset and can be performed twice, see
+       Resets
    * - input beat and loader read of one window SRAM
      - the write goes first and the read waits a cycle; the stall rules keep
        them on different words of one half
@@ -344,9 +360,24 @@ has no effect, or completes normally. Later accesses complete normally.
 
 An APB reset alone (``presetn`` low) clears only the APB interface and its side
 of the handshake into the core. ``apb_pready`` is low while it is in reset, so an
-access started then waits and completes once the reset has been released. A
-write in flight when the reset comes is done whole or not at all. The core and
-the streams are not affected.
+access started then waits and completes once the reset has been released. The
+core and the streams are not affected.
+
+An access in flight when ``presetn`` falls is reopened by the interface after
+its reset and performed by the core then. If the core had already performed it,
+it is performed twice, and the access ends with the answer of the second. A
+write to ``CTRL``, ``LIVE0`` or ``LIVE1`` has the same effect performed once or
+twice. A write to ``CUBE_LAT`` performed twice clears the register twice. Both
+clears fall inside the access, so every cube that ends after the access has
+ended is still counted, and nothing is lost.
+
+A write of 1 to ``TEST_CTRL`` that the core has performed when ``presetn``
+falls starts the memory test. The reopened write then finds the test running
+and ends with PSLVERR, although the test started. This is the one case in which
+PSLVERR does not mean that the access had no effect. A start sets bit 0 of
+``TEST_STATUS`` and clears bits 1 and 2, and the test runs far longer than an
+APB access, so a ``TEST_STATUS`` read right after the PSLVERR shows bit 0 set if
+the test started.
 
 No port accepts a transfer while the logic behind it is in reset.
 

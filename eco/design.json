@@ -54,7 +54,10 @@
       "+test=directed",
       "+test=back_to_back"
     ],
-    "timescale": "1ns/1ps"
+    "timescale": "1ns/1ps",
+    "defines": [
+      "CASES=build/rgd_top_eco1/src/tests/cases"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "build/rgd_top_eco1/src/model/rgd_model.py",

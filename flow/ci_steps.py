@@ -42,6 +42,16 @@ STEPS = [
     ("top scan load and reset, routed", ["make", "scan-reset", "LEVEL=rgd_top"]),
     ("top scan load and reset, a reset removed", ["make", "scan-reset-fault", "LEVEL=rgd_top"]),
     ("top equivalence, routed", ["make", "equivalence", "LEVEL=rgd_top"]),
+    ("frozen layouts as released", ["make", "release-check"]),
+    ("ECO patched sources", ["make", "eco-source"]),
+    ("ECO function", ["signoff", "run", "signoff/rgd_top_eco1.toml", "--only", "lock,design,bench,coverage",
+                      "--out", "build/ci/rgd_top_eco1_function"]),
+    ("ECO synthesis", ["make", "eco-synth"]),
+    ("ECO routing and GDS", ["make", "eco-finish"]),
+    ("ECO routed layout, timing and frozen table", ["signoff", "run", "signoff/rgd_top_eco1.toml", "--only",
+                                                    "routing,antenna,slack,frozen,goals",
+                                                    "--out", "build/ci/rgd_top_eco1_routed"]),
+    ("ECO equivalence, routed", ["make", "eco-equivalence"]),
 ]
 
 # Every level from a clean checkout to GDS, the whole sign-off of each, and

@@ -118,10 +118,14 @@ $(results)/%.def: $(results)/%.odb
 $(build)/placed.def: $(results)/3_place.def
 	cp $< $@
 
-check: $(results)/2_floorplan.def $(build)/placed.def
+CHECK_TARGETS ?= flow/checks/$(LEVEL).toml
+CHECK_FLOORPLAN ?= $(results)/2_floorplan.def
+CHECK_PLACED ?= $(build)/placed.def
+
+check: $(CHECK_FLOORPLAN) $(CHECK_PLACED)
 	openroad -python -exit -no_splash flow/checks/check_layout.py \
-		--targets flow/checks/$(LEVEL).toml \
-		--floorplan $(results)/2_floorplan.def --placed $(build)/placed.def \
+		--targets $(CHECK_TARGETS) \
+		--floorplan $(CHECK_FLOORPLAN) --placed $(CHECK_PLACED) \
 		--lef $(call flow_value,TECH_LEF) $(call flow_value,SC_LEF) $(call flow_value,ADDITIONAL_LEFS)
 
 # partition views, from the routed database and its parasitics once the

@@ -185,3 +185,74 @@ column gives what has been run so far. Bench runs are named by their
      - A write that sets a live bit during the test ends with PSLVERR.
      - ``mbist``
      - fixed in the plan and the RTL; passes
+
+ECO 1
+-----
+
+The first ECO after release 1.1, a write that clears ``CUBE_LAT``, was
+reviewed in the same way before it was made, first as clear-on-read of
+``DROPPED``, ``MALFORMED`` and ``CUBE_LAT``. The change was narrowed as
+listed. The ECO is made by ``eco/eco_1.tcl`` on the routed top of release
+1.1, and its sign-off configuration is ``signoff/rgd_top_eco1.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20 9
+
+   * - no.
+     - failing case
+     - severity
+     - fix or reason for none
+     - covering test or run
+     - state
+   * - E1
+     - Synthesis puts ``cube_latency`` behind its own clock gates, with the
+       enable ``rst`` or (``latency_valid`` and ``latency`` >
+       ``cube_latency``). An ECO that changes only the data inputs presents 0
+       on the D pins during a clear while the gates stay closed.
+     - high
+     - The ECO script lists, for each changed register, the cell that drives
+       its clock pin. Both ``cube_latency`` gates share one enable, and the
+       clear is ORed into it; the gate cells keep their places and sinks.
+     - equivalence of the ECO's netlist with the patched RTL's synthesis (own
+       check and sign-off); the patched bench on the ECO's netlist (sign-off
+       gatesim); the frozen table's clock tree item
+     - E1_STATE
+   * - E2
+     - Cones replaced by the patched netlist's gates lose the released hold
+       buffers, and goals set from the patch's size miss hold buffers and
+       rerouted nets.
+     - medium
+     - The script keeps every released cell and adds 17 gates in front of the
+       changed registers, places them with every released cell locked,
+       repairs hold on the changed paths with the other cells and nets held,
+       and routes only the nets whose pins change. The goals come from its
+       trial.
+     - hold at FF in every mode in the ECO's sign-off; the frozen figures
+       against the goals
+     - E2_STATE
+   * - E3
+     - Clear-on-read loses counts: a read that the core performs when
+       ``presetn`` falls is performed again after the APB reset and returns
+       0, and a second reader clears what a job manager reads.
+     - medium
+     - ``DROPPED``, ``MALFORMED`` and ``WINDOWS`` stay as released, since
+       the difference of two reads gives any interval's count. Only
+       ``CUBE_LAT`` is cleared, and by a write, which can be repeated without
+       loss.
+     - ``reset_core`` (a clear as the first access after the core reset, a
+       clear during traffic with a read of 1 to 96 after later cubes, a clear
+       with no cube since), ``reset_apb`` (two clears cut by ``presetn``, a
+       clear as the first access after the APB reset)
+     - E3_STATE
+   * - E4
+     - An APB reset during a ``TEST_CTRL`` write that the core has already
+       performed: the write is reopened after the reset, refused because the
+       test runs, and ends with PSLVERR although the test started.
+     - medium
+     - No RTL change, since the APB interface is frozen. The interface
+       specification states the case, with ``TEST_STATUS`` bit 0 as the way to
+       tell.
+     - ``reset_apb`` (the opening memory test start cut by ``presetn``: PSLVERR,
+       ``TEST_STATUS`` shows the test running, and the test ends clean)
+     - E4_STATE

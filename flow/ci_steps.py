@@ -36,22 +36,22 @@ STEPS = [
     ("top scan shift, placed", ["make", "scan-sim", "LEVEL=rgd_top"]),
     ("tile equivalence, routed", ["make", "equivalence", "LEVEL=rgd_tile"]),
     ("top routing and GDS", ["make", "finish", "LEVEL=rgd_top"]),
-    ("top routed layout and timing", ["signoff", "run", "signoff/rgd_top.toml", "--only",
-                                      "routing,antenna,slack", "--out", "build/ci/rgd_top_routed"]),
-    ("top scan shift, routed", ["make", "scan-sim", "LEVEL=rgd_top", "SCAN_DEF=build/rgd_top/results/6_final.def"]),
-    ("top scan load and reset, routed", ["make", "scan-reset", "LEVEL=rgd_top"]),
-    ("top scan load and reset, a reset removed", ["make", "scan-reset-fault", "LEVEL=rgd_top"]),
+    # The routed top of release 1.1 is checked through the ECO built on it:
+    # CI routes the ECO and checks its routing, slack, frozen table and scan.
     ("top equivalence, routed", ["make", "equivalence", "LEVEL=rgd_top"]),
     ("frozen layouts as released", ["make", "release-check"]),
     ("ECO patched sources", ["make", "eco-source"]),
-    ("ECO function", ["signoff", "run", "signoff/rgd_top_eco1.toml", "--only", "lock,design,bench,coverage",
-                      "--out", "build/ci/rgd_top_eco1_function"]),
     ("ECO synthesis", ["make", "eco-synth"]),
     ("ECO routing and GDS", ["make", "eco-finish"]),
-    ("ECO routed layout, timing and frozen table", ["signoff", "run", "signoff/rgd_top_eco1.toml", "--only",
-                                                    "routing,antenna,slack,frozen,goals",
-                                                    "--out", "build/ci/rgd_top_eco1_routed"]),
+    # one run, so that the goals find the bench's and the layout's figures
+    ("ECO function, routed layout, timing and frozen table",
+     ["signoff", "run", "signoff/rgd_top_eco1.toml", "--only",
+      "lock,design,bench,coverage,placement,routing,antenna,slack,frozen,goals", "-j", "4",
+      "--out", "build/ci/rgd_top_eco1"]),
     ("ECO equivalence, routed", ["make", "eco-equivalence"]),
+    ("ECO scan shift, routed", ["make", "eco-scan-sim"]),
+    ("ECO scan load and reset, routed", ["make", "eco-scan-reset"]),
+    ("ECO scan load and reset, a reset removed", ["make", "eco-scan-reset-fault"]),
 ]
 
 # Every level from a clean checkout to GDS, the whole sign-off of each, and
@@ -69,22 +69,30 @@ SIGNOFF_STEPS = [
     ("tile scan load and reset, routed", ["make", "scan-reset", "LEVEL=rgd_tile"]),
     ("tile equivalence, routed", ["make", "equivalence", "LEVEL=rgd_tile"]),
     ("top routing and GDS", ["make", "finish", "LEVEL=rgd_top"]),
-    ("top sign-off", ["signoff", "run", "signoff/rgd_top.toml", "-j", "4", "--out", "build/signoff/rgd_top"]),
-    ("top layout check", ["make", "check", "LEVEL=rgd_top"]),
-    ("top reset check, RTL", ["make", "xcheck"]),
-    ("stage and tile gate closing", ["make", "stage-gate-check"]),
-    ("top scan shift, routed", ["make", "scan-sim", "LEVEL=rgd_top", "SCAN_DEF=build/rgd_top/results/6_final.def"]),
-    ("top scan load and reset, routed", ["make", "scan-reset", "LEVEL=rgd_top"]),
-    ("top scan load and reset, a reset removed", ["make", "scan-reset-fault", "LEVEL=rgd_top"]),
+    ("frozen layouts as released", ["make", "release-check"]),
     ("top equivalence, routed", ["make", "equivalence", "LEVEL=rgd_top"]),
     ("top views", ["make", "views", "LEVEL=rgd_top"]),
-    ("flat timing", ["make", "flat"]),
-    ("clock tree across the hierarchy", ["make", "clock-tree-report"], "clock_hierarchy"),
-    ("tile timing model against flat timing", ["make", "model-compare"]),
-    ("power tables", ["make", "power"]),
-    ("top IR drop", ["make", "ir", "LEVEL=rgd_top"]),
-    ("tile IR drop", ["make", "ir", "LEVEL=rgd_tile"]),
-    ("IR drop of both levels", ["make", "ir-total"]),
+    ("ECO patched sources", ["make", "eco-source"]),
+    ("ECO synthesis", ["make", "eco-synth"]),
+    ("ECO routing and GDS", ["make", "eco-finish"]),
+    ("ECO views, LEF as released", ["make", "eco-views"]),
+    # The sign-off of the ECO runs beside the own scripts that follow, which
+    # read the same layout and write nothing that it reads.
+    ("ECO sign-off", ["signoff", "run", "signoff/rgd_top_eco1.toml", "-j", "4", "--out", "build/signoff/rgd_top_eco1"],
+     None, "background"),
+    ("top reset check, RTL", ["make", "xcheck"]),
+    ("stage and tile gate closing", ["make", "stage-gate-check"]),
+    ("ECO layout check", ["make", "eco-check"]),
+    ("ECO reset check, netlist", ["make", "eco-xcheck"]),
+    ("ECO scan shift, routed", ["make", "eco-scan-sim"]),
+    ("ECO scan load and reset, routed", ["make", "eco-scan-reset"]),
+    ("ECO scan load and reset, a reset removed", ["make", "eco-scan-reset-fault"]),
+    ("ECO equivalence, routed", ["make", "eco-equivalence"]),
+    ("ECO flat timing", ["make", "eco-flat"]),
+    ("ECO clock tree across the hierarchy", ["make", "eco-clock-tree"], "clock_hierarchy"),
+    ("ECO power tables", ["make", "eco-power"]),
+    ("ECO IR drop", ["make", "eco-ir"]),
+    ("IR drop of both levels, with the ECO", ["make", "eco-ir-total"]),
 ]
 
 
@@ -98,25 +106,41 @@ def pending_keys():
     return keys
 
 
+def report(name, log, returncode, minutes, key, listed, results):
+    passed, failed, missed = results
+    miss = returncode != 0 and key and key in listed
+    verdict = "PASS" if returncode == 0 else f"MISS (listed as {key})" if miss else "FAIL"
+    print(f"{verdict} {name} ({minutes:.1f} min, {log})", flush=True)
+    lines = log.read_text(errors="replace").splitlines()
+    shown = [line for line in lines if line.startswith(("SIGNOFF", "PASS", "FAIL", "BENCH"))]
+    for line in (shown if returncode == 0 else lines)[-15:]:
+        print(f"    {line}")
+    (passed if returncode == 0 else missed if miss else failed).append(name)
+
+
 def main():
     steps, logs = (SIGNOFF_STEPS, Path("build/signoff/logs")) if "--signoff" in sys.argv else (STEPS, Path("build/ci"))
     logs.mkdir(parents=True, exist_ok=True)
     listed = pending_keys()
-    passed, failed, missed = [], [], []
-    for number, (name, command, *key) in enumerate(steps, 1):
+    results = ([], [], [])
+    background = []
+    for number, (name, command, *options) in enumerate(steps, 1):
+        key = options[0] if options else None
         log = logs / f"{number:02d}_{name.replace(' ', '_').replace(',', '')}.log"
         start = time.time()
+        if "background" in options:
+            out = open(log, "w")
+            background.append((name, log, key, start, out, subprocess.Popen(command, stdout=out, stderr=subprocess.STDOUT)))
+            print(f"START {name} ({log})", flush=True)
+            continue
         with open(log, "w") as out:
             done = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT)
-        minutes = (time.time() - start) / 60
-        miss = done.returncode != 0 and key and key[0] in listed
-        verdict = "PASS" if done.returncode == 0 else f"MISS (listed as {key[0]})" if miss else "FAIL"
-        print(f"{verdict} {name} ({minutes:.1f} min, {log})", flush=True)
-        lines = log.read_text(errors="replace").splitlines()
-        shown = [line for line in lines if line.startswith(("SIGNOFF", "PASS", "FAIL", "BENCH"))]
-        for line in (shown if done.returncode == 0 else lines)[-15:]:
-            print(f"    {line}")
-        (passed if done.returncode == 0 else missed if miss else failed).append(name)
+        report(name, log, done.returncode, (time.time() - start) / 60, key, listed, results)
+    for name, log, key, start, out, process in background:
+        returncode = process.wait()
+        out.close()
+        report(name, log, returncode, (time.time() - start) / 60, key, listed, results)
+    passed, failed, missed = results
     print(f"{len(passed)} passed, {len(missed)} listed misses, {len(failed)} failed")
     return 1 if failed else 0
 

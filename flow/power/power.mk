@@ -64,21 +64,23 @@ $(power_build)/netlist/rgd_top.v: $(power_def_rgd_top) tests/def_netlist.tcl
 	$(power_netlist)
 
 power_netlists := $(power_build)/netlist/rgd_tile.v $(power_build)/netlist/rgd_top.v
-power_sources := $(cell_models) $(power_netlists) $(ram_models) tb/rgd_tb.sv flow/power/power_window.sv
+POWER_BENCH ?= tb/rgd_tb.sv
+POWER_TESTS ?= tests
+power_sources := $(cell_models) $(power_netlists) $(ram_models) $(POWER_BENCH) flow/power/power_window.sv
 
 # Each case runs twice on the netlists: once to find where its window
 # opens, since the simulator takes activity from a time given before the
 # run, then with activity from there to the window's close.
-$(power_build)/%/window_ps: $(power_sources) tests/cases/%.txt
+$(power_build)/%/window_ps: $(power_sources) $(POWER_TESTS)/cases/%.txt
 	mkdir -p $(power_build)/$*/probe
-	ln -sfn $(abspath tests) $(power_build)/$*/probe/tests
+	ln -sfn $(abspath $(POWER_TESTS)) $(power_build)/$*/probe/tests
 	$(call simulate_netlist,$(power_build)/$*/probe,rgd_tb,$(power_sources),,$(power_plusargs) +power_probe,POWER PROBE)
 	awk '/^POWER WINDOW START/ {printf "%d\n", $$4 * 1000 + 0.5}' $(power_build)/$*/probe/run.log > $@
 	test -s $@
 
 $(power_build)/%/activity.saif: $(power_build)/%/window_ps
 	mkdir -p $(power_build)/$*/gate
-	ln -sfn $(abspath tests) $(power_build)/$*/gate/tests
+	ln -sfn $(abspath $(POWER_TESTS)) $(power_build)/$*/gate/tests
 	$(call simulate_activity,$(power_build)/$*/gate,rgd_tb,$(power_sources),,$(power_plusargs) $(power_from),POWER WINDOW,$(abspath $@),rgd_tb.dut,$$(cat $(abspath $<)))
 
 power_plusargs = +test=$* +power_window=$(power_window_$*)

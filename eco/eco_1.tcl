@@ -1,28 +1,13 @@
-# ECO 1: CUBE_LAT cleared by writing, on the routed top of release 1.1
+# ECO 1: a write to CUBE_LAT clears it
 #
-# The specification's change (interface specification, register CUBE_LAT):
-# a write to CUBE_LAT, with any data, sets it to zero in the core cycle in
-# which the register bank performs the access, and ends without PSLVERR; a
-# cube whose last result word is taken in that cycle is kept. The patched RTL
-# is eco/rtl.patch. In the released netlist:
-#   - cube_latency[7:0] is loaded through two clock gates that share one
-#     enable, rst or (latency_valid and latency > cube_latency), and each D pin
-#     carries latency[i] and not rst;
-#   - response_error is loaded through the gate enabled by rst or execute,
-#     and its D pin carries (not rst) and error.
-# The patched next values are
-#   clear         = execute and access_write and access_addr == 0x00f
-#   cube_latency: enable or clear, and D and not (clear and not latency_valid)
-#   response_error: D and not clear
-# so the script adds the decode of the registered address, ORs the clear into
-# the shared gate enable (the gate cells keep their places and sinks), and
-# gates the D pins. Every other cell stays where it is, and no flip-flop is
-# added.
-#
-# Inputs (environment): ECO_START (released routed database), ECO_SDC (its
-# constraints), ECO_SLOW_LIBS and ECO_FAST_LIBS, LAYER_PARASITICS_FILE with
-# PLATFORM_DIR, RCX_RULES, ECO_FILL_CELLS, ECO_HOLD_MARGIN (ps), ECO_OUT
-# (database written), ECO_REPORTS (folder).
+# In the released netlist cube_latency[7:0] sits behind two clock gates that
+# share the enable rst | (latency_valid & latency > cube_latency), with
+# latency[i] & !rst on each D pin, and response_error behind the gate enabled
+# by rst | execute. With clear = execute & access_write & access_addr == 0x00f,
+# the patched registers need the clear ORed into the shared enable, each
+# cube_latency D pin ANDed with !(clear & !latency_valid), and the
+# response_error D pin ANDed with !clear. The gate cells keep their places and
+# sinks, and no flip-flop is added.
 
 set reports $::env(ECO_REPORTS)
 file mkdir $reports
@@ -87,7 +72,6 @@ foreach inst [$block getInsts] {
 }
 set released_nets [llength [$block getNets]]
 
-# ---------------------------------------------------------------------------
 # the registers whose next value changes, and the cells before their clock
 # pins
 set cube_registers {}
@@ -170,7 +154,6 @@ set execute_qn [register_qn "u_reg_bank.execute\$_DFF_P_"]
 set write_qn [register_qn "u_reg_bank.access_write\$_DFFE_PP_"]
 set valid_qn [register_qn "u_collect.latency_valid\$_DFF_P_"]
 
-# ---------------------------------------------------------------------------
 # the edit; every net whose pins change is noted, to be routed again
 global_route -start_incremental
 
@@ -250,7 +233,6 @@ add_cell error_d AND2x2_ASAP7_75t_R [list A $d_old B $clear_n Y $d_new]
 
 global_connect
 
-# ---------------------------------------------------------------------------
 # placement: each new cell goes to the middle of the released cells it
 # connects to (or of new cells already put), the fill around those points is
 # taken out, and the detailed placer legalizes the new cells with every other
@@ -390,7 +372,6 @@ foreach fill $removed_fill {
 }
 puts "ECO fill put back: $restored, under new cells: [llength $gone]"
 
-# ---------------------------------------------------------------------------
 # routes of the changed nets
 foreach net $changed_nets {
   set wire [$net getWire]
@@ -478,7 +459,6 @@ if {[llength $unrouted] > 0} {
 filler_placement -prefix ${prefix}fill_ $::env(ECO_FILL_CELLS)
 global_connect
 
-# ---------------------------------------------------------------------------
 # reports: cells added, removed and resized, nets routed again, and timing
 # on the extracted layout
 set out [open $reports/eco_cells.rpt w]

@@ -26,6 +26,7 @@ $(eco_results)/scan_chains.txt: build/rgd_top/results/scan_chains.txt
 # layout check against the released floorplan
 eco-check:
 	mkdir -p $(eco_build)/check
+	$(MAKE) --no-print-directory LEVEL=rgd_top build/rgd_top/results/2_floorplan.def
 	$(MAKE) --no-print-directory LEVEL=$(eco_level) check CHECK_TARGETS=flow/checks/rgd_top.toml \
 		CHECK_FLOORPLAN=$(abspath build/rgd_top/results/2_floorplan.def) CHECK_PLACED=$(eco_final).def \
 		> $(eco_build)/check/check.log 2>&1; status=$$?; cat $(eco_build)/check/check.log; exit $$status

@@ -217,7 +217,8 @@ listed. The ECO is made by ``eco/eco_1.tcl`` on the routed top of release
      - equivalence of the ECO's netlist with the patched RTL's synthesis (own
        check and sign-off); the patched bench on the ECO's netlist (sign-off
        gatesim); the frozen table's clock tree item
-     - E1_STATE
+     - fixed by the ECO; equiv and rtl pass, gatesim passes, clock tree
+       unchanged (``runs/top_07_eco1_cube_lat_clear.rst``)
    * - E2
      - Cones replaced by the patched netlist's gates lose the released hold
        buffers, and goals set from the patch's size miss hold buffers and
@@ -230,7 +231,8 @@ listed. The ECO is made by ``eco/eco_1.tcl`` on the routed top of release
        trial.
      - hold at FF in every mode in the ECO's sign-off; the frozen figures
        against the goals
-     - E2_STATE
+     - fixed by the ECO; hold at FF +9.3 ps in every mode, no hold buffer
+       needed, 17 cells and 40 nets against goals of 17 and 40
    * - E3
      - Clear-on-read loses counts: a read that the core performs when
        ``presetn`` falls is performed again after the APB reset and returns
@@ -244,7 +246,8 @@ listed. The ECO is made by ``eco/eco_1.tcl`` on the routed top of release
        clear during traffic with a read of 1 to 96 after later cubes, a clear
        with no cube since), ``reset_apb`` (two clears cut by ``presetn``, a
        clear as the first access after the APB reset)
-     - E3_STATE
+     - fixed in the plan; both runs pass on the patched RTL and its
+       netlist, and fail on the released RTL
    * - E4
      - An APB reset during a ``TEST_CTRL`` write that the core has already
        performed: the write is reopened after the reset, refused because the
@@ -255,4 +258,6 @@ listed. The ECO is made by ``eco/eco_1.tcl`` on the routed top of release
        tell.
      - ``reset_apb`` (the opening memory test start cut by ``presetn``: PSLVERR,
        ``TEST_STATUS`` shows the test running, and the test ends clean)
-     - E4_STATE
+     - specified; passes on the patched RTL and its netlist; on the
+       released RTL the run passes this check and fails later, at its first
+       ``CUBE_LAT`` write

@@ -2,7 +2,7 @@ Tomball-RGD integration notes
 =============================
 
 The ASIC carries four Tomball-RGD blocks. This note gives the chip team what
-the block is, what it needs from the chip and what the release 1.1 views
+the block is, what it needs from the chip and what the release 1.2 views
 hold. Ports and registers are specified in the interface document, and the
 decoding and floorplan in the plan. Every figure names the run that made
 it; the runs are recorded in ``runs/``. Release 1.1 is signed off by the
@@ -10,7 +10,37 @@ it; the runs are recorded in ``runs/``. Release 1.1 is signed off by the
 ``runs/top_06_latency_and_gate_closing.rst``, whose layouts and views are
 the same as those of the clean ``make signoff`` at commit d85fa4f in
 ``runs/top_05_designed_clock_tree.rst``; the layout, timing, power and IR
-figures below name that earlier run and stand for both.
+figures below name that earlier run and stand for both. Release 1.2 is
+release 1.1 with ECO 1 at the top, recorded in
+``runs/top_07_eco1_cube_lat_clear.rst``; where its figures differ from
+release 1.1's, the section below gives them.
+
+Release 1.2
+-----------
+
+ECO 1 changes one register. A write to ``CUBE_LAT`` (0x03C), with any data,
+now clears it and ends without PSLVERR, so software can measure the longest
+tile cube of one job or one interval: write ``CUBE_LAT``, run the job, read
+it. Release 1.1 answered that write with PSLVERR and left the register
+unchanged, so a driver that must serve both releases can read ``CUBE_LAT``
+after the write and treat a nonzero value as a register that was not
+cleared. ``DROPPED``, ``MALFORMED`` and ``WINDOWS`` still count from reset
+and wrap; the difference of two reads gives the count of an interval.
+Every other register, every port and every address are unchanged. The
+interface specification also states, for both releases, that a
+``TEST_CTRL`` write cut by an APB reset can end with PSLVERR although the
+memory test started, and that ``TEST_STATUS`` tells.
+
+The ECO adds 17 cells in the register bank's corner of the top, moves no
+cell and keeps the pins, outline, clock tree and power grid of release 1.1.
+Its LEF equals release 1.1's. Its Liberty views differ from release 1.1's
+by the cells' area and by at most 0.94 ps in any table value (slow view;
+0.61 ps typical, 0.46 ps fast). The GDS, netlist, SPEF and
+mode SDCs change: take them from ``build/rgd_top_eco1/views`` (``make
+eco-views``). Slack at the ports and every timing, power and IR figure
+below are unchanged within 0.1 ps and 0.1%: worst setup +8.1 ps at SS,
+hold +9.3 ps at FF, flat across the hierarchy +5.9 ps and +9.0 ps. The
+tile's views are release 1.1's.
 
 Outline and pins
 ----------------
@@ -398,5 +428,10 @@ What was not checked
 - Glitch power is left out: activity comes from zero-delay simulation.
 - The global route of the top ends 5 gcell edges one track over
   the adjusted capacity; detailed routing ends with no violation.
+- In release 1.2, a ``CUBE_LAT`` write that meets the last result word of a
+  cube in the same core cycle keeps that cube, as specified; the netlist is
+  proved equal to the RTL there, but no bench run reaches that cycle.
+- The tile's timing model was compared with flat timing on release 1.1's
+  top only; ECO 1 changes no path into a tile.
 - The mutant check of the top stays open (24 of 30 caught, bar 26); see the
   pending list.

@@ -163,7 +163,7 @@ Equivalence and the bench
 The ECO's netlist is proved equal to the patched RTL's synthesis by the
 sign-off (equiv, 12,462 registers, 171 outputs, 4,970 macro inputs) and to
 the patched RTL (rtl), and by ``make eco-equivalence`` (EQUIVALENT, exit 0,
-in about 2 minutes). With the released synthesis's stages as hints instead
+in 0.3 min in CI on a clean checkout). With the released synthesis's stages as hints instead
 of the patched synthesis's, the equivalence tool had no verdict after 7
 minutes and was stopped.
 
@@ -213,6 +213,18 @@ Each ran in the working checkout on the same database (``eco/own_checks.mk``).
 
 The views are written under the top's names, and ``make eco-views`` finds
 the LEF equal to release 1.1's byte for byte.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit 08c0815 with an empty HOME passed 34
+of 34 steps in 37.9 min, with the release run of ``make signoff`` on the
+machine beside it. CI now builds the patched copy, the patched synthesis and
+the ECO through GDS, and runs the ECO's bench, coverage, placement, routing,
+slack, frozen table and goals in one sign-off run (16.1 min there), its
+equivalence with the patched RTL and its scan checks. The released top's
+routing and slack check left CI for the ECO's. The mutant check, gatesim,
+DRC, LVS, power and IR of the ECO run in ``make signoff`` only.
 
 What failed or stayed open
 --------------------------

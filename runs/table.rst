@@ -105,7 +105,7 @@ Runs
      - 10,980 um2 top cells
    * - top_07_eco1_cube_lat_clear
      - rgd_top_eco1
-     - ECO 1 on the routed top of release 1.1 (17 cells, 40 nets, no cell moved); whole sign-off of the ECO top; top mutants 25 of 30
+     - ECO 1 on the routed top of release 1.1 (17 cells, 40 nets, no cell moved); whole sign-off of the ECO top (SIGNOFF OPEN, mutants 25 of 30); release make signoff from a clean clone
      - 0 (sign-off, SS; +8.1 at a flip-flop or SRAM pin)
      - 0
      - +9.3 (sign-off)

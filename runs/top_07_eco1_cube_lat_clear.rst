@@ -69,8 +69,35 @@ database, in the working checkout at commit 0c663ec (the released top and
 tile byte-identical to release 1.1; ECO ``6_final.def`` SHA-1
 04fe59fff830). It took 108 min and gave SIGNOFF FAIL: 28 passed; failed:
 mutants. The mutant row is now in ``signoff/pending``, so the same run gives
-SIGNOFF OPEN. The clean ``make signoff`` is recorded in ``runs/table.rst``
-and the README.
+SIGNOFF OPEN.
+
+Release run
+-----------
+
+``make signoff`` in a fresh clone of commit 08c0815, build folder empty at
+the start, took 86 min and passed 31 of 33 steps. The tile was built from
+RTL and signed off (SIGNOFF PASS, 28 passed), the frozen top was built from
+RTL, and ``make release-check`` found both DEFs equal to release 1.1's. The
+ECO gave the same ``6_final.def`` as the trial (SHA-1 04fe59fff830), and its
+LEF equalled release 1.1's. Two steps failed:
+
+- ECO layout check: the released ``2_floorplan.def``, which the flow's
+  finish step does not write, was missing. ``eco-check`` now writes it
+  first (commit 2edc423), and the check then passed in the same checkout.
+- ECO sign-off: the kernel killed it for lack of memory after 7 minutes,
+  with CI's sign-off run on the machine beside it. It was run again in the
+  same checkout at commit 2edc423 (``-j 6``, ``--out
+  build/signoff/rgd_top_eco1_rerun``) and gave SIGNOFF OPEN in 77 min: 29
+  passed; open: mutants, with the same five survivors; record 20 of 20
+  against ``runs/signoff.csv``; goals 6 of 6.
+
+Every own script step passed on the ECO's database: reset checks, scan
+shift, scan load with each reset and with one reset removed, equivalence,
+flat timing (SS setup +5.9 ps, FF hold +9.0 ps), the clock tree across the
+hierarchy (421.5 ps, skew 48.7 ps), power (idle 6.7%, quarter load 27.1%) and
+IR of both levels (VDD 1.04%, VSS 1.33%). ``signoff run --release`` on the
+ECO top was started in the working checkout and stopped after 40 min to
+give its memory to the rerun above, so it is not recorded.
 
 .. code-block:: text
 
@@ -249,5 +276,7 @@ What failed or stayed open
   covers the routed netlist.
 - The ECO's incremental global route reports no overflow figure of its own.
   The five edges of release 1.1 (``signoff/pending``) are left as they were.
+- ``signoff run --release`` at the ECO top is not recorded (see Release
+  run); with the mutant row open it would give SIGNOFF FAIL.
 - No check of the ECO script's own failure branches (router violations,
   nets left unrouted, a missed changed path) was seen to fire.

@@ -97,7 +97,9 @@ flat timing (SS setup +5.9 ps, FF hold +9.0 ps), the clock tree across the
 hierarchy (421.5 ps, skew 48.7 ps), power (idle 6.7%, quarter load 27.1%) and
 IR of both levels (VDD 1.04%, VSS 1.33%). ``signoff run --release`` on the
 ECO top was started in the working checkout and stopped after 40 min to
-give its memory to the rerun above, so it is not recorded.
+give its memory to the rerun above, so it is not recorded. The tile's
+``--release`` run, in the working checkout on the byte-identical tile
+layout, gave SIGNOFF PASS (28 passed) in 52 min.
 
 .. code-block:: text
 

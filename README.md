@@ -36,8 +36,9 @@ the equivalence with the patched RTL. CI (`.ci/run` on a clean clone of
 08c0815, empty HOME) passed 34 of 34 steps in 37.9 min beside that run.
 
 **What is signed off.** The tile, `rgd_tile`: SIGNOFF PASS in the release
-run, and SIGNOFF PASS with `signoff run --release` in release 1.1's run on
-the same layout (TILE_RELEASE).
+run, and SIGNOFF PASS with `signoff run --release` (28 passed, 52 min), run
+again this release in the working checkout on the same, byte-identical
+layout.
 
 **What is not.** The top with ECO 1, `rgd_top_eco1`, is SIGNOFF OPEN: every
 check passes but the mutant check, which stays open with a row in

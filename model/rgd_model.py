@@ -573,6 +573,10 @@ class Block:
                     return 1
                 self._memory_test()
             return 0
+        if addr == REG_CUBE_LAT:
+            # any data clears it
+            self.cube_seen = False
+            return 0
         return 1
 
     def _write_live(self, base, data):
@@ -772,6 +776,16 @@ def _registers(tally):
     expect("DROPPED after the clear", block.apb_read(REG_DROPPED) == (2, 0))
     expect("memory test with a fault", block.memory_test(21) == 0x1506)
     expect("memory test", block.memory_test() == 0x2)
+
+    # CUBE_LAT is unknown after a window and reads 0 after a clear
+    expect("CUBE_LAT reset", block.known_bits(REG_CUBE_LAT) == MASK32)
+    expect("slot 0 live", block.apb_write(REG_LIVE0, 1) == 0)
+    for _ in range(ROUNDS):
+        _beats(block, 0, 0)
+    expect("CUBE_LAT after a window", block.known_bits(REG_CUBE_LAT) == 0)
+    expect("CUBE_LAT clear", block.apb_write(REG_CUBE_LAT, 0x5A) == 0)
+    expect("CUBE_LAT after the clear", block.known_bits(REG_CUBE_LAT) == MASK32
+           and block.apb_read(REG_CUBE_LAT) == (0, 0))
 
 
 def selftest(seed, count):

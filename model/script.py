@@ -1,14 +1,16 @@
 import os
 import sys
 
-from .rgd_model import (BEAT_MASK, IDLE, LIVE, MASK32, REG_CTRL, REG_DROPPED, REG_LIVE0, REG_LIVE1,
-                        REG_MALFORMED, REG_STATE0, REG_STATE3, REG_STATUS, REG_TEST_CTRL,
+from .rgd_model import (BEAT_MASK, IDLE, LIVE, MASK32, REG_CTRL, REG_CUBE_LAT, REG_DROPPED, REG_LIVE0,
+                        REG_LIVE1, REG_MALFORMED, REG_STATE0, REG_STATE3, REG_STATUS, REG_TEST_CTRL,
                         REG_TEST_STATUS, REG_WINDOWS, SLOTS, Block)
 
 EITHER = 2
 
 # one test SRAM takes about 2,560 cycles and a read about eight pclk cycles
 TEST_POLLS = 4096
+
+CUBE_LATENCY_LIMIT = 96
 
 
 def sram_name(number):
@@ -31,6 +33,8 @@ class Script:
         self.after_reset = False
         self.states = list(self.block.state)
         self.latency_rule = None
+        self.latency_open = False
+        self.latency_cleared = False
 
     def _line(self, command, *fields):
         self.lines.append(" ".join([command] + [format(field, "x") for field in fields]))
@@ -82,7 +86,26 @@ class Script:
         self.lines.append("N")
 
     def cube_latency(self):
+        # the bench reports the value read as the longest cube of the run
+        if self.latency_cleared:
+            raise ValueError("a run that clears CUBE_LAT cannot report the longest cube")
         self.lines.append("L")
+
+    def _latency_bounds(self):
+        # A window completed since the last clear has its cube done once it
+        # is drained. A clear made while windows are in flight can meet a
+        # cube that ends after it.
+        seen = self.block.cube_seen
+        low = 1 if seen and self.settled else 0
+        high = CUBE_LATENCY_LIMIT if seen or self.latency_open else 0
+        return low, high
+
+    def cube_latency_range(self):
+        if self.after_reset:
+            raise ValueError("the first access after a core reset may be refused")
+        low, high = self._latency_bounds()
+        self._line("C", low, high)
+        return low, high
 
     def bound_every_frame(self, rule):
         # rule(radius) gives the (low, high, step) bounds written after every
@@ -116,7 +139,10 @@ class Script:
             return all(state == IDLE for state in self.block.state) and not self.settled
         return False
 
-    def apb_write(self, addr, data):
+    def apb_write(self, addr, data, cut=None):
+        # cut: (delay, length) in pclk cycles of a presetn pulse that falls
+        # while the write is in flight; the caller makes sure that a write
+        # performed twice gives the same answer
         if self._depends_on_drain(addr, data):
             self.drain()
         before = self.block.register_state()
@@ -128,12 +154,21 @@ class Script:
                     raise ValueError("the first access after a core reset may be refused, "
                                      "so it must not change a register")
                 error = EITHER
+        if addr & 0xFFC == REG_CUBE_LAT and error != 1:
+            self.latency_open = not self.settled
+            self.latency_cleared = True
         self._track()
-        self._line("W", addr & 0xFFF, data & MASK32, error)
+        fields = [addr & 0xFFF, data & MASK32, error]
+        if cut is not None:
+            fields += list(cut)
+            self.block.apb_reset()
+        self._line("W", *fields)
         return error
 
     def _known(self, addr):
         addr &= 0xFFC
+        if addr == REG_CUBE_LAT:
+            return MASK32 if self._latency_bounds() == (0, 0) else 0
         mask = self.block.known_bits(addr)
         if self.settled:
             return mask
@@ -185,6 +220,8 @@ class Script:
         self.block.core_reset()
         self.after_reset = True
         self.settled = True
+        self.latency_open = False
+        self.latency_cleared = False
         self.cleared.clear()
         self.states = list(self.block.state)
 

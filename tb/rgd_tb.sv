@@ -18,6 +18,15 @@ module rgd_tb;
 
   localparam logic [11:0] CUBE_LAT = 12'h03c;
 
+  // A patched copy's bench runs from the project's root, so the copy names
+  // its own case folder with CASES.
+`ifdef CASES
+  `define RGD_TB_TEXT(words) `"words`"
+  localparam string CASE_FOLDER = `RGD_TB_TEXT(`CASES);
+`else
+  localparam string CASE_FOLDER = "tests/cases";
+`endif
+
   logic clk = 1'b0;
   logic pclk = 1'b0;
   logic rst_n = 1'b0;
@@ -379,6 +388,8 @@ module rgd_tb;
   endtask
 
   // apb master
+  bit access_cut = 1'b0;
+
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
                             output logic [31:0] read_data, output logic error,
                             input int unsigned reset_delay = 0, input int unsigned reset_length = 0);
@@ -415,6 +426,7 @@ module rgd_tb;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     apb_pwrite = 1'b0;
+    access_cut = reset_length > 0 && waited > reset_delay;
 
     // an access that ended before the reset came still gets the reset
     if (reset_length > 0 && waited <= reset_delay) begin
@@ -428,12 +440,21 @@ module rgd_tb;
     return expected == 2 ? !$isunknown(error) : error === expected[0];
   endfunction
 
-  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, input int unsigned expected_error);
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, input int unsigned expected_error,
+                           input int unsigned reset_delay = 0, input int unsigned reset_length = 0);
     logic [31:0] read_data;
     logic error;
-    apb_access(1'b1, address, data, read_data, error);
+    string cut_note = "";
+    if (reset_length > 0) begin
+      cut_note = " cut by presetn";
+    end
+    apb_access(1'b1, address, data, read_data, error, reset_delay, reset_length);
+    if (reset_length > 0 && !access_cut) begin
+      fail($sformatf("apb write %h to %h ended before presetn fell", data, address));
+    end
     if (!error_matches(error, expected_error)) begin
-      fail($sformatf("apb write %h to %h: pslverr expected %0d got %b", data, address, expected_error, error));
+      fail($sformatf("apb write %h to %h%s: pslverr expected %0d got %b", data, address, cut_note,
+                     expected_error, error));
     end
   endtask
 
@@ -578,6 +599,25 @@ module rgd_tb;
     end
   endtask
 
+  task automatic cube_latency_range(input int unsigned low, input int unsigned high);
+    logic [31:0] value;
+    logic error;
+    apb_read(CUBE_LAT, value, error);
+    if (error !== 1'b0) begin
+      fail($sformatf("CUBE_LAT read: pslverr %b", error));
+    end
+    if ($isunknown(value) || value[31:8] != 0) begin
+      fail($sformatf("CUBE_LAT reads %h", value));
+    end
+    $display("CUBE_LAT %0d cycles", value);
+    if (value > CUBE_LATENCY_LIMIT) begin
+      fail($sformatf("cube latency %0d cycles exceeds %0d", value, CUBE_LATENCY_LIMIT));
+    end
+    if (value < low || value > high) begin
+      fail($sformatf("CUBE_LAT reads %0d, expected %0d to %0d", value, low, high));
+    end
+  endtask
+
   // case file
   initial begin : driver
     string path;
@@ -590,6 +630,7 @@ module rgd_tb;
     logic [31:0] mask;
     logic [31:0] number;
     logic [31:0] length;
+    logic [31:0] delay;
     logic [11:0] address;
     logic [5:0] slot;
     logic last;
@@ -597,7 +638,7 @@ module rgd_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       fail("no +test=NAME given");
     end
-    path = {"tests/cases/", test_name, ".txt"};
+    path = {CASE_FOLDER, "/", test_name, ".txt"};
     fd = $fopen(path, "r");
     if (fd == 0) begin
       fail({"cannot open ", path});
@@ -649,9 +690,17 @@ module rgd_tb;
           idle(length);
         end
         "W": begin
-          fields = $sscanf(line, "W %h %h %h", address, word, number);
-          if (fields != 3) fail({"bad line: ", line});
-          apb_write(address, word, number);
+          // an optional delay and length cut the write with presetn
+          fields = $sscanf(line, "W %h %h %h %h %h", address, word, number, delay, length);
+          if (fields == 5) begin
+            if (length < 3) fail({"bad line: ", line});
+            apb_write(address, word, number, delay, length);
+          end
+          else begin
+            fields = $sscanf(line, "W %h %h %h", address, word, number);
+            if (fields != 3) fail({"bad line: ", line});
+            apb_write(address, word, number);
+          end
         end
         "R": begin
           fields = $sscanf(line, "R %h %h %h %h", address, word, mask, number);
@@ -706,6 +755,11 @@ module rgd_tb;
         end
         "L": begin
           cube_latency();
+        end
+        "C": begin
+          fields = $sscanf(line, "C %h %h", number, length);
+          if (fields != 2 || number > length) fail({"bad line: ", line});
+          cube_latency_range(number, length);
         end
         "E": begin
           align_clk();

@@ -8,11 +8,11 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
-from model.rgd_model import (LIVE, REG_CTRL, REG_DROPPED, REG_ID, REG_LIVE0, REG_LIVE1,  # noqa: E402
-                             REG_MALFORMED, REG_STATE0, REG_STATUS, REG_TEST_CTRL,
+from model.rgd_model import (LIVE, REG_CTRL, REG_CUBE_LAT, REG_DROPPED, REG_ID, REG_LIVE0,  # noqa: E402
+                             REG_LIVE1, REG_MALFORMED, REG_STATE0, REG_STATUS, REG_TEST_CTRL,
                              REG_TEST_STATUS, REG_WINDOWS, ROUNDS, SLOTS, coarse_defects,
                              decode_window, tile_results)
-from model.script import Script  # noqa: E402
+from model.script import TEST_POLLS, Script  # noqa: E402
 from model.syndrome import FULL_LOAD_DENSITY, Patch  # noqa: E402
 
 GENERATOR = "tests/gen_cases.py"
@@ -23,6 +23,7 @@ ROWS = 16
 ROUND_CYCLES = 12
 BEATS = 4
 STATUS_TESTING = 2
+TEST_RUNNING = 1
 TEST_DONE = 2
 FAULT_SRAM = 17
 FAULT_INSTANCE = "u_dmap_1"
@@ -205,6 +206,36 @@ def cut_write(script, address, data, mask, delay=2, length=4):
     script.lines.append(f"Z {address:x} {data:x} {mask:x} {delay:x} {length:x}")
 
 
+# pclk cycles from the enable phase of an APB write to the fall of presetn.
+# The core has performed the write by then, and the reset, which reaches the
+# interface two pclk edges later, still cuts the access three cycles before
+# its end.
+PERFORMED_DELAY = 2
+
+
+def memory_test_replayed(script):
+    # presetn falls after the core has started the test, and the write that
+    # the APB side reopens after its reset finds the test running
+    if not script.settled or script.after_reset:
+        raise ValueError("the test start needs a drained pipeline and no core reset just before")
+    status = script.block.memory_test(None)
+    script.lines.append("# memory test started by a write that presetn cuts")
+    script._line("W", REG_TEST_CTRL, 1, 1, PERFORMED_DELAY, 4)
+    script._line("R", REG_TEST_STATUS, TEST_RUNNING, TEST_RUNNING | TEST_DONE, 0)
+    script._line("R", REG_STATUS, STATUS_TESTING, STATUS_TESTING, 0)
+    script.poll(REG_TEST_STATUS, TEST_DONE, TEST_DONE, TEST_POLLS)
+    script._line("R", REG_TEST_STATUS, status, ALL, 0)
+    return status
+
+
+def one_window(script, source, slot):
+    set_live(script, [slot])
+    for _ in range(ROUNDS):
+        script.round(slot, source.next_round())
+    clear_live(script, [slot])
+    settle(script)
+
+
 def memory_test_with_fault(script, fault):
     status = script.block.memory_test(fault)
     script.lines.append(f"# memory test, planted fault: SRAM {fault}")
@@ -351,17 +382,28 @@ def reset_core():
     script.beat(0, 0, sources[0].next_round())
     script.beat(0, 0, 0)
     script.core_reset(48)
+    script.apb_write(REG_CUBE_LAT, 0)
     script.apb_read(REG_ID)
     script.apb_read(REG_CTRL)
     script.apb_read(REG_LIVE0)
     script.apb_read(REG_WINDOWS)
+    script.cube_latency_range()
 
-    # the same slots again, from zero frames
+    # The same slots again, from zero frames. CUBE_LAT is cleared while the
+    # cubes of the first windows are decoded, and the second windows follow.
     sources = patches(slots, 5)
     set_live(script, slots)
-    for _ in range(10):
+    for number in range(17):
+        if number == 9:
+            script.apb_write(REG_CUBE_LAT, 0)
         full_load_pass(script, sources, slots)
     settle(script)
+    script.cube_latency_range()
+
+    # a clear with no cube since
+    script.apb_write(REG_CUBE_LAT, 0xFFFFFFFF)
+    script.idle(200)
+    script.cube_latency_range()
 
     # reset with every tile idle, an access in its first pclk cycle, then one more window
     script.core_reset(64)
@@ -379,8 +421,8 @@ def reset_apb():
     slots = range(16)
     sources = patches(slots, 6)
 
-    # a clean memory test, then a CTRL write cut by presetn while every slot is idle
-    script.memory_test(None)
+    # a clean memory test whose start presetn cuts, then a CTRL write cut the same way
+    memory_test_replayed(script)
     script.apb_read(REG_STATUS)
     cut_write(script, REG_CTRL, 2, 7)
     script.apb_write(REG_CTRL, script.block.radius)
@@ -406,7 +448,23 @@ def reset_apb():
     script.apb_write(REG_LIVE1, 0)
     for _ in range(4):
         full_load_pass(script, sources, slots)
+    clear_live(script, slots)
     settle(script)
+
+    # CUBE_LAT clears cut by presetn, which the APB side performs again, and
+    # one as the first access after presetn, each after a window
+    script.cube_latency_range()
+    script.apb_write(REG_CUBE_LAT, 0, cut=(PERFORMED_DELAY, 4))
+    script.cube_latency_range()
+    one_window(script, sources[5], 5)
+    script.cube_latency_range()
+    script.apb_write(REG_CUBE_LAT, 0, cut=(0, 4))
+    script.cube_latency_range()
+    one_window(script, sources[6], 6)
+    script.cube_latency_range()
+    script.apb_reset(3)
+    script.apb_write(REG_CUBE_LAT, 0)
+    script.cube_latency_range()
     return script
 
 

@@ -69,16 +69,3 @@ include tools/eqcheck.mk
 # simulate_logged and simulate_fails
 include tools/poppy.mk
 
-# the ECO script on the released routed database
-define run_eco
-mkdir -p $(reports)/eco
-env ECO_SLOW_LIBS='$(call flow_value,SLOW_LIB_FILES)' \
-	ECO_FAST_LIBS='$(call flow_value,FAST_LIB_FILES)' \
-	PLATFORM_DIR=$(strip $(call flow_value,PLATFORM_DIR)) \
-	RCX_RULES=$(strip $(call flow_value,RCX_RULES)) \
-	ECO_FILL_CELLS='$(call flow_value,FILL_CELLS)' \
-	ECO_OUT=$(abspath $@) \
-	ECO_REPORTS=$(abspath $(reports)/eco) \
-	$(PNR_EXE) -exit -no_init -threads $(NUM_CORES) $(ECO_SCRIPT) > $(logs)/eco_1.log 2>&1 \
-	|| (tail -20 $(logs)/eco_1.log; false)
-endef

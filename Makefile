@@ -41,9 +41,6 @@ $(eval $(call content_stamp,floorplan,$(floorplan_inputs)))
 $(eval $(call content_stamp,place,$(place_inputs)))
 $(eval $(call content_stamp,later,$(later_inputs)))
 
-# ECO 1, whose level takes its database from the released top's
-include eco/eco.mk
-
 .PHONY: FORCE
 FORCE:
 
@@ -62,7 +59,6 @@ help:
 	@echo "make image     LEVEL=name   picture of the placed design"
 	@echo "make routed-image LEVEL=name picture of the routed design with its clock nets"
 	@echo "make equivalence LEVEL=name routed netlist against the RTL"
-	@echo "make eco-finish             ECO 1 on the released routed top, to GDS"
 	@echo "make clean     LEVEL=name   remove build/name"
 	@echo "make ci                     the checks that CI runs"
 	@echo "make signoff                every level to GDS, sign-off and own scripts"
@@ -81,7 +77,6 @@ $(build) $(results) $(logs) $(synthesis):
 $(netlist): $(stamps)/synth | $(synthesis) $(logs)
 	$(synthesize)
 
-ifeq ($(filter $(LEVEL),$(eco_levels)),)
 $(results)/1_2_yosys.v: $(netlist) | $(results)
 	cp -p $< $@
 
@@ -105,7 +100,6 @@ $(results)/5_route.odb: $(results)/4_cts.odb $(stamps)/later
 
 $(results)/6_final.odb: $(results)/5_route.odb
 	$(layout) do-finish
-endif
 
 $(results)/6_final.spef $(results)/6_final.v: $(results)/6_final.odb
 

@@ -36,22 +36,9 @@ STEPS = [
     ("top scan shift, placed", ["make", "scan-sim", "LEVEL=rgd_top"]),
     ("tile equivalence, routed", ["make", "equivalence", "LEVEL=rgd_tile"]),
     ("top routing and GDS", ["make", "finish", "LEVEL=rgd_top"]),
-    # The routed top of release 1.1 is checked through the ECO built on it:
-    # CI routes the ECO and checks its routing, slack, frozen table and scan.
+    ("top routed layout and timing", ["signoff", "run", "signoff/rgd_top.toml", "--only",
+                                      "routing,antenna,slack", "-j", "4", "--out", "build/ci/rgd_top_routed"]),
     ("top equivalence, routed", ["make", "equivalence", "LEVEL=rgd_top"]),
-    ("frozen layouts as released", ["make", "release-check"]),
-    ("ECO patched sources", ["make", "eco-source"]),
-    ("ECO synthesis", ["make", "eco-synth"]),
-    ("ECO routing and GDS", ["make", "eco-finish"]),
-    # one run, so that the goals find the bench's and the layout's figures
-    ("ECO function, routed layout, timing and frozen table",
-     ["signoff", "run", "signoff/rgd_top_eco1.toml", "--only",
-      "lock,design,bench,coverage,placement,routing,antenna,slack,frozen,goals", "-j", "4",
-      "--out", "build/ci/rgd_top_eco1"]),
-    ("ECO equivalence, routed", ["make", "eco-equivalence"]),
-    ("ECO scan shift, routed", ["make", "eco-scan-sim"]),
-    ("ECO scan load and reset, routed", ["make", "eco-scan-reset"]),
-    ("ECO scan load and reset, a reset removed", ["make", "eco-scan-reset-fault"]),
 ]
 
 # Every level from a clean checkout to GDS, the whole sign-off of each, and
@@ -69,30 +56,24 @@ SIGNOFF_STEPS = [
     ("tile scan load and reset, routed", ["make", "scan-reset", "LEVEL=rgd_tile"]),
     ("tile equivalence, routed", ["make", "equivalence", "LEVEL=rgd_tile"]),
     ("top routing and GDS", ["make", "finish", "LEVEL=rgd_top"]),
-    ("frozen layouts as released", ["make", "release-check"]),
     ("top equivalence, routed", ["make", "equivalence", "LEVEL=rgd_top"]),
     ("top views", ["make", "views", "LEVEL=rgd_top"]),
-    ("ECO patched sources", ["make", "eco-source"]),
-    ("ECO synthesis", ["make", "eco-synth"]),
-    ("ECO routing and GDS", ["make", "eco-finish"]),
-    ("ECO views, LEF as released", ["make", "eco-views"]),
-    # The sign-off of the ECO runs beside the own scripts that follow, which
-    # read the same layout and write nothing that it reads.
-    ("ECO sign-off", ["signoff", "run", "signoff/rgd_top_eco1.toml", "-j", "4", "--out", "build/signoff/rgd_top_eco1"],
+    # The top's sign-off runs beside the own scripts that follow, which read
+    # the same layout and write nothing that it reads.
+    ("top sign-off", ["signoff", "run", "signoff/rgd_top.toml", "-j", "4", "--out", "build/signoff/rgd_top"],
      None, "background"),
     ("top reset check, RTL", ["make", "xcheck"]),
     ("stage and tile gate closing", ["make", "stage-gate-check"]),
-    ("ECO layout check", ["make", "eco-check"]),
-    ("ECO reset check, netlist", ["make", "eco-xcheck"]),
-    ("ECO scan shift, routed", ["make", "eco-scan-sim"]),
-    ("ECO scan load and reset, routed", ["make", "eco-scan-reset"]),
-    ("ECO scan load and reset, a reset removed", ["make", "eco-scan-reset-fault"]),
-    ("ECO equivalence, routed", ["make", "eco-equivalence"]),
-    ("ECO flat timing", ["make", "eco-flat"]),
-    ("ECO clock tree across the hierarchy", ["make", "eco-clock-tree"], "clock_hierarchy"),
-    ("ECO power tables", ["make", "eco-power"]),
-    ("ECO IR drop", ["make", "eco-ir"]),
-    ("IR drop of both levels, with the ECO", ["make", "eco-ir-total"]),
+    ("top layout check", ["make", "check", "LEVEL=rgd_top"]),
+    ("top scan shift, routed", ["make", "scan-sim", "LEVEL=rgd_top", "SCAN_DEF=build/rgd_top/results/6_final.def"]),
+    ("top scan load and reset, routed", ["make", "scan-reset", "LEVEL=rgd_top"]),
+    ("top scan load and reset, a reset removed", ["make", "scan-reset-fault", "LEVEL=rgd_top"]),
+    ("flat timing", ["make", "flat"]),
+    ("clock tree across the hierarchy", ["make", "clock-tree-report"]),
+    ("power tables", ["make", "power"]),
+    ("top IR drop", ["make", "ir", "LEVEL=rgd_top"]),
+    ("IR drop of both levels", ["make", "ir", "LEVEL=rgd_tile"]),
+    ("IR drop summed", ["make", "ir-total"]),
 ]
 
 

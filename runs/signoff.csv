@@ -34,21 +34,3 @@ rgd_top,setup_slack_ns,0
 rgd_top,synth_cells,45848
 rgd_top,timed_endpoints,93638
 rgd_top,wire_length_um,827642
-rgd_top_eco1,bench_cube_latency_cycles,68
-rgd_top_eco1,bench_cycles,18369
-rgd_top_eco1,bench_measure_end_ns,11438
-rgd_top_eco1,bench_measure_start_ns,4858
-rgd_top_eco1,bench_round_interval_cycles,12
-rgd_top_eco1,cell_area_um2,10981.6
-rgd_top_eco1,core_area_um2,117693
-rgd_top_eco1,die_area_um2,119214
-rgd_top_eco1,excepted_endpoints,338
-rgd_top_eco1,exceptions,13
-rgd_top_eco1,hold_slack_ns,0.009347
-rgd_top_eco1,max_delays_ns,10.714
-rgd_top_eco1,period_ns,0.714
-rgd_top_eco1,power_mw,103.099
-rgd_top_eco1,setup_slack_ns,0
-rgd_top_eco1,synth_cells,45740
-rgd_top_eco1,timed_endpoints,93638
-rgd_top_eco1,wire_length_um,827841

@@ -12,7 +12,8 @@ netlist := $(synthesis)/$(LEVEL).v
 
 # The CI target runs every level in sub-makes of its own, so it reads no
 # level's settings here: they are exported and would reach those sub-makes.
-ifneq ($(filter-out ci test help signoff,$(or $(MAKECMDGOALS),help)),)
+# The same holds for release 1.2's build.
+ifneq ($(filter-out ci test help signoff release-1.2-starts,$(or $(MAKECMDGOALS),help)),)
 include $(config)
 endif
 include tools/tools.mk
@@ -414,6 +415,9 @@ scan-reset-fault: $(cell_models) tests/scan_reset_tb.sv tests/scan_reset_flops.p
 
 include flow/flat/flat.mk
 include flow/power/power.mk
+
+# release 1.2's pin-placed starts
+include flow/release/release.mk
 
 # the five worst setup endpoints of the top's last sign-off run at SS in
 # func mode, with where each path starts and ends on the floorplan

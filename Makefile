@@ -416,7 +416,10 @@ scan-reset-fault: $(cell_models) tests/scan_reset_tb.sv tests/scan_reset_flops.p
 include flow/flat/flat.mk
 include flow/power/power.mk
 
-# release 1.2's pin-placed starts
+# release 1.2's pin-placed starts, and the base checksums of release 1.3
+# A later metal-only ECO level lists release-base as an order-only
+# prerequisite of its first step, so that its build stops when the rebuilt
+# base differs from the released one, without rebuilding when it matches.
 include flow/release/release.mk
 
 # the five worst setup endpoints of the top's last sign-off run at SS in

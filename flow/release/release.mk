@@ -39,3 +39,42 @@ $(release_build)/rgd_top_pins.def: $(release_build)/extracted $(release_build)/r
 	$(release_make) LEVEL=rgd_top place
 	$(release_make) LEVEL=rgd_top build/rgd_top/results/3_2_place_iop.def
 	cp $(release_source)/build/rgd_top/results/3_2_place_iop.def $@
+
+# release 1.3's base
+# A metal-only ECO must start from exactly the released base, so each
+# level's final DEF is held to the checksum recorded at the release.
+RELEASE_RECORD ?= flow/release/release_1.3.sha1
+release_defs := build/rgd_tile/results/6_final.def build/rgd_top/results/6_final.def
+release_check := build/release_check
+
+.PHONY: release-record release-base release-check
+
+release-record:
+	(echo "# written by make release-record from the final DEFs of the release build"; sha1sum $(release_defs)) \
+		> $(RELEASE_RECORD).new
+	mv $(RELEASE_RECORD).new $(RELEASE_RECORD)
+	cat $(RELEASE_RECORD)
+
+define release_listed
+grep -q '  $(1)$$' $(RELEASE_RECORD) || (echo "$(RELEASE_RECORD) has no checksum of $(1)"; false)
+
+endef
+
+release-base:
+	$(foreach def,$(release_defs),$(call release_listed,$(def)))
+	grep -v '^#' $(RELEASE_RECORD) | sha1sum --check --strict
+
+# The comparison must pass on a copy of each DEF in a folder of its own, and
+# fail once one line is added to the copy.
+define release_changed_copy
+rm -rf $(release_check)/$(1)
+mkdir -p $(release_check)/$(1)/$(dir $(2))
+cp $(2) $(release_check)/$(1)/$(2)
+cd $(release_check)/$(1) && grep '  $(2)$$' $(abspath $(RELEASE_RECORD)) | sha1sum --check --strict
+echo "# changed" >> $(release_check)/$(1)/$(2)
+cd $(release_check)/$(1) && ! grep '  $(2)$$' $(abspath $(RELEASE_RECORD)) | sha1sum --check --strict
+
+endef
+
+release-check: release-base
+	$(foreach def,$(release_defs),$(call release_changed_copy,$(word 2,$(subst /, ,$(def))),$(def)))

@@ -55,6 +55,12 @@ synth = "build/rgd_tile/synthesis/rgd_tile.v"
 def = "build/rgd_tile/results/6_final.def"
 gds = "build/rgd_tile/results/6_final.gds"
 
+# release 1.2's floorplan, built from its own commit by make release-1.2-starts
+[frozen]
+start = "build/release_1.2/rgd_tile_pins.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the abstract that the chip places is release 1.2's"
+
 # The layout swaps every flop for its scan twin and stitches the chains, so
 # the functional comparison holds the scan enable low and leaves the chain
 # ports out.

@@ -63,6 +63,12 @@ synth = "build/rgd_top/synthesis/rgd_top.v"
 def = "build/rgd_top/results/6_final.def"
 gds = "build/rgd_top/results/6_final.gds"
 
+# release 1.2's pin placement, built from its own commit by make release-1.2-starts
+[frozen]
+start = "build/release_1.2/rgd_top_pins.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the abstract that the chip places is release 1.2's"
+
 # The layout stitches the top's own flops behind each tile chain, moves
 # scan_out to the last of them and adds the pclk segment's two latches, so
 # the functional comparison holds the scan enable low and leaves the chain

@@ -336,13 +336,50 @@ fault_reset_rgd_top := u_clk_rst.reset_load
 fault_register_rgd_top := u_loader.busy
 remove_reset = python3 tests/remove_reset.py --reset $(fault_reset_$(LEVEL)) --register $(fault_register_$(LEVEL))
 
+# At the top the four-state check takes the reset from syn_ready's register.
+# The loader's busy flag, left unknown, reaches only the SRAM read requests,
+# which no output that the check watches shows.
+xcheck_fault_reset_rgd_top := u_clk_rst.reset_input
+xcheck_fault_register_rgd_top := u_syn_in.syn_ready
+xcheck_remove_reset = python3 tests/remove_reset.py --reset $(or $(xcheck_fault_reset_$(LEVEL)),$(fault_reset_$(LEVEL))) \
+	--register $(or $(xcheck_fault_register_$(LEVEL)),$(fault_register_$(LEVEL)))
+xcheck_fails := ^XCHECK FAIL: [0-9]* unknown or wrong control outputs
+
 xcheck-fault: $(cell_models) $(xcheck_models_$(LEVEL)) $(xcheck_bench) tests/remove_reset.py
 	$(if $(and $(xcheck_bench),$(fault_register_$(LEVEL))),,$(error no reset check fault for $(LEVEL)))
 	test -f $(netlist)
 	mkdir -p $(sim)/xcheck_fault
-	$(remove_reset) --netlist $(netlist) --output $(sim)/xcheck_fault/$(LEVEL).v
+	$(xcheck_remove_reset) --netlist $(netlist) --output $(sim)/xcheck_fault/$(LEVEL).v
 	$(call simulate_fails,$(sim)/xcheck_fault/run,$(basename $(notdir $(xcheck_bench))),\
-		$(cell_models) $(xcheck_models_$(LEVEL)) $(sim)/xcheck_fault/$(LEVEL).v $(xcheck_bench),,,^XCHECK FAIL)
+		$(cell_models) $(xcheck_models_$(LEVEL)) $(sim)/xcheck_fault/$(LEVEL).v $(xcheck_bench),,,$(xcheck_fails),-nospecify)
+
+# The same check on a routed level, read where it stands, and on a routed
+# copy with one reset removed. The routed scan outputs carry the stitched
+# chains in functional mode, so the benches leave them out there.
+.PHONY: xcheck-routed xcheck-routed-fault
+
+routed_netlist := $(results)/6_final.v
+xcheck_routed_models_rgd_top := build/rgd_tile/results/6_final.v $(ram_models)
+xcheck_routed_sources = $(cell_models) $(xcheck_routed_models_$(LEVEL)) $(1) $(xcheck_bench)
+
+define xcheck_routed_prepare
+$(if $(xcheck_bench),,$(error no reset check bench for $(LEVEL)))
+$(foreach file,$(routed_netlist) $(xcheck_routed_models_$(LEVEL)),test -f $(file) || (echo "$(file) is missing"; false)
+)
+endef
+
+xcheck-routed: $(cell_models) $(xcheck_bench)
+	$(xcheck_routed_prepare)
+	$(call simulate_netlist,$(sim)/xcheck_routed,$(basename $(notdir $(xcheck_bench))),\
+		$(call xcheck_routed_sources,$(routed_netlist)),SCAN_STITCHED,,XCHECK)
+
+xcheck-routed-fault: $(cell_models) $(xcheck_bench) tests/remove_reset.py
+	$(if $(fault_register_$(LEVEL)),,$(error no reset check fault for $(LEVEL)))
+	$(xcheck_routed_prepare)
+	mkdir -p $(sim)/xcheck_routed_fault
+	$(xcheck_remove_reset) --netlist $(routed_netlist) --output $(sim)/xcheck_routed_fault/$(LEVEL).v
+	$(call simulate_fails,$(sim)/xcheck_routed_fault/run,$(basename $(notdir $(xcheck_bench))),\
+		$(call xcheck_routed_sources,$(sim)/xcheck_routed_fault/$(LEVEL).v),SCAN_STITCHED,,$(xcheck_fails),-nospecify)
 
 # Scan load followed by each reset alone, on a routed level. The flops that a
 # reset takes to a known value in the synthesized netlist, started unknown,

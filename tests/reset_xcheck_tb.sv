@@ -118,9 +118,13 @@ module reset_xcheck_tb;
       if ($isunknown(corr_last)) begin
         report($sformatf("corr_last is %b", corr_last));
       end
+      // In a routed netlist scan_out carries a stitched chain, whose last
+      // flop may have no reset, so routed runs define SCAN_STITCHED.
+`ifndef SCAN_STITCHED
       if ($isunknown(scan_out)) begin
         report($sformatf("scan_out is %b", scan_out));
       end
+`endif
       if (corr_valid === 1'b1 && $isunknown({corr_slot, corr_data})) begin
         report("corr_slot or corr_data unknown with corr_valid high");
       end

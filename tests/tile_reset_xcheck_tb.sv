@@ -110,9 +110,13 @@ module tile_reset_xcheck_tb;
       known("face_e_o_valid", face_e_o_valid);
       known("face_w_o_valid", face_w_o_valid);
       known("face_s_o_valid", face_s_o_valid);
+      // In a routed netlist scan_out carries a stitched chain, whose last
+      // flop may have no reset, so routed runs define SCAN_STITCHED.
+`ifndef SCAN_STITCHED
       if ($isunknown(scan_out)) begin
         report($sformatf("scan_out is %b", scan_out));
       end
+`endif
       if (res_valid === 1'b1 && $isunknown({res_index, res_data})) begin
         report("res_index or res_data unknown with res_valid high");
       end

@@ -7,6 +7,8 @@ release_commit := 45b8bcaed861f6fcf47c10f38bef4a850f06e5d6
 release_build := build/release_1.2
 release_source := $(release_build)/src
 release_starts := $(release_build)/rgd_tile_pins.def $(release_build)/rgd_top_pins.def
+# Release 1.2's make is given none of this make's flags or command-line
+# variables, so that it builds as it did at its release.
 release_make = env -u MAKEFLAGS $(MAKE) --no-print-directory -C $(release_source) NUM_CORES=$(NUM_CORES)
 
 .PHONY: release-1.2-starts

@@ -543,6 +543,62 @@ east of the middle, with the six 256x64 SRAMs and the central logic island at
 the middle. Syndrome, correction and APB ports are on the north edge, and the
 central channel brings their buses to the spine. The top routes M1 to M7.
 
+Spare cells
+-----------
+
+Both levels carry spare groups, so that a fix of a few tens of gates in one
+region can be made in the metal layers alone. A fix that changes every
+element of the match array or every slot is still a base change. There are
+two kinds of group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - cells
+   * - full
+     - two INVx2, NAND2x1, NOR2x1, AOI22x1, OAI22x1, XOR2x1 and BUFx2 (LVT),
+       two SDFHx1 scan flip-flops and an ICGx1 clock gate (RVT, the design's
+       own types), one TIELOx1
+   * - gate-only
+     - two INVx2, NAND2x1, NOR2x1, AOI22x1 and OAI22x1 (LVT), one TIELOx1
+
+Every input of a group is tied low by the group's own tie cell, and every
+output is left open. The spare gates are dont_touch. A full group's
+flip-flops are clocked through its own clock gate, whose clock input is a
+sink of the level's always-enabled branch and whose enable and test enable
+are tied low. An ECO that uses a spare flip-flop connects the gate's enable,
+ORed with the reset's force-open term, and changes no clock net. The spare
+flip-flops and clock gates carry no dont_touch, because the clock tree
+builder must connect them. They are on no scan chain and count as gated
+flip-flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - full groups
+     - gate-only groups
+     - cells
+   * - ``rgd_tile``
+     - 16, on an 18 um grid over the core, behind ``u_always_gate``
+     - 64, one at each site column of the match array, at the mean place of
+       its cells
+     - 640
+   * - ``rgd_top``
+     - 41: 17 along the middle of each logic band and 3 down the middle of
+       each half of the central island, about 25 um apart, behind
+       ``u_clk_rst.u_gate_always``, and one on ``pclk`` at the mean place of
+       ``apb_if``
+     - 28, about 12 um apart on both sides of the island's full groups
+     - 688
+
+The groups are created after global placement and fixed in legal places
+before detailed placement, so the logic legalizes around them. At the top no
+group stands within 4 um of an SRAM pin edge or in a pin channel. The tile's
+utilization of 64% is measured on its logic at the floorplan, before the
+spares, which take about one point more.
+
 Power grid and IR drop
 ----------------------
 

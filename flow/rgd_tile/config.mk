@@ -43,6 +43,8 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(project_dir)/flow/common/scan_stitch.tc
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.70
+# spare groups, fixed before detailed placement
+export POST_GLOBAL_PLACE_TCL = $(level_dir)/spares.tcl
 export POST_RESIZE_TCL = $(project_dir)/flow/common/place_repair.tcl
 
 # clock tree

@@ -70,6 +70,8 @@ export SCAN_CHAIN_START = exit_latch
 export SCAN_SEGMENT_CLOCK = pclk
 export SCAN_CLOCK_GATE_ENABLE = scan_en
 export SCAN_SYNCHRONIZERS = *sync_first*
+# spare groups, fixed before detailed placement
+export POST_GLOBAL_PLACE_TCL = $(level_dir)/spares.tcl
 export POST_RESIZE_TCL = $(project_dir)/flow/common/place_repair.tcl
 
 # clock tree

@@ -37,15 +37,28 @@ place_pin -pin_name clk -layer M7 \
   -location [list [expr {$clock_x / $dbu}] [expr {$edge / $dbu - $length / 2}]] \
   -pin_size [list [expr {[$layer getWidth] / $dbu}] $length]
 
-# The other ports go on the north edge above the central channel and the
-# two tiles beside it, where the pin placer orders them by the first
-# placement, so that no bus crosses another on its way to its registers.
-set ports {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ne "clk"} {
-    lappend ports [$bterm getName]
-  }
+# The other ports keep release 1.2's shapes on the north edge. There the pin
+# placer had ordered them by a first placement, so that no bus crosses
+# another on its way to its registers.
+set stream [open [file join [file dirname [info script]] port_places.txt]]
+set places [dict create]
+foreach line [split [read $stream] "\n"] {
+  if {$line eq "" || [string match "#*" $line]} continue
+  dict set places [lindex $line 0] [lrange $line 1 end]
 }
-set west [lindex [dict get $slots "tile 5"] 0]
-set east [expr {[lindex [dict get $slots "tile 6"] 0] + $tile_width}]
-set_io_pin_constraint -pin_names $ports -region [format "top:%.3f-%.3f" $west $east]
+close $stream
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND} || $name eq "clk"} continue
+  if {![dict exists $places $name]} {
+    utl::error FLW 80 "no place for port $name in port_places.txt"
+  }
+  lassign [dict get $places $name] layer_name x0 y0 x1 y1
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer_name] $x0 $y0 $x1 $y1
+  $pin setPlacementStatus FIRM
+  dict unset places $name
+}
+if {[dict size $places]} {
+  utl::error FLW 81 "port_places.txt places [dict size $places] ports the top does not have, such as [lindex [dict keys $places] 0]"
+}

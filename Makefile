@@ -13,7 +13,7 @@ netlist := $(synthesis)/$(LEVEL).v
 # The CI target runs every level in sub-makes of its own, so it reads no
 # level's settings here: they are exported and would reach those sub-makes.
 # The same holds for release 1.2's build.
-ifneq ($(filter-out ci test help signoff release-1.2-starts,$(or $(MAKECMDGOALS),help)),)
+ifneq ($(filter-out ci test help signoff release-1.2-starts port-places port-places-check,$(or $(MAKECMDGOALS),help)),)
 include $(config)
 endif
 include tools/tools.mk

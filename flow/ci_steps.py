@@ -28,6 +28,8 @@ STEPS = [
                                        "routing,antenna,slack", "--out", "build/ci/rgd_tile_routed"]),
     ("tile scan shift, routed", ["make", "scan-sim", "LEVEL=rgd_tile", "SCAN_DEF=build/rgd_tile/results/6_final.def"]),
     ("tile scan load and reset, routed", ["make", "scan-reset", "LEVEL=rgd_tile"]),
+    ("tile reset check, routed", ["make", "xcheck-routed", "LEVEL=rgd_tile"]),
+    ("tile reset check, routed with a reset removed", ["make", "xcheck-routed-fault", "LEVEL=rgd_tile"]),
     ("tile views", ["make", "views", "LEVEL=rgd_tile"]),
     ("top placement", ["make", "place", "LEVEL=rgd_top"]),
     ("top layout check", ["make", "check", "LEVEL=rgd_top"]),
@@ -39,23 +41,35 @@ STEPS = [
     ("top routed layout and timing", ["signoff", "run", "signoff/rgd_top.toml", "--only",
                                       "routing,antenna,slack", "-j", "4", "--out", "build/ci/rgd_top_routed"]),
     ("top equivalence, routed", ["make", "equivalence", "LEVEL=rgd_top"]),
+    ("top reset check, routed", ["make", "xcheck-routed", "LEVEL=rgd_top"]),
+    ("top reset check, routed with a reset removed", ["make", "xcheck-routed-fault", "LEVEL=rgd_top"]),
+    ("base checksums as released", ["make", "release-check"]),
 ]
 
 # Every level from a clean checkout to GDS, the whole sign-off of each, and
 # the project's own scripts. Each step runs even when an earlier one fails.
 SIGNOFF_STEPS = [
+    # release 1.2's pin-placed layouts, the starts of both frozen tables
+    ("release 1.2 starts", ["make", "release-1.2-starts"]),
+    ("top port places as released", ["make", "port-places-check"]),
     ("tile routing and GDS", ["make", "finish", "LEVEL=rgd_tile"]),
     ("tile views", ["make", "views", "LEVEL=rgd_tile"]),
-    ("tile sign-off", ["signoff", "run", "signoff/rgd_tile.toml", "--out", "build/signoff/rgd_tile"]),
+    ("tile sign-off", ["signoff", "run", "signoff/rgd_tile.toml", "-j", "4", "--out", "build/signoff/rgd_tile"]),
+    # The release bars of the tile run beside the top's layout and checks.
+    ("tile sign-off, release bars", ["signoff", "run", "signoff/rgd_tile.toml", "--release", "-j", "2",
+                                     "--out", "build/signoff/rgd_tile_release"], None, "background"),
     ("tile layout check", ["make", "check", "LEVEL=rgd_tile"]),
     ("tile reset check, netlist", ["make", "xcheck", "LEVEL=rgd_tile"]),
     ("tile reset check, netlist with a reset removed", ["make", "xcheck-fault", "LEVEL=rgd_tile"]),
+    ("tile reset check, routed", ["make", "xcheck-routed", "LEVEL=rgd_tile"]),
+    ("tile reset check, routed with a reset removed", ["make", "xcheck-routed-fault", "LEVEL=rgd_tile"]),
     ("tile root-gate assertions", ["make", "gate-check"]),
     ("CUBE_EDGE defaults", ["make", "cube-edge"]),
     ("tile scan shift, routed", ["make", "scan-sim", "LEVEL=rgd_tile", "SCAN_DEF=build/rgd_tile/results/6_final.def"]),
     ("tile scan load and reset, routed", ["make", "scan-reset", "LEVEL=rgd_tile"]),
     ("tile equivalence, routed", ["make", "equivalence", "LEVEL=rgd_tile"]),
     ("top routing and GDS", ["make", "finish", "LEVEL=rgd_top"]),
+    ("base checksums as released", ["make", "release-check"]),
     ("top equivalence, routed", ["make", "equivalence", "LEVEL=rgd_top"]),
     ("top views", ["make", "views", "LEVEL=rgd_top"]),
     # The top's sign-off runs beside the own scripts that follow, which read
@@ -65,6 +79,8 @@ SIGNOFF_STEPS = [
     ("top reset check, RTL", ["make", "xcheck"]),
     ("stage and tile gate closing", ["make", "stage-gate-check"]),
     ("top layout check", ["make", "check", "LEVEL=rgd_top"]),
+    ("top reset check, routed", ["make", "xcheck-routed", "LEVEL=rgd_top"]),
+    ("top reset check, routed with a reset removed", ["make", "xcheck-routed-fault", "LEVEL=rgd_top"]),
     ("top scan shift, routed", ["make", "scan-sim", "LEVEL=rgd_top", "SCAN_DEF=build/rgd_top/results/6_final.def"]),
     ("top scan load and reset, routed", ["make", "scan-reset", "LEVEL=rgd_top"]),
     ("top scan load and reset, a reset removed", ["make", "scan-reset-fault", "LEVEL=rgd_top"]),

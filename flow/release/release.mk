@@ -81,7 +81,12 @@ endef
 release-check: release-base
 	$(foreach def,$(release_defs),$(call release_changed_copy,$(word 2,$(subst /, ,$(def))),$(def)))
 
-# release 1.2's port shapes for the top's pin script, committed
-.PHONY: port-places
+# release 1.2's port shapes for the top's pin script, committed, and the
+# committed copy against one written anew from release 1.2's build
+.PHONY: port-places port-places-check
 port-places: $(release_build)/rgd_top_pins.def flow/release/port_places.py
 	python3 flow/release/port_places.py --def $< --output flow/rgd_top/port_places.txt
+
+port-places-check: $(release_build)/rgd_top_pins.def flow/release/port_places.py
+	python3 flow/release/port_places.py --def $< --output $(release_build)/port_places.txt
+	cmp $(release_build)/port_places.txt flow/rgd_top/port_places.txt

@@ -53,7 +53,7 @@ help:
 	@echo "make cts       LEVEL=name   clock tree"
 	@echo "make route     LEVEL=name   global and detailed routing"
 	@echo "make finish    LEVEL=name   fill, parasitics, final reports, GDS"
-	@echo "make check     LEVEL=name   placed design against the floorplan and scan targets"
+	@echo "make check     LEVEL=name   placed design against the floorplan, scan and spare targets"
 	@echo "make early     LEVEL=name   early sign-off on the placed DEF"
 	@echo "make views     LEVEL=name   abstract LEF, Liberty and GDS of a partition"
 	@echo "make image     LEVEL=name   picture of the placed design"

@@ -5,6 +5,7 @@ import re
 import sys
 import tomllib
 
+import numpy
 import odb
 
 physical_only = ("TAPCELL", "FILLER", "DECAP")
@@ -33,6 +34,15 @@ def load(def_file, lef_files):
 
 def microns(block, value):
     return value / block.getDbUnitsPerMicron()
+
+
+def centre(inst):
+    box = inst.getBBox()
+    return ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
+
+
+def distance(first, second):
+    return ((first[0] - second[0]) ** 2 + (first[1] - second[1]) ** 2) ** 0.5
 
 
 def cell_area(block):
@@ -279,17 +289,213 @@ def check_scan(report, targets, block):
 
 
 def clock_source(net):
-    """The cell that drives a clock pin's net, through repeaters, or a port."""
+    """The cell that drives a clock pin's net, through repeaters, or the name of a port."""
     while net is not None:
         drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
         if not drivers:
-            return "port" if net.getBTerms() else "none"
+            return net.getBTerms()[0].getName() if net.getBTerms() else "none"
         inst = drivers[0].getInst()
         if not inst.getMaster().getName().startswith(repeaters):
             return inst
         inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
         net = inputs[0].getNet() if inputs else None
     return "none"
+
+
+spare_name = re.compile(r"spare_(full|gate)_(\d+)_(.+)$")
+spare_gate_masters = {"inv": "INV", "nand": "NAND2", "nor": "NOR2", "aoi": "AOI22", "oai": "OAI22",
+                      "xor": "XOR2", "buf": "BUF"}
+
+
+def spare_role(name):
+    """The group and the role of a spare cell, from its name: tie, gate, flop or clock gate."""
+    found = spare_name.match(name)
+    if not found:
+        return None
+    kind, index, rest = found.groups()
+    if rest == "tie":
+        role = "tie"
+    elif rest == "icg":
+        role = "clock gate"
+    elif re.fullmatch(r"flop_\d+", rest):
+        role = "flop"
+    elif re.fullmatch(r"[a-z]+_\d+", rest) and rest.split("_")[0] in spare_gate_masters:
+        role = "gate"
+    else:
+        role = "unknown"
+    return f"spare_{kind}_{index}", kind, role
+
+
+def tie_low_driver(net):
+    if net is None:
+        return None
+    drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()]
+    if len(drivers) == 1 and not net.getBTerms() and drivers[0].getMaster().getName().startswith("TIELO"):
+        return drivers[0]
+    return None
+
+
+def is_spare_flop(inst):
+    """A spare flop by name and by structure: D, SI and SE tied low, clocked by a spare clock gate."""
+    role = spare_role(inst.getName())
+    if role is None or role[1:] != ("full", "flop"):
+        return False
+    if any(inst.findITerm(pin) is None or tie_low_driver(inst.findITerm(pin).getNet()) is None
+           for pin in ("D", "SI", "SE")):
+        return False
+    source = clock_source(inst.findITerm("CLK").getNet())
+    return not isinstance(source, str) and spare_role(source.getName()) == (role[0], "full", "clock gate")
+
+
+def has_load(iterm):
+    net = iterm.getNet()
+    if net is None:
+        return False
+    return bool(net.getBTerms()) or any(other.isInputSignal() for other in net.getITerms())
+
+
+def check_spares(report, targets, block):
+    rule = targets["spares"]
+    groups = {}
+    problems = []
+    for inst in block.getInsts():
+        role = spare_role(inst.getName())
+        if role is None:
+            continue
+        group, kind, cell_role = role
+        groups.setdefault(group, {"kind": kind, "tie": [], "gate": [], "flop": [], "clock gate": []})
+        if cell_role == "unknown":
+            problems.append(f"{inst.getName()} has no spare role")
+            continue
+        groups[group][cell_role].append(inst)
+
+    # counts
+    full = [name for name, group in groups.items() if group["kind"] == "full"]
+    gate_only = [name for name, group in groups.items() if group["kind"] == "gate"]
+    report.item("spare groups", len(full) == rule["full_groups"] and len(gate_only) == rule["gate_groups"],
+                f"{len(full)} full groups against {rule['full_groups']}, "
+                f"{len(gate_only)} gate-only groups against {rule['gate_groups']}")
+    expected = {
+        "full": {"tie": 1, "gate": rule["gates_per_full_group"], "flop": rule["flops_per_full_group"],
+                 "clock gate": rule["clock_gates_per_full_group"]},
+        "gate": {"tie": 1, "gate": rule["gates_per_gate_group"], "flop": 0, "clock gate": 0},
+    }
+    totals = {role: sum(len(group[role]) for group in groups.values()) for role in ("gate", "flop", "clock gate", "tie")}
+    wrong_size = [f"{name} has " + ", ".join(f"{role} {len(group[role])}" for role in expected[group["kind"]])
+                  for name, group in sorted(groups.items())
+                  if any(len(group[role]) != count for role, count in expected[group["kind"]].items())]
+    report.item("spare cells", bool(groups) and not wrong_size,
+                f"{totals['gate']} gates, {totals['flop']} flops, {totals['clock gate']} clock gates, "
+                f"{totals['tie']} tie cells in {len(groups)} groups"
+                + (f"; {'; '.join(wrong_size[:6])}" if wrong_size else ""))
+
+    # structure of each group
+    always_on = block.findInst(rule["always_on_gate"])
+    if always_on is None:
+        problems.append(f"no always-on clock gate {rule['always_on_gate']}")
+    clock_port = rule.get("pclk_port")
+    pclk_groups = []
+    for name, group in sorted(groups.items()):
+        cells = group["tie"] + group["gate"] + group["flop"] + group["clock gate"]
+        for inst in cells:
+            if inst.getPlacementStatus() not in ("FIRM", "LOCKED"):
+                problems.append(f"{inst.getName()} is {inst.getPlacementStatus()}, not FIXED")
+        for inst in group["gate"]:
+            prefix = spare_gate_masters[spare_name.match(inst.getName()).group(3).split("_")[0]]
+            if not inst.getMaster().getName().startswith(prefix):
+                problems.append(f"{inst.getName()} is a {inst.getMaster().getName()}, not {prefix}")
+        for inst in group["flop"]:
+            if not inst.getMaster().getName().startswith("SDFH"):
+                problems.append(f"{inst.getName()} is a {inst.getMaster().getName()}, not a scan flop")
+        for inst in group["clock gate"]:
+            if not inst.getMaster().getName().startswith("ICG"):
+                problems.append(f"{inst.getName()} is a {inst.getMaster().getName()}, not a clock gate")
+        if len(group["tie"]) != 1 or not group["tie"][0].getMaster().getName().startswith("TIELO"):
+            problems.append(f"{name} has no single TIELO tie cell")
+            continue
+        tie = group["tie"][0]
+        tie_net = block.findNet(f"{name}_lo")
+        driver = tie_low_driver(tie_net)
+        if driver is None or driver.getName() != tie.getName():
+            problems.append(f"{name}_lo is not driven by {tie.getName()} alone")
+            continue
+
+        # every input tied to the group's own tie net, and nothing else on it
+        tied = {(inst.getName(), pin) for inst in group["gate"] for pin in
+                [iterm.getMTerm().getName() for iterm in inst.getITerms() if iterm.isInputSignal()]}
+        tied |= {(inst.getName(), pin) for inst in group["flop"] for pin in ("D", "SI", "SE")}
+        tied |= {(inst.getName(), pin) for inst in group["clock gate"] for pin in ("ENA", "SE")}
+        for inst_name, pin in sorted(tied):
+            net = block.findInst(inst_name).findITerm(pin).getNet()
+            if net is None or net.getId() != tie_net.getId():
+                problems.append(f"{inst_name}/{pin} on {net.getName() if net else 'no net'}, not {tie_net.getName()}")
+        for iterm in tie_net.getITerms():
+            if iterm.isInputSignal() and (iterm.getInst().getName(), iterm.getMTerm().getName()) not in tied:
+                problems.append(f"{tie_net.getName()} also drives {iterm.getInst().getName()}/{iterm.getMTerm().getName()}")
+
+        # outputs left open
+        for inst in group["gate"] + group["flop"]:
+            for iterm in inst.getITerms():
+                if iterm.isOutputSignal() and has_load(iterm):
+                    problems.append(f"{inst.getName()}/{iterm.getMTerm().getName()} drives {iterm.getNet().getName()}")
+
+        # clocks
+        for inst in group["flop"]:
+            source = clock_source(inst.findITerm("CLK").getNet())
+            if isinstance(source, str) or source.getName() not in [gate.getName() for gate in group["clock gate"]]:
+                problems.append(f"{inst.getName()} is clocked from "
+                                f"{source if isinstance(source, str) else source.getName()}, not its group's clock gate")
+        for inst in group["clock gate"]:
+            source = clock_source(inst.findITerm("CLK").getNet())
+            if clock_port is not None and source == clock_port:
+                pclk_groups.append(inst)
+            elif isinstance(source, str) or always_on is None or source.getName() != always_on.getName():
+                problems.append(f"{inst.getName()} is clocked from "
+                                f"{source if isinstance(source, str) else source.getName()}, not the always-on branch")
+    if not groups:
+        problems.append("no spare group")
+    report.item("spare group structure", not problems,
+                "; ".join(problems[:8]) + (f" and {len(problems) - 8} more" if len(problems) > 8 else "")
+                if problems else f"{len(groups)} groups fixed, tied off, outputs open, clocked from the always-on branch"
+                + (f" or {clock_port}" if clock_port else ""))
+    if "pclk_groups" in rule:
+        detail = f"{len(pclk_groups)} against {rule['pclk_groups']}"
+        apb_flops = [inst for inst in block.getInsts() if inst.findITerm("SI") is not None
+                     and not spare_role(inst.getName()) and clock_source(inst.findITerm("CLK").getNet()) == clock_port]
+        for gate in pclk_groups:
+            if apb_flops:
+                nearest = min(distance(centre(gate), centre(inst)) for inst in apb_flops)
+                detail += f", {gate.getName()} {microns(block, nearest):.1f} um from the nearest {clock_port} flop"
+        report.item(f"spare groups on {clock_port}", len(pclk_groups) == rule["pclk_groups"], detail)
+
+
+def check_spare_distance(report, targets, block):
+    rule = targets["spares"]
+    spares = {"gate": [], "flop": []}
+    for inst in block.getInsts():
+        role = spare_role(inst.getName())
+        if role is not None and role[2] in spares:
+            spares[role[2]].append(centre(inst))
+    logic = [inst for inst in block.getInsts()
+             if not inst.getMaster().isBlock() and not inst.getMaster().getName().startswith(physical_only)
+             and spare_role(inst.getName()) is None and inst.isPlaced()]
+    points = numpy.array([centre(inst) for inst in logic], dtype=float)
+    for role, bound_key in (("gate", "max_gate_distance_um"), ("flop", "max_flop_distance_um")):
+        if not spares[role] or not logic:
+            report.item(f"distance to a spare {role}", False, f"no spare {role} or no logic cell placed")
+            continue
+        sites = numpy.array(spares[role], dtype=float)
+        nearest = numpy.concatenate([
+            numpy.sqrt(((chunk[:, None, :] - sites[None, :, :]) ** 2).sum(axis=2)).min(axis=1)
+            for chunk in numpy.array_split(points, max(1, len(points) // 2000))])
+        farthest = int(nearest.argmax())
+        detail = (f"at most {microns(block, nearest[farthest]):.1f} um, Euclidean between cell centres, "
+                  f"from {logic[farthest].getName()}, mean {microns(block, nearest.mean()):.1f} um over {len(logic)} cells")
+        if bound_key in rule:
+            report.item(f"distance to a spare {role}", microns(block, nearest[farthest]) <= rule[bound_key],
+                        f"{detail}, against at most {rule[bound_key]} um")
+        else:
+            print(f"FIGURE distance to a spare {role}: {detail}")
 
 
 def check_cells(report, targets, block):
@@ -339,6 +545,9 @@ def main():
         check_scan(report, targets, placed)
     if "cells" in targets:
         check_cells(report, targets, placed)
+    if "spares" in targets:
+        check_spares(report, targets, placed)
+        check_spare_distance(report, targets, placed)
     print(f"{report.failed} failed")
     sys.exit(1 if report.failed else 0)
 

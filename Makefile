@@ -44,7 +44,7 @@ $(eval $(call content_stamp,later,$(later_inputs)))
 .PHONY: FORCE
 FORCE:
 
-.PHONY: help synth floorplan place cts route finish check early views image routed-image clean
+.PHONY: help synth floorplan place cts route finish check check-scan-fault early views image routed-image clean
 
 help:
 	@echo "make synth     LEVEL=name   netlist and first database"
@@ -54,6 +54,7 @@ help:
 	@echo "make route     LEVEL=name   global and detailed routing"
 	@echo "make finish    LEVEL=name   fill, parasitics, final reports, GDS"
 	@echo "make check     LEVEL=name   placed design against the floorplan, scan and spare targets"
+	@echo "make check-scan-fault LEVEL=name the same check with a flop taken off its chain, which must fail"
 	@echo "make early     LEVEL=name   early sign-off on the placed DEF"
 	@echo "make views     LEVEL=name   abstract LEF, Liberty and GDS of a partition"
 	@echo "make image     LEVEL=name   picture of the placed design"
@@ -116,11 +117,31 @@ CHECK_TARGETS ?= flow/checks/$(LEVEL).toml
 CHECK_FLOORPLAN ?= $(results)/2_floorplan.def
 CHECK_PLACED ?= $(build)/placed.def
 
+check_lefs = $(call flow_value,TECH_LEF) $(call flow_value,SC_LEF) $(call flow_value,ADDITIONAL_LEFS)
+
 check: $(CHECK_FLOORPLAN) $(CHECK_PLACED)
 	openroad -python -exit -no_splash flow/checks/check_layout.py \
 		--targets $(CHECK_TARGETS) \
 		--floorplan $(CHECK_FLOORPLAN) --placed $(CHECK_PLACED) \
-		--lef $(call flow_value,TECH_LEF) $(call flow_value,SC_LEF) $(call flow_value,ADDITIONAL_LEFS)
+		--lef $(check_lefs)
+
+# the same check on a copy of the placed design in which one functional flop
+# is taken off its chain, which must fail on the chains and name that flop
+scan_fault := $(build)/scan_fault
+
+check-scan-fault: $(CHECK_FLOORPLAN) $(CHECK_PLACED) tests/scan_chain_fault.py
+	mkdir -p $(scan_fault)
+	rm -f $(scan_fault)/placed.def $(scan_fault)/flop.txt
+	openroad -python -exit -no_splash tests/scan_chain_fault.py --placed $(CHECK_PLACED) --lef $(check_lefs) \
+		--output $(scan_fault)/placed.def --flop-file $(scan_fault)/flop.txt > $(scan_fault)/fault.log 2>&1 \
+		|| (tail -20 $(scan_fault)/fault.log; false)
+	grep 'taken off its chain' $(scan_fault)/fault.log
+	openroad -python -exit -no_splash flow/checks/check_layout.py \
+		--targets $(CHECK_TARGETS) \
+		--floorplan $(CHECK_FLOORPLAN) --placed $(scan_fault)/placed.def \
+		--lef $(check_lefs) > $(scan_fault)/check.log 2>&1; \
+		status=$$?; grep '^FAIL scan chains' $(scan_fault)/check.log; test $$status -ne 0
+	grep '^FAIL scan chains: .* 1 flops on none' $(scan_fault)/check.log | grep -qF -- "($$(cat $(scan_fault)/flop.txt))"
 
 # partition views, from the routed database and its parasitics once the
 # level has been routed, else from the placement

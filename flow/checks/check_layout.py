@@ -271,14 +271,19 @@ def check_scan(report, targets, block):
             length += 1
             net = item.findITerm("QN").getNet()
         lengths.append(length)
-    missing = len(flops - seen)
+    # Spare flops are tied off and stay off the chains, so that a metal-only
+    # ECO can take one into use without cutting a chain.
+    spares = {name for name in flops - seen if is_spare_flop(block.findInst(name))}
+    missing = sorted(flops - seen - spares)
     block_chains = [inst.getName() + "/" + iterm.getMTerm().getName() for inst in block.getInsts()
                     if inst.getMaster().isBlock() for iterm in inst.getITerms()
                     if iterm.getMTerm().getName().startswith("scan_out[")]
     missing_blocks = len(set(block_chains) - seen)
     through = sorted(set(segments.get(chain, 0) for chain in range(targets["scan"]["chains"])))
-    report.item("scan chains", not problems and missing == 0 and missing_blocks == 0,
-                f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops, {missing} flops on none"
+    report.item("scan chains", not problems and not missing and missing_blocks == 0,
+                f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops, {len(missing)} flops on none"
+                + (f" ({', '.join(missing[:4])})" if missing else "")
+                + (f", {len(spares)} spare flops tied off and kept off the chains for metal-only ECOs" if spares else "")
                 + (f", through {'/'.join(map(str, through))} block chains each, {missing_blocks} block chains on none"
                    if block_chains else "")
                 + (f"; {'; '.join(problems[:4])}" if problems else ""))

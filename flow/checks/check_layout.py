@@ -513,9 +513,12 @@ def check_cells(report, targets, block):
                 f"{share:.1f}% of {len(logic)} cells against at most {rule['slvt_max_percent']}%")
 
     # A gate whose enable is tied high only buffers the clock, so its flops
-    # count as ungated.
+    # count as ungated. A spare gate's enable is tied low until an ECO uses
+    # it, and its flops count as gated.
     gated = 0
+    spares_gated = 0
     flops = [inst for inst in logic if inst.findITerm("SI") is not None or inst.getMaster().getName().startswith("DFF")]
+    spares = {inst.getName() for inst in flops if is_spare_flop(inst)}
     for inst in flops:
         source = clock_source(inst.findITerm("CLK").getNet())
         if isinstance(source, str) or not source.getMaster().getName().startswith("ICG"):
@@ -525,9 +528,11 @@ def check_cells(report, targets, block):
         tied = isinstance(enable_source, str) and enable_source == "none" or (
             not isinstance(enable_source, str) and enable_source.getMaster().getName().startswith("TIEHI"))
         gated += 0 if tied else 1
+        spares_gated += 0 if tied or inst.getName() not in spares else 1
     share = 100.0 * gated / len(flops) if flops else 0.0
     report.item("flops behind clock gates", share >= rule["gated_min_percent"],
-                f"{gated} of {len(flops)}, {share:.1f}% against at least {rule['gated_min_percent']}%")
+                f"{gated} of {len(flops)}, {share:.1f}% against at least {rule['gated_min_percent']}%, "
+                f"{spares_gated} of {len(spares)} spare flops among the gated")
 
 
 def main():

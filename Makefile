@@ -55,6 +55,7 @@ help:
 	@echo "make finish    LEVEL=name   fill, parasitics, final reports, GDS"
 	@echo "make check     LEVEL=name   placed design against the floorplan, scan and spare targets"
 	@echo "make check-scan-fault LEVEL=name the same check with a flop taken off its chain, which must fail"
+	@echo "make endpoint-slack LEVEL=name setup endpoints of the routed level at SS, and those with 20 ps"
 	@echo "make early     LEVEL=name   early sign-off on the placed DEF"
 	@echo "make views     LEVEL=name   abstract LEF, Liberty and GDS of a partition"
 	@echo "make image     LEVEL=name   picture of the placed design"
@@ -441,3 +442,17 @@ include flow/power/power.mk
 .PHONY: worst-paths
 worst-paths:
 	python3 flow/reports/worst_paths.py build/signoff/rgd_top func SS build/rgd_top/results/6_final.def
+
+# setup endpoints of the routed level at SS in func mode, and how many keep
+# 20 ps of slack, about one added gate and 10 um of wire for a metal-only ECO
+.PHONY: endpoint-slack
+SLACK_MARGIN ?= 20
+SLACK_THREADS ?= 4
+
+endpoint-slack:
+	test -f $(results)/6_final.v && test -f $(results)/6_final.spef
+	env SLACK_LIBS='$(call flow_value,SLOW_LIB_FILES)' SLACK_NETLIST=$(results)/6_final.v SLACK_TOP=$(DESIGN_NAME) \
+		SLACK_SPEF=$(results)/6_final.spef SLACK_SDC=constraints/$(LEVEL)/func.sdc SLACK_MARGIN=$(SLACK_MARGIN) \
+		sta -no_init -no_splash -threads $(SLACK_THREADS) -exit flow/reports/endpoint_slack.tcl \
+		> $(build)/endpoint_slack.log 2>&1 || (tail -20 $(build)/endpoint_slack.log; false)
+	grep '^endpoints\|^worst slack' $(build)/endpoint_slack.log

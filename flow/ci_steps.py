@@ -19,6 +19,7 @@ STEPS = [
                       "--out", "build/ci/rgd_top_function"]),
     ("tile placement", ["make", "place", "LEVEL=rgd_tile"]),
     ("tile layout check", ["make", "check", "LEVEL=rgd_tile"]),
+    ("tile layout check, a flop off its chain", ["make", "check-scan-fault", "LEVEL=rgd_tile"]),
     ("tile early sign-off", ["signoff", "run", "signoff/rgd_tile.toml", "--early", "build/rgd_tile/placed.def",
                              "--out", "build/ci/rgd_tile_early"]),
     ("tile reset check, netlist", ["make", "xcheck", "LEVEL=rgd_tile"]),
@@ -31,6 +32,7 @@ STEPS = [
     ("tile views", ["make", "views", "LEVEL=rgd_tile"]),
     ("top placement", ["make", "place", "LEVEL=rgd_top"]),
     ("top layout check", ["make", "check", "LEVEL=rgd_top"]),
+    ("top layout check, a flop off its chain", ["make", "check-scan-fault", "LEVEL=rgd_top"]),
     ("top early sign-off", ["signoff", "run", "signoff/rgd_top.toml", "--early", "build/rgd_top/placed.def",
                             "--out", "build/ci/rgd_top_early"]),
     ("top scan shift, placed", ["make", "scan-sim", "LEVEL=rgd_top"]),
@@ -55,8 +57,10 @@ SIGNOFF_STEPS = [
     ("tile scan shift, routed", ["make", "scan-sim", "LEVEL=rgd_tile", "SCAN_DEF=build/rgd_tile/results/6_final.def"]),
     ("tile scan load and reset, routed", ["make", "scan-reset", "LEVEL=rgd_tile"]),
     ("tile equivalence, routed", ["make", "equivalence", "LEVEL=rgd_tile"]),
+    ("tile endpoints with 20 ps of setup slack", ["make", "endpoint-slack", "LEVEL=rgd_tile"]),
     ("top routing and GDS", ["make", "finish", "LEVEL=rgd_top"]),
     ("top equivalence, routed", ["make", "equivalence", "LEVEL=rgd_top"]),
+    ("top endpoints with 20 ps of setup slack", ["make", "endpoint-slack", "LEVEL=rgd_top"]),
     ("top views", ["make", "views", "LEVEL=rgd_top"]),
     # The top's sign-off runs beside the own scripts that follow, which read
     # the same layout and write nothing that it reads.

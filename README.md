@@ -133,7 +133,9 @@ equivalence tools, their versions and the steps each runs are listed in
 | `make signoff` | the tile and the frozen top from a clean checkout to GDS, ECO 1 on the top, the sign-off command on the tile and on the ECO top, and the scripts below; `signoff/rgd_top.toml` still runs on the frozen top alone |
 | `make synth LEVEL=rgd_tile` | synthesis of a level |
 | `make place LEVEL=rgd_tile` | floorplan, scan, power grid and placement |
-| `make check LEVEL=rgd_tile` | placed design against the floorplan and scan targets |
+| `make check LEVEL=rgd_tile` | placed design against the floorplan, scan and spare-cell targets, with the largest distance from a logic cell to a spare gate and a spare flip-flop |
+| `make check-scan-fault LEVEL=rgd_tile` | the same check on a copy with one flip-flop taken off its chain, which must fail |
+| `make endpoint-slack LEVEL=rgd_tile` | setup endpoints of the routed level at SS in func mode, and how many keep 20 ps of slack |
 | `make early LEVEL=rgd_tile` | early sign-off on the placed design |
 | `make finish LEVEL=rgd_tile` | clock tree, routing, fill, parasitics and GDS |
 | `make views LEVEL=rgd_tile` | a level's abstract LEF, slow, typical and fast Liberty and, once routed, its GDS, netlist, SPEF and SDC (at the top, one SDC a mode) |

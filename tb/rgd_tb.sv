@@ -15,6 +15,8 @@ module rgd_tb;
   localparam int RUN_CYCLE_LIMIT = 150000;
   localparam int CUBE_LATENCY_LIMIT = 96;
   localparam real ROUND_INTERVAL_LIMIT = 12.0;
+  localparam real PCLK_PERIOD_NS = 10.0;
+  localparam int CORE_CUT_MIN_PCLK = 4;
 
   localparam logic [11:0] CUBE_LAT = 12'h03c;
 
@@ -106,7 +108,7 @@ module rgd_tb;
   initial begin
     #3.137;
     forever begin
-      #5.0;
+      #(PCLK_PERIOD_NS / 2.0);
       pclk = ~pclk;
     end
   end
@@ -122,13 +124,18 @@ module rgd_tb;
   bit apb_checks = 1'b0;
   bit finished = 1'b0;
 
+  realtime clk_rise_ns = 0.0;
+  realtime pclk_rise_ns = 0.0;
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    clk_rise_ns = $realtime;
     reset_low_cycles <= rst_n === 1'b0 ? reset_low_cycles + 1 : 0;
   end
 
   always @(posedge pclk) begin
     pclk_cycle <= pclk_cycle + 1;
+    pclk_rise_ns = $realtime;
   end
 
   // the caller waits here, so it does nothing more in the time step that $finish completes
@@ -381,6 +388,51 @@ module rgd_tb;
     syn_valid = 1'b0;
   endtask
 
+  // The aimed beat is taken exactly aim_cycles clk cycles before the clk
+  // cycle that holds the pclk edge at which the next APB access enters its
+  // access phase. That edge is chosen clear of every clk edge, so the count
+  // does not rest on the order of two edges at one time.
+  int unsigned aim_cycles = 0;
+  bit          aim_pending = 1'b0;
+  bit          aim_access = 1'b0;
+  int unsigned aim_edge = 0;
+
+  task automatic send_aimed_beat(input logic [5:0] slot, input logic last, input logic [127:0] data);
+    int unsigned access_edge;
+    int unsigned access_cycle;
+    real position;
+    real phase;
+    align_clk();
+    access_edge = pclk_cycle + 3;
+    forever begin
+      position = (pclk_rise_ns + PCLK_PERIOD_NS * real'(access_edge - pclk_cycle) - clk_rise_ns) / period_ns;
+      phase = position - $floor(position);
+      access_cycle = cycle + int'($floor(position));
+      if (access_cycle > cycle + aim_cycles && phase > 0.125 && phase < 0.875) begin
+        break;
+      end
+      access_edge++;
+    end
+
+    while (cycle < access_cycle - aim_cycles) begin
+      clk_step();
+    end
+    syn_valid = 1'b1;
+    syn_slot = slot;
+    syn_last = last;
+    syn_data = data;
+    @(negedge clk);
+    if (syn_ready !== 1'b1) begin
+      fail($sformatf("aimed beat for slot %0d not taken in cycle %0d", slot, cycle));
+    end
+    clk_step();
+    syn_valid = 1'b0;
+    aim_access = 1'b1;
+    aim_edge = access_edge;
+    $display("aimed beat taken in cycle %0d, %0d cycles before the next access phase", access_cycle - aim_cycles,
+             aim_cycles);
+  endtask
+
   task automatic idle(input int unsigned count);
     align_clk();
     syn_valid = 1'b0;
@@ -390,11 +442,28 @@ module rgd_tb;
   // apb master
   bit access_cut = 1'b0;
 
+  // A cut access has presetn, or rst_n where core_cut is set, fall
+  // reset_delay pclk cycles into its access phase and rise reset_length pclk
+  // cycles later.
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
                             output logic [31:0] read_data, output logic error,
-                            input int unsigned reset_delay = 0, input int unsigned reset_length = 0);
+                            input int unsigned reset_delay = 0, input int unsigned reset_length = 0,
+                            input bit core_cut = 1'b0);
     int unsigned waited;
     bit complete;
+
+    // psel rises two pclk edges before the aimed access phase
+    if (aim_access) begin
+      aim_access = 1'b0;
+      if (pclk_cycle + 3 > aim_edge) begin
+        fail($sformatf("apb access to %h starts after pclk edge %0d, too late for its aimed beat", address,
+                       aim_edge - 3));
+      end
+      while (pclk_cycle + 2 < aim_edge) begin
+        pclk_step();
+      end
+      at_pclk = 1'b1;
+    end
     align_pclk();
     apb_psel = 1'b1;
     apb_penable = 1'b0;
@@ -408,10 +477,22 @@ module rgd_tb;
     complete = 1'b0;
     while (!complete) begin
       if (reset_length > 0 && waited == reset_delay) begin
-        presetn = 1'b0;
+        if (core_cut) begin
+          clk_step();
+          core_reset_assert();
+        end
+        else begin
+          presetn = 1'b0;
+        end
       end
       if (reset_length > 0 && waited == reset_delay + reset_length) begin
-        presetn = 1'b1;
+        if (core_cut) begin
+          clk_step();
+          rst_n = 1'b1;
+        end
+        else begin
+          presetn = 1'b1;
+        end
       end
       @(negedge pclk);
       complete = apb_pready === 1'b1;
@@ -430,9 +511,27 @@ module rgd_tb;
 
     // an access that ended before the reset came still gets the reset
     if (reset_length > 0 && waited <= reset_delay) begin
-      presetn = 1'b0;
-      repeat (reset_length) pclk_step();
-      presetn = 1'b1;
+      if (core_cut) begin
+        clk_step();
+        core_reset_assert();
+        repeat (reset_length) pclk_step();
+        clk_step();
+        rst_n = 1'b1;
+        at_pclk = 1'b0;
+      end
+      else begin
+        presetn = 1'b0;
+        repeat (reset_length) pclk_step();
+        presetn = 1'b1;
+      end
+    end
+
+    // a core reset outlasts the access that it ends
+    else if (core_cut && waited <= reset_delay + reset_length) begin
+      repeat (reset_delay + reset_length - waited) pclk_step();
+      clk_step();
+      rst_n = 1'b1;
+      at_pclk = 1'b0;
     end
   endtask
 
@@ -441,16 +540,17 @@ module rgd_tb;
   endfunction
 
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data, input int unsigned expected_error,
-                           input int unsigned reset_delay = 0, input int unsigned reset_length = 0);
+                           input int unsigned reset_delay = 0, input int unsigned reset_length = 0,
+                           input bit core_cut = 1'b0);
     logic [31:0] read_data;
     logic error;
     string cut_note = "";
     if (reset_length > 0) begin
-      cut_note = " cut by presetn";
+      cut_note = core_cut ? " cut by rst_n" : " cut by presetn";
     end
-    apb_access(1'b1, address, data, read_data, error, reset_delay, reset_length);
+    apb_access(1'b1, address, data, read_data, error, reset_delay, reset_length, core_cut);
     if (reset_length > 0 && !access_cut) begin
-      fail($sformatf("apb write %h to %h ended before presetn fell", data, address));
+      fail($sformatf("apb write %h to %h ended before the reset%s fell", data, address, cut_note));
     end
     if (!error_matches(error, expected_error)) begin
       fail($sformatf("apb write %h to %h%s: pslverr expected %0d got %b", data, address, cut_note,
@@ -516,13 +616,7 @@ module rgd_tb;
   endtask
 
   // resets
-  task automatic core_reset(input int unsigned length);
-    int unsigned pclk_start;
-    if (length < 40) begin
-      fail($sformatf("core reset of %0d cycles is shorter than 40", length));
-    end
-    align_clk();
-    syn_valid = 1'b0;
+  task automatic core_reset_assert();
     rst_n = 1'b0;
     expect_slot.delete();
     expect_frame.delete();
@@ -533,6 +627,16 @@ module rgd_tb;
     beat_index = 0;
     round_position = 0;
     frames_since_reset = 0;
+  endtask
+
+  task automatic core_reset(input int unsigned length);
+    int unsigned pclk_start;
+    if (length < 40) begin
+      fail($sformatf("core reset of %0d cycles is shorter than 40", length));
+    end
+    align_clk();
+    syn_valid = 1'b0;
+    core_reset_assert();
     pclk_start = pclk_cycle;
     repeat (length) clk_step();
 
@@ -631,6 +735,7 @@ module rgd_tb;
     logic [31:0] number;
     logic [31:0] length;
     logic [31:0] delay;
+    logic [31:0] port;
     logic [11:0] address;
     logic [5:0] slot;
     logic last;
@@ -672,7 +777,19 @@ module rgd_tb;
         "B": begin
           fields = $sscanf(line, "B %h %h %h", slot, last, data);
           if (fields != 3) fail({"bad line: ", line});
-          send_beat(slot, last, data);
+          if (aim_pending) begin
+            aim_pending = 1'b0;
+            send_aimed_beat(slot, last, data);
+          end
+          else begin
+            send_beat(slot, last, data);
+          end
+        end
+        "A": begin
+          fields = $sscanf(line, "A %h", length);
+          if (fields != 1) fail({"bad line: ", line});
+          aim_cycles = length;
+          aim_pending = 1'b1;
         end
         "F": begin
           fields = $sscanf(line, "F %h %h", slot, frame);
@@ -690,16 +807,23 @@ module rgd_tb;
           idle(length);
         end
         "W": begin
-          // an optional delay and length cut the write with presetn
-          fields = $sscanf(line, "W %h %h %h %h %h", address, word, number, delay, length);
-          if (fields == 5) begin
-            if (length < 3) fail({"bad line: ", line});
-            apb_write(address, word, number, delay, length);
+          // an optional delay and length cut the write with presetn, or with rst_n where a sixth field is 1
+          fields = $sscanf(line, "W %h %h %h %h %h %h", address, word, number, delay, length, port);
+          if (fields == 6) begin
+            if (port > 1 || length < (port == 1 ? CORE_CUT_MIN_PCLK : 3)) fail({"bad line: ", line});
+            apb_write(address, word, number, delay, length, port == 1);
           end
           else begin
-            fields = $sscanf(line, "W %h %h %h", address, word, number);
-            if (fields != 3) fail({"bad line: ", line});
-            apb_write(address, word, number);
+            fields = $sscanf(line, "W %h %h %h %h %h", address, word, number, delay, length);
+            if (fields == 5) begin
+              if (length < 3) fail({"bad line: ", line});
+              apb_write(address, word, number, delay, length);
+            end
+            else begin
+              fields = $sscanf(line, "W %h %h %h", address, word, number);
+              if (fields != 3) fail({"bad line: ", line});
+              apb_write(address, word, number);
+            end
           end
         end
         "R": begin

@@ -556,9 +556,13 @@ class Block:
             return 0
         return MASK32
 
-    def apb_write(self, addr, data):
+    def apb_write(self, addr, data, cube_ending=False):
+        # cube_ending: a cube's last result word is taken in the cycle in
+        # which the core performs this write to CUBE_LAT
         addr &= 0xFFC
         data &= MASK32
+        if cube_ending and addr != REG_CUBE_LAT:
+            raise ValueError("only a CUBE_LAT write can meet a cube's last word")
         if addr == REG_CTRL:
             radius = data & 7
             if not 1 <= radius <= self.geo.half or any(s != IDLE for s in self.state):
@@ -574,8 +578,10 @@ class Block:
                 self._memory_test()
             return 0
         if addr == REG_CUBE_LAT:
-            # any data clears it
-            self.cube_seen = False
+            # any data clears it, and a cube that ends in the same cycle is kept
+            if cube_ending and not self.cube_seen:
+                raise ValueError("no decoded cube can end with the CUBE_LAT write")
+            self.cube_seen = cube_ending
             return 0
         return 1
 
@@ -786,6 +792,14 @@ def _registers(tally):
     expect("CUBE_LAT clear", block.apb_write(REG_CUBE_LAT, 0x5A) == 0)
     expect("CUBE_LAT after the clear", block.known_bits(REG_CUBE_LAT) == MASK32
            and block.apb_read(REG_CUBE_LAT) == (0, 0))
+
+    # a clear in the cycle of a cube's last result word keeps that cube
+    for _ in range(ROUNDS):
+        _beats(block, 0, 0)
+    expect("CUBE_LAT clear that meets a cube", block.apb_write(REG_CUBE_LAT, 0, cube_ending=True) == 0)
+    expect("CUBE_LAT keeps the cube", block.known_bits(REG_CUBE_LAT) == 0)
+    expect("CUBE_LAT clear after it", block.apb_write(REG_CUBE_LAT, 0) == 0
+           and block.known_bits(REG_CUBE_LAT) == MASK32)
 
 
 def selftest(seed, count):

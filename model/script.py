@@ -35,6 +35,7 @@ class Script:
         self.latency_rule = None
         self.latency_open = False
         self.latency_cleared = False
+        self.windows_in_flight = 0
 
     def _line(self, command, *fields):
         self.lines.append(" ".join([command] + [format(field, "x") for field in fields]))
@@ -52,6 +53,7 @@ class Script:
         self.settled = False
         self._track()
         for frame_slot, frame in self.block.take_frames():
+            self.windows_in_flight += 1
             self._line("F", frame_slot, frame)
             if self.latency_rule is not None:
                 self.frame_latency(*self.latency_rule(self.block.radius))
@@ -59,6 +61,14 @@ class Script:
     def round(self, slot, data):
         for b in range(4):
             self.beat(slot, b == 3, data >> (128 * b))
+
+    def aimed_round(self, slot, data, cycles):
+        # the last beat is taken exactly this many clk cycles before the
+        # cycle in which the next APB access enters its access phase
+        for b in range(3):
+            self.beat(slot, 0, data >> (128 * b))
+        self._line("A", cycles)
+        self.beat(slot, 1, data >> 384)
 
     def raw_round(self, slot, beats, lasts):
         if len(beats) != len(lasts):
@@ -73,6 +83,7 @@ class Script:
         self.lines.append("Q")
         self.settled = True
         self.cleared.clear()
+        self.windows_in_flight = 0
 
     def backpressure(self, sixteenths):
         if not 0 <= sixteenths <= 16:
@@ -139,14 +150,20 @@ class Script:
             return all(state == IDLE for state in self.block.state) and not self.settled
         return False
 
-    def apb_write(self, addr, data, cut=None):
+    def apb_write(self, addr, data, cut=None, cube_end=None):
         # cut: (delay, length) in pclk cycles of a presetn pulse that falls
         # while the write is in flight; the caller makes sure that a write
         # performed twice gives the same answer
+        # cube_end: for a CUBE_LAT write with one window in flight, the cycle
+        # in which its cube's last result word is taken, counted from the
+        # cycle in which the core performs the write
+        if cube_end is not None and (addr & 0xFFC != REG_CUBE_LAT or self.windows_in_flight != 1
+                                     or cut is not None):
+            raise ValueError("a cube end is given only for a CUBE_LAT write with one window in flight")
         if self._depends_on_drain(addr, data):
             self.drain()
         before = self.block.register_state()
-        error = self.block.apb_write(addr, data)
+        error = self.block.apb_write(addr, data, cube_ending=cube_end is not None and cube_end >= 0)
         if self.after_reset:
             self.after_reset = False
             if not error:
@@ -155,7 +172,7 @@ class Script:
                                      "so it must not change a register")
                 error = EITHER
         if addr & 0xFFC == REG_CUBE_LAT and error != 1:
-            self.latency_open = not self.settled
+            self.latency_open = not self.settled and cube_end is None
             self.latency_cleared = True
         self._track()
         fields = [addr & 0xFFF, data & MASK32, error]
@@ -217,13 +234,26 @@ class Script:
         if cycles < 40:
             raise ValueError("rst_n must stay low for at least 40 clk cycles")
         self._line("X", cycles)
+        self._reset_state()
+
+    def _reset_state(self):
         self.block.core_reset()
         self.after_reset = True
         self.settled = True
         self.latency_open = False
         self.latency_cleared = False
+        self.windows_in_flight = 0
         self.cleared.clear()
         self.states = list(self.block.state)
+
+    def write_in_core_reset(self, addr, data, delay, length):
+        # rst_n falls delay pclk cycles into the access phase and stays low
+        # for length pclk cycles, so the write ends with PSLVERR and is not
+        # performed
+        if length < 4:
+            raise ValueError("rst_n must stay low for at least 40 clk and 3 pclk cycles")
+        self._line("W", addr & 0xFFF, data & MASK32, 1, delay, length, 1)
+        self._reset_state()
 
     def apb_reset(self, cycles=4):
         if cycles < 3:

@@ -413,7 +413,31 @@ def reset_core():
     for _ in range(8):
         full_load_pass(script, sources, slots)
     settle(script)
+    writes_in_core_reset(script)
     return script
+
+
+# pclk cycles from the start of the access phase to the fall of rst_n, before
+# the core takes the request and after it has performed the write
+BEFORE_PERFORMED = 0
+AFTER_PERFORMED = 3
+CORE_CUT_LENGTH = 5
+
+
+def writes_in_core_reset(script):
+    # CUBE_LAT holds a cube when rst_n falls, so the read after the reset
+    # shows it cleared
+    script.cube_latency_range()
+    for delay in (BEFORE_PERFORMED, AFTER_PERFORMED):
+        script.write_in_core_reset(REG_CUBE_LAT, 0, delay, CORE_CUT_LENGTH)
+        script.apb_read(REG_ID)
+        script.cube_latency_range()
+
+    # A CTRL write shows the effect that CUBE_LAT, zero after any reset,
+    # cannot: the register must read its reset value, not the written radius.
+    script.write_in_core_reset(REG_CTRL, 1, BEFORE_PERFORMED, CORE_CUT_LENGTH)
+    script.apb_read(REG_ID)
+    script.apb_read(REG_CTRL)
 
 
 def reset_apb():
@@ -699,6 +723,7 @@ def directed():
     settle(script)
     script.apb_read(REG_CTRL)
     isolated_windows(script)
+    clear_meets_last_word(script)
     return script
 
 
@@ -744,6 +769,35 @@ def isolated_windows(script):
         if len(frames_of(script, slot, start)) != len(windows):
             raise RuntimeError(f"isolated windows R {radius}: not one frame a window")
         clear_live(script, [slot])
+
+
+# Clk cycles from the aimed last syndrome beat of a window alone in the
+# pipeline at R = 4 to the access phase of a CUBE_LAT write, at which the core
+# performs the write in the cycle in which the top takes the window's last
+# result word. The figure was found by running the bench, and the pair of
+# writes below holds it. The write one cycle later must find the cube counted
+# and clear it, so the pair passes only if the first write meets the last word
+# exactly.
+MEETS_LAST_WORD = 115
+MEETS_RADIUS = 4
+
+
+def clear_meets_last_word(script):
+    script.drain()
+    if script.block.radius != MEETS_RADIUS:
+        script.apb_write(REG_CTRL, MEETS_RADIUS)
+    script.apb_write(REG_CUBE_LAT, 0)
+    script.cube_latency_range()
+    for slot, cube_end in ((42, 0), (43, -1)):
+        set_live(script, [slot])
+        rounds = Patch(seed=12000 + slot).window()
+        for data in rounds[:ROUNDS - 1]:
+            script.round(slot, data)
+        script.aimed_round(slot, rounds[ROUNDS - 1], MEETS_LAST_WORD - cube_end)
+        script.apb_write(REG_CUBE_LAT, 0, cube_end=cube_end)
+        clear_live(script, [slot])
+        settle(script)
+        script.cube_latency_range()
 
 
 RUNS = {

@@ -92,7 +92,10 @@ column gives what has been run so far. Bench runs are named by their
        acknowledge low.
      - ``reset_core``, ``reset_apb`` (reset during an access and an access in
        the first cycle after each reset)
-     - both pass on the RTL
+     - both pass on the RTL; from release 1.3, ``reset_core`` cuts writes
+       with ``rst_n`` before and after the core performs them, which no run
+       did before (the bench's coverage showed the ``apb_if`` branch
+       untaken)
    * - 7
      - South tiles' coarse anchors sit on odd global rows, so level 1 pairs
        across the spine are one row off.
@@ -192,8 +195,9 @@ ECO 1
 The first ECO after release 1.1, a write that clears ``CUBE_LAT``, was
 reviewed in the same way before it was made, first as clear-on-read of
 ``DROPPED``, ``MALFORMED`` and ``CUBE_LAT``. The change was narrowed as
-listed. The ECO is made by ``eco/eco_1.tcl`` on the routed top of release
-1.1, and its sign-off configuration is ``signoff/rgd_top_eco1.toml``.
+listed. The ECO was made by ``eco/eco_1.tcl`` on the routed top of release
+1.1, with the sign-off configuration ``signoff/rgd_top_eco1.toml``; both are
+in release 1.2's commit (45b8bca). Release 1.3 carries the change in its RTL.
 
 .. list-table::
    :header-rows: 1
@@ -261,3 +265,77 @@ listed. The ECO is made by ``eco/eco_1.tcl`` on the routed top of release
      - specified; passes on the patched RTL and its netlist; on the
        released RTL the run passes this check and fails later, at its first
        ``CUBE_LAT`` write
+
+Release 1.3
+-----------
+
+Release 1.3 is a new base with ECO 1 in the RTL and spare groups at both
+levels. The plan's section on spare cells was reviewed against the
+requirements, the earlier findings and the sign-off command's notes on
+ECOs, spare cells and frozen tables, and fixed as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20 9
+
+   * - no.
+     - failing case
+     - severity
+     - fix or reason for none
+     - covering test or run
+     - state
+   * - S1
+     - With 16 groups of about eight gates a tile, a fix along one wall of
+       the match array finds about 32 gates in the four nearest groups, and
+       a group 18 um away adds 30 to 50 ps at SS against a tile closed with
+       single-digit slack. The top's central island gets about six groups.
+     - high
+     - A gate-only group at each of the 64 site columns of a tile, and
+       gate-only groups about 12 um apart in the top's central island,
+       beside the full groups. A change to every element or every slot
+       stays a base change.
+     - the layout check's group and cell counts and its distances from
+       each logic cell to the nearest spare gate and flip-flop; the count of
+       setup endpoints at SS with 20 ps of slack (``make endpoint-slack``)
+     - STATE_S1
+   * - S2
+     - Spare flip-flops behind a functional region gate cannot hold an
+       always-on flag, none is on ``pclk``, and using one would move a clock
+       pin to another clock net with no spare buffer to balance it.
+     - medium
+     - Each full group clocks its two flip-flops through its own clock gate,
+       a sink of the always-enabled branch with enable and test enable tied
+       low, and one full group beside ``apb_if`` is on ``pclk``. An ECO sets
+       that gate's enable and changes no clock net. Spare flip-flops and
+       clock gates carry no dont_touch.
+     - the layout check's group structure item (each group's clock gate
+       traced to the always-enabled gate or to ``pclk``); the gated share
+       with the spare flip-flops counted; the clock tree reports
+     - STATE_S2
+   * - S3
+     - A metal-only ECO is routed on the database that make rebuilds; after
+       a tool change that database places logic differently around the
+       fixed groups, and new metal masks would fit a base that was never
+       released.
+     - high
+     - Release 1.3 records both levels' final DEF checksums, and a later
+       ECO level takes ``make release-base`` as an order-only prerequisite,
+       so its build stops when the rebuilt base differs.
+     - ``make release-check`` on both levels, which also fails on a copy of
+       each DEF with one line added
+     - STATE_S3
+   * - S4
+     - A project check that compares the abstracts with release 1.2's
+       duplicates the sign-off's frozen table, needs views the checkout
+       does not hold, and fails on every run if it includes the timing
+       model, which re-closure changes.
+     - medium
+     - Each level's sign-off configuration holds ports, pins, pin order and
+       outline in a frozen table whose start is release 1.2's pin-placed
+       database, built by make from release 1.2's commit (``make
+       release-1.2-starts``). The timing views are checked again by flat
+       timing. The top's pin script places the ports from release 1.2's
+       shapes (``flow/rgd_top/port_places.txt``), since its pin placer
+       would order them by the changed netlist's placement.
+     - the frozen table in both levels' sign-off runs
+     - STATE_S4

@@ -1,3 +1,4 @@
+import os
 import subprocess
 import sys
 import time
@@ -80,6 +81,8 @@ SIGNOFF_STEPS = [
     # the same layout and write nothing that it reads.
     ("top sign-off", ["signoff", "run", "signoff/rgd_top.toml", "-j", "4", "--out", "build/signoff/rgd_top"],
      None, "background"),
+    ("top sign-off, release bars", ["signoff", "run", "signoff/rgd_top.toml", "--release", "-j", "3",
+                                    "--out", "build/signoff/rgd_top_release"], None, "background"),
     ("top reset check, RTL", ["make", "xcheck"]),
     ("stage and tile gate closing", ["make", "stage-gate-check"]),
     ("top layout check", ["make", "check", "LEVEL=rgd_top"]),
@@ -119,6 +122,13 @@ def report(name, log, returncode, minutes, key, listed, results):
     (passed if returncode == 0 else missed if miss else failed).append(name)
 
 
+# With SIGNOFF_RECORD=1 the whole sign-off runs write their figures to
+# runs/signoff.csv, as a release run does once its layouts have changed.
+def recorded(command):
+    whole = command[:2] == ["signoff", "run"] and "--only" not in command and "--release" not in command
+    return command + ["--record"] if whole and os.environ.get("SIGNOFF_RECORD") == "1" else command
+
+
 def main():
     steps, logs = (SIGNOFF_STEPS, Path("build/signoff/logs")) if "--signoff" in sys.argv else (STEPS, Path("build/ci"))
     logs.mkdir(parents=True, exist_ok=True)
@@ -126,6 +136,7 @@ def main():
     results = ([], [], [])
     background = []
     for number, (name, command, *options) in enumerate(steps, 1):
+        command = recorded(command)
         key = options[0] if options else None
         log = logs / f"{number:02d}_{name.replace(' ', '_').replace(',', '')}.log"
         start = time.time()

@@ -44,6 +44,24 @@ worst_slack -max
 # arrival, which removes the 5% derates of the SDC. Clock gates are no
 # registers here. Arrivals count from the clock edge that opens the
 # register, which for the lockup latches is the falling one, half a period in.
+# A spare flop is clocked through its group's clock gate, whose enable is
+# tied low until an ECO uses it, so it has no arrival. It is left out of the
+# figures, and the spare gate's clock pin stands for it among the sinks.
+proc spare_flop {pin} {
+  set name [get_full_name $pin]
+  if {![string match *spare_full_*_flop_*/CLK $name]} {
+    return 0
+  }
+  set group [regsub {_flop_[0-9]+/CLK$} $name _icg]
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    if {[get_full_name $driver] eq "$group/GCLK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set held [dict create]
 array set latency {}
 array set edge_time {}
 set late_max 0
@@ -56,6 +74,10 @@ foreach edge {rise fall} {
     set name [get_full_name $pin]
     set late [get_property $pin arrival_max_$edge]
     set early [get_property $pin arrival_min_$edge]
+    if {(![finite $late] || ![finite $early]) && [spare_flop $pin]} {
+      dict set held $name 1
+      continue
+    }
     if {![finite $late] || ![finite $early]} {
       fail "$clock_name reaches $name with no $edge arrival"
     }
@@ -76,7 +98,21 @@ foreach edge {rise fall} {
     puts $arrivals [format "%-10s %8.1f %8.1f %8.1f  %s" $group $value $early $late $name]
   }
 }
+foreach pin [get_pins -quiet -hierarchical *spare_full_*_icg/CLK] {
+  if {[lsearch -exact [lmap known [get_property $pin clocks] {get_name $known}] $clock_name] < 0} continue
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {![finite $late] || ![finite $early]} continue
+  set late [expr {$late - $edge_time(rise)}]
+  set value [expr {($late + [get_property $pin arrival_min_rise] - $edge_time(rise)) / 2.0}]
+  lappend latency(spare) $value
+  set late_max [expr {max($late_max, $late)}]
+  puts $arrivals [format "%-10s %8.1f %8.1f %8.1f  %s" spare $value [expr {$early - $edge_time(rise)}] $late [get_full_name $pin]]
+}
 close $arrivals
+if {[dict size $held] && ![info exists latency(spare)]} {
+  fail "[dict size $held] spare flops left out, but no spare clock gate has an arrival"
+}
 if {![array size latency]} {
   fail "$clock_name reaches no register"
 }
@@ -99,7 +135,7 @@ foreach known [all_clocks] {
 }
 set unclocked {}
 foreach pin [all_registers -clock_pins] {
-  if {![dict exists $clocked [get_full_name $pin]]} {
+  if {![dict exists $clocked [get_full_name $pin]] && ![spare_flop $pin]} {
     lappend unclocked [get_full_name $pin]
   }
 }
@@ -108,15 +144,15 @@ if {[llength $unclocked]} {
 }
 
 # tile clock pins
-# The pin of a tile is timed at the first cells behind it, the tile's clock
-# buffer and its root gate, which sit at the pin.
+# The pin of a tile is timed at the first cells behind its clk pin, the
+# tile's clock buffer or root gates, which sit at the pin.
 array set pin_latency {}
 foreach tile $tile_names {
-  foreach input [get_pins -of_objects [get_cells $tile] -filter "direction == input"] {
+  foreach input [get_pins $tile/clk] {
     set net [get_nets -quiet -of_objects $input]
     if {![llength $net]} continue
     foreach pin [net_pins $net] {
-      if {[$pin is_leaf] && [$pin is_load] && [string first $tile/ [get_full_name $pin]] == 0 && [get_property $pin is_clock]} {
+      if {[$pin is_leaf] && [$pin is_load] && [string first $tile/ [get_full_name $pin]] == 0} {
         set value [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0 - $edge_time(rise)}]
         if {![info exists pin_latency($tile)] || $value < $pin_latency($tile)} {
           set pin_latency($tile) $value
@@ -139,6 +175,7 @@ set tile_registers {}
 set top_registers {}
 foreach group [array names latency] {
   lappend everything {*}$latency($group)
+  if {$group eq "spare"} continue
   if {$group in $tile_names} {
     lappend tile_registers {*}$latency($group)
   } else {
@@ -160,10 +197,11 @@ foreach tile $tile_names {
 set top_skew [tcl::mathfunc::max {*}[lmap value $top_registers {expr {abs($value - $tile_mean)}}]]
 
 note "Clock tree of $clock_name across $top_design and [llength $tile_names] copies of $tile_design at $corner, [file tail $sdc]"
-note "[llength $everything] registers, latency midway between early and late arrival; every register in clock_arrivals_$corner.txt"
+note "[llength $everything] registers and spare clock gates, latency midway between early and late arrival; every one in clock_arrivals_$corner.txt"
+note "[dict size $held] spare flops behind their groups' closed clock gates left out"
 note ""
 note [format "%-12s %9s %10s %10s %10s %10s" group registers "min (ps)" "mean (ps)" "max (ps)" "skew (ps)"]
-foreach group [concat top memory $tile_names] {
+foreach group [concat top memory spare $tile_names] {
   if {![info exists latency($group)]} continue
   set values $latency($group)
   note [format "%-12s %9d %10.1f %10.1f %10.1f %10.1f" $group [llength $values] [tcl::mathfunc::min {*}$values] \

@@ -4,33 +4,33 @@ rgd_tile,bench_cycles,18369
 rgd_tile,bench_measure_end_ns,11438
 rgd_tile,bench_measure_start_ns,4858
 rgd_tile,bench_round_interval_cycles,12
-rgd_tile,cell_area_um2,3547.96
+rgd_tile,cell_area_um2,3627.37
 rgd_tile,core_area_um2,4893.98
 rgd_tile,die_area_um2,5200.86
 rgd_tile,excepted_endpoints,0
 rgd_tile,exceptions,2
-rgd_tile,hold_slack_ns,0.005909
+rgd_tile,hold_slack_ns,0.00496
 rgd_tile,period_ns,0.714
-rgd_tile,power_mw,6.96384
-rgd_tile,setup_slack_ns,0.009891
+rgd_tile,power_mw,6.97535
+rgd_tile,setup_slack_ns,0.011346
 rgd_tile,synth_cells,21854
 rgd_tile,timed_endpoints,14305
-rgd_tile,wire_length_um,158983
+rgd_tile,wire_length_um,157197
 rgd_top,bench_cube_latency_cycles,68
 rgd_top,bench_cycles,18369
 rgd_top,bench_measure_end_ns,11438
 rgd_top,bench_measure_start_ns,4858
 rgd_top,bench_round_interval_cycles,12
-rgd_top,cell_area_um2,10979.9
+rgd_top,cell_area_um2,11218.6
 rgd_top,core_area_um2,117693
 rgd_top,die_area_um2,119214
 rgd_top,excepted_endpoints,338
 rgd_top,exceptions,13
-rgd_top,hold_slack_ns,0.009347
+rgd_top,hold_slack_ns,0.007459
 rgd_top,max_delays_ns,10.714
 rgd_top,period_ns,0.714
-rgd_top,power_mw,103.098
+rgd_top,power_mw,103.727
 rgd_top,setup_slack_ns,0
-rgd_top,synth_cells,45848
+rgd_top,synth_cells,45934
 rgd_top,timed_endpoints,93638
-rgd_top,wire_length_um,827642
+rgd_top,wire_length_um,821471

@@ -297,7 +297,10 @@ ECOs, spare cells and frozen tables, and fixed as listed.
      - the layout check's group and cell counts and its distances from
        each logic cell to the nearest spare gate and flip-flop; the count of
        setup endpoints at SS with 20 ps of slack (``make endpoint-slack``)
-     - STATE_S1
+     - fixed in the plan and the layout; tile 16 and 64 groups, at most
+       10.6 um to a spare gate, 7,122 of 7,153 endpoints with 20 ps; top
+       41 and 28 groups, 31,189 of 31,190 endpoints with 20 ps
+       (``runs/tile_05_spare_cells.rst``, ``runs/top_08_spare_cells.rst``)
    * - S2
      - Spare flip-flops behind a functional region gate cannot hold an
        always-on flag, none is on ``pclk``, and using one would move a clock
@@ -311,7 +314,10 @@ ECOs, spare cells and frozen tables, and fixed as listed.
      - the layout check's group structure item (each group's clock gate
        traced to the always-enabled gate or to ``pclk``); the gated share
        with the spare flip-flops counted; the clock tree reports
-     - STATE_S2
+     - fixed in the plan and the layout; every group's clock gate traced to
+       its branch, one group on ``pclk``, gated share 99.7% (tile) and 97.6%
+       (top) with the spare flip-flops; the clock tree report takes the 168
+       spare clock gates on ``clk`` among its sinks
    * - S3
      - A metal-only ECO is routed on the database that make rebuilds; after
        a tool change that database places logic differently around the
@@ -323,7 +329,8 @@ ECOs, spare cells and frozen tables, and fixed as listed.
        so its build stops when the rebuilt base differs.
      - ``make release-check`` on both levels, which also fails on a copy of
        each DEF with one line added
-     - STATE_S3
+     - fixed; the release run's DEFs equal the recorded checksums, and both
+       changed copies fail
    * - S4
      - A project check that compares the abstracts with release 1.2's
        duplicates the sign-off's frozen table, needs views the checkout
@@ -338,4 +345,5 @@ ECOs, spare cells and frozen tables, and fixed as listed.
        shapes (``flow/rgd_top/port_places.txt``), since its pin placer
        would order them by the changed netlist's placement.
      - the frozen table in both levels' sign-off runs
-     - STATE_S4
+     - fixed; both frozen tables pass 4 of 4 in the release run, after the
+       top's ports were taken from release 1.2's shapes

@@ -2,18 +2,73 @@ Tomball-RGD integration notes
 =============================
 
 The ASIC carries four Tomball-RGD blocks. This note gives the chip team what
-the block is, what it needs from the chip and what the release 1.2 views
-hold. Ports and registers are specified in the interface document, and the
+the block is, what it needs from the chip and what the release views hold.
+Ports and registers are specified in the interface document, and the
 decoding and floorplan in the plan. Every figure names the run that made
-it; the runs are recorded in ``runs/``. Release 1.1 is signed off by the
-``make signoff`` at commit 5b193a5 in
-``runs/top_06_latency_and_gate_closing.rst``, whose layouts and views are
-the same as those of the clean ``make signoff`` at commit d85fa4f in
-``runs/top_05_designed_clock_tree.rst``; the layout, timing, power and IR
-figures below name that earlier run and stand for both. Release 1.2 is
-release 1.1 with ECO 1 at the top, recorded in
-``runs/top_07_eco1_cube_lat_clear.rst``; where its figures differ from
-release 1.1's, the section below gives them.
+it; the runs are recorded in ``runs/``. Release 1.3 is the current base: the
+section below gives what changes for the chip and its figures, from the
+release run recorded in ``runs/top_08_spare_cells.rst``. The later sections
+describe outline, clocks, resets, port timing, power and views; where they
+quote figures, those are release 1.1's, from the ``make signoff`` at commit
+d85fa4f in ``runs/top_05_designed_clock_tree.rst`` (release 1.1's layouts,
+which release 1.2 kept), and the release 1.3 section says how far they
+moved.
+
+Release 1.3
+-----------
+
+Release 1.3 is a new base with the same function as release 1.2: ECO 1 (a
+write to ``CUBE_LAT`` clears it) is now in the RTL, and both levels carry
+spare groups, so that the next local fix can be made in the metal layers
+alone (plan, Spare cells). The block's abstract is unchanged: the outline,
+every pin's shape, layer and order, and the tile places are release 1.2's,
+held by the frozen tables of both levels' sign-off configurations. The GDS,
+the routed netlists and SPEF, the mode SDCs and the timing views are new;
+take them from ``build/rgd_top/views`` and ``build/rgd_tile/views`` of the
+release run. Software sees no change from release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.3
+   * - worst setup slack at SS, func and mbist
+     - +8.1 ps
+     - +26.2 ps
+   * - worst hold slack at FF, every mode
+     - +9.3 ps
+     - +7.5 ps
+   * - flat timing, SS setup and FF hold
+     - +5.9 ps, +9.0 ps
+     - +13.7 ps, +8.3 ps
+   * - clock insertion and skew at SS, across the hierarchy
+     - 421.5 ps, 48.7 ps
+     - 418.7 ps, 57.2 ps
+   * - full-load standard-cell power at TT; idle and quarter load
+     - 79.83 mW; 6.7%, 27.1%
+     - 80.69 mW; 7.9%, 27.9%
+   * - static IR drop at 1.25 times full load, VDD and VSS
+     - 1.04%, 1.33%
+     - 1.35%, 1.38%
+
+The port budgets, the clock latencies at the ports and the resets are
+unchanged in kind; take their values from the new mode SDCs and timing
+views. Shift mode still reads 0 ps of setup slack at the scan entry lockup
+latches, which borrow by design.
+
+A metal-only ECO starts from the released base. ``make release-base``
+compares both levels' final DEFs with the checksums recorded in
+``flow/release/release_1.3.sha1``, and an ECO's build must stop when it
+fails: the rebuilt database then differs from the released base layers, and
+new metal masks would not fit them. To use a spare flip-flop, the ECO
+connects its D (and, if it must be on a chain, SI and SE) in metal, and
+drives the group's clock gate enable with the new function ORed with the
+reset's force-open term, as the design's own gates are driven. The clock
+gate stays a sink of the always-enabled branch, so no clock net changes. A
+spare gate is used by moving its inputs off the group's tie net. A fix that
+changes every element of the match array or every slot is still a base
+change.
 
 Release 1.2
 -----------
@@ -426,12 +481,10 @@ What was not checked
 - Crosstalk delay and noise were not analysed; the tools used here have no
   signal-integrity analysis.
 - Glitch power is left out: activity comes from zero-delay simulation.
-- The global route of the top ends 5 gcell edges one track over
-  the adjusted capacity; detailed routing ends with no violation.
-- In release 1.2, a ``CUBE_LAT`` write that meets the last result word of a
-  cube in the same core cycle keeps that cube, as specified; the netlist is
-  proved equal to the RTL there, but no bench run reaches that cycle.
-- The tile's timing model was compared with flat timing on release 1.1's
-  top only; ECO 1 changes no path into a tile.
-- The mutant check of the top stays open (24 of 30 caught, bar 26); see the
+- The global route of the top of release 1.3 ends 84 gcell edges one track
+  over the adjusted capacity; detailed routing ends with no violation.
+- The tile's timing model was compared with flat timing (``make
+  model-compare``) on release 1.1's top only, not on release 1.3's.
+- The mutant check of the top stays open (25 of 30 caught, bar 26); see the
   pending list.
+- No ECO has been made with a spare group yet.

@@ -1,11 +1,11 @@
 .. Generated file: written by ``make power`` (flow/power/power.mk, flow/power/power_table.py)
-   in the clean ``make signoff`` at commit d85fa4f recorded in
-   runs/top_05_designed_clock_tree.rst, and copied here unchanged.
+   in the release ``make signoff`` at commit cdba889 recorded in
+   runs/top_08_spare_cells.rst, and copied here unchanged.
 
 Block power at the typical corner
 =================================
 
-Standard-cell power of the routed netlists at the typical corner (TT, 0.70 V, 25 C) with the routed parasitics and clock tree, from the switching activity of gate-level runs of the testbench. The tile is ``build/rgd_tile/results/6_final.def`` of 2026-12-23 03:52 (SHA-1 1bd0c7cf0156), the top ``build/rgd_top/results/6_final.def`` of 2026-12-23 04:07 (SHA-1 6641efa36475). Each tile is analysed on its own activity inside the block, and the top without its macros. SRAM power is an estimate from the specification's figures scaled by each chip select's duty in the same window, and so is every total that contains it.
+Standard-cell power of the routed netlists at the typical corner (TT, 0.70 V, 25 C) with the routed parasitics and clock tree, from the switching activity of gate-level runs of the testbench. The tile is ``build/rgd_tile/results/6_final.def`` of 2026-12-24 02:58 (SHA-1 0541c22e3399), the top ``build/rgd_top/results/6_final.def`` of 2026-12-24 03:23 (SHA-1 3e3474e08de2). Each tile is analysed on its own activity inside the block, and the top without its macros. SRAM power is an estimate from the specification's figures scaled by each chip select's duty in the same window, and so is every total that contains it.
 
 .. list-table::
    :header-rows: 1
@@ -23,36 +23,36 @@ Standard-cell power of the routed netlists at the typical corner (TT, 0.70 V, 25
      - 6144
      - 9216
    * - tile u_tile_5
-     - 0.27
-     - 1.70
-     - 7.03
+     - 0.35
+     - 1.76
+     - 7.04
    * - tiles, least and most
-     - 0.27 to 0.27
-     - 1.68 to 1.70
-     - 7.01 to 7.04
+     - 0.35 to 0.35
+     - 1.75 to 1.77
+     - 7.03 to 7.05
    * - eight tiles
-     - 2.19
-     - 13.52
-     - 56.21
+     - 2.84
+     - 14.05
+     - 56.30
    * - eight tiles, clock network
-     - 1.50
-     - 5.16
-     - 19.17
+     - 2.29
+     - 5.89
+     - 19.65
    * - top's own cells
-     - 3.18
-     - 8.09
-     - 23.62
+     - 3.52
+     - 8.49
+     - 24.38
    * - top's own cells, clock network
-     - 2.48
-     - 4.44
-     - 10.62
+     - 2.76
+     - 4.79
+     - 11.25
    * - block standard cells
-     - 5.37
-     - 21.62
-     - 79.83
+     - 6.35
+     - 22.55
+     - 80.69
    * - share of full load
-     - 6.7%
-     - 27.1%
+     - 7.9%
+     - 27.9%
      - 100.0%
    * - limit
      - 15%
@@ -63,9 +63,9 @@ Standard-cell power of the routed netlists at the typical corner (TT, 0.70 V, 25
      - 1.01
      - 4.43
    * - block total (estimate)
-     - 5.37
-     - 22.63
-     - 84.26
+     - 6.35
+     - 23.56
+     - 85.12
 
 At full load the standard-cell power divides as below.
 
@@ -79,17 +79,17 @@ At full load the standard-cell power divides as below.
      - leakage
      - total
    * - tile u_tile_5
-     - 4.21
-     - 0.43
-     - 2.40
-     - 0.07
-     - 7.03
+     - 4.17
+     - 0.41
+     - 2.46
+     - 0.06
+     - 7.04
    * - top
-     - 7.80
-     - 5.20
-     - 10.62
-     - 0.20
-     - 23.62
+     - 7.81
+     - 5.32
+     - 11.25
+     - 0.24
+     - 24.38
 
 Standard-cell power of the top's own cells by unit. A unit is named by the first part of its cells' names, which keep the RTL hierarchy. Clock buffers and gates are counted apart as the clock network wherever they sit, and cells added by the layout tools without a unit's name are unnamed.
 
@@ -103,7 +103,7 @@ Standard-cell power of the top's own cells by unit. A unit is named by the first
    * - g_chain[0]
      - 0.00
      - 0.10
-     - 0.43
+     - 0.44
    * - g_chain[1]
      - 0.00
      - 0.10
@@ -150,7 +150,7 @@ Standard-cell power of the top's own cells by unit. A unit is named by the first
      - 0.00
    * - u_frame
      - 0.00
-     - 0.29
+     - 0.30
      - 1.39
    * - u_frame_N (4)
      - 0.01
@@ -207,11 +207,11 @@ Standard-cell power of the top's own cells by unit. A unit is named by the first
    * - u_sched
      - 0.00
      - 0.03
-     - 0.14
+     - 0.15
    * - u_syn_in
      - 0.01
      - 0.15
-     - 0.55
+     - 0.56
    * - u_win_N (16)
      - 0.03
      - 0.03
@@ -221,17 +221,17 @@ Standard-cell power of the top's own cells by unit. A unit is named by the first
      - 0.08
      - 0.33
    * - clock network
-     - 2.48
-     - 4.44
-     - 10.62
+     - 2.76
+     - 4.79
+     - 11.25
    * - unnamed cells
-     - 0.17
-     - 1.36
-     - 5.20
+     - 0.22
+     - 1.40
+     - 5.32
    * - total
-     - 3.18
-     - 8.09
-     - 23.62
+     - 3.52
+     - 8.49
+     - 24.38
 
 Standard-cell power of tile u_tile_5 by unit. A unit is named by the first part of its cells' names, which keep the RTL hierarchy. Clock buffers and gates are counted apart as the clock network wherever they sit, and cells added by the layout tools without a unit's name are unnamed.
 
@@ -244,8 +244,8 @@ Standard-cell power of tile u_tile_5 by unit. A unit is named by the first part 
      - full load
    * - u_array
      - 0.01
-     - 0.77
-     - 3.65
+     - 0.76
+     - 3.62
    * - u_control
      - 0.01
      - 0.01
@@ -253,7 +253,7 @@ Standard-cell power of tile u_tile_5 by unit. A unit is named by the first part 
    * - u_face_east_in
      - 0.00
      - 0.00
-     - 0.00
+     - 0.01
    * - u_face_east_out
      - 0.00
      - 0.02
@@ -287,17 +287,17 @@ Standard-cell power of tile u_tile_5 by unit. A unit is named by the first part 
      - 0.00
      - 0.02
    * - clock network
-     - 0.19
-     - 0.65
-     - 2.40
+     - 0.29
+     - 0.74
+     - 2.46
    * - unnamed cells
-     - 0.06
-     - 0.14
-     - 0.43
+     - 0.04
+     - 0.13
+     - 0.42
    * - total
-     - 0.27
-     - 1.70
-     - 7.03
+     - 0.35
+     - 1.76
+     - 7.04
 
 The SRAM estimate takes each macro's chip-select duty over the window.
 

@@ -81,8 +81,6 @@ SIGNOFF_STEPS = [
     # the same layout and write nothing that it reads.
     ("top sign-off", ["signoff", "run", "signoff/rgd_top.toml", "-j", "4", "--out", "build/signoff/rgd_top"],
      None, "background"),
-    ("top sign-off, release bars", ["signoff", "run", "signoff/rgd_top.toml", "--release", "-j", "3",
-                                    "--out", "build/signoff/rgd_top_release"], None, "background"),
     ("top reset check, RTL", ["make", "xcheck"]),
     ("stage and tile gate closing", ["make", "stage-gate-check"]),
     ("top layout check", ["make", "check", "LEVEL=rgd_top"]),
@@ -97,6 +95,11 @@ SIGNOFF_STEPS = [
     ("top IR drop", ["make", "ir", "LEVEL=rgd_top"]),
     ("IR drop of both levels", ["make", "ir", "LEVEL=rgd_tile"]),
     ("IR drop summed", ["make", "ir-total"]),
+    # The top's release bars start once flat timing and power are done: with
+    # both top runs, the tile's release bars and flat timing together, the
+    # machine's 47 GB ran out.
+    ("top sign-off, release bars", ["signoff", "run", "signoff/rgd_top.toml", "--release", "-j", "3",
+                                    "--out", "build/signoff/rgd_top_release"]),
 ]
 
 

@@ -112,3 +112,21 @@ Runs
      - 5 edges over by one track (release 1.1's, unchanged)
      - 0
      - 10,982 um2 top cells
+   * - tile_05_spare_cells
+     - rgd_tile
+     - release 1.3: 16 full and 64 gate-only spare groups; whole sign-off (SIGNOFF PASS, and PASS with the release bars) in the release make signoff at cdba889
+     - +11.3 (sign-off, SS)
+     - 0
+     - +5.0 (sign-off)
+     - 1 edge over by one track
+     - 0
+     - 3,627 um2 cells
+   * - top_08_spare_cells
+     - rgd_top
+     - release 1.3: top rebuilt with ECO 1 in the RTL, 41 full and 28 gate-only spare groups, release 1.2's ports; whole sign-off (SIGNOFF OPEN, mutants 25 of 30) in the release make signoff at cdba889
+     - 0 (sign-off, SS; +26.2 in func and mbist)
+     - 0
+     - +7.5 (sign-off)
+     - 84 edges over by one track
+     - 0
+     - 11,219 um2 top cells

@@ -4,8 +4,10 @@ Tomball-RGD interface
 The block has a syndrome input stream, a correction output stream, an APB
 configuration port, scan ports, and two clocks with their resets. All top ports
 are on the north edge. The decoding that joins input to output is specified in
-the plan document. This document describes release 1.2, which differs from
-release 1.1 only in the write to ``CUBE_LAT``.
+the plan document. This document describes release 1.4, which differs from
+release 1.3 only in the read-only register ``ACTIVE``. Release 1.3 has the
+function of release 1.2, which differs from release 1.1 only in the write to
+``CUBE_LAT``.
 
 Top ports
 ---------
@@ -223,6 +225,11 @@ Registers
      - RO
      - 1
      - bit 0 pipeline empty, bit 1 test running
+   * - 0x00C
+     - ``ACTIVE``
+     - RO
+     - 0
+     - bit 0 some slot live or draining
    * - 0x010
      - ``LIVE0``
      - RW
@@ -293,6 +300,16 @@ A write to ``CUBE_LAT``, with any data, sets it to 0 in the core cycle in which
 the core performs the access, and ends without PSLVERR. Release 1.1 answers a
 write to ``CUBE_LAT`` with PSLVERR and leaves the register unchanged.
 
+``ACTIVE`` bit 0 is 1 while some slot is live or draining. It is the term that
+the ``CTRL`` and ``TEST_CTRL`` checks use, and it follows the slot states one
+``clk`` cycle later. A read returns it as it stands in the core cycle in which
+the core performs the read. Bits 31:1 read 0.
+
+Release 1.3 and earlier releases answer every access to 0x00C with PSLVERR, so
+a driver tells release 1.4 from them by reading ``ACTIVE``. ``ID``, ``STATUS``
+and every other register keep the addresses and values of release 1.3, and
+``ID`` does not change with the release.
+
 Memory test
 ~~~~~~~~~~~
 
@@ -313,14 +330,25 @@ Requests that meet
      - outcome
    * - APB write and a core update of the same register
      - cannot meet, except at ``CUBE_LAT``: every other writable field is
-       written only by APB, and ``STATE``, the counters and ``TEST_STATUS``
-       only by the core
+       written only by APB, and ``STATE``, ``ACTIVE``, the counters and
+       ``TEST_STATUS`` only by the core
    * - ``CUBE_LAT`` write and the last result word of a cube, in the cycle in
        which the core performs the write
      - the cube is kept, and the register then holds that cube's latency
    * - ``CUBE_LAT`` write and a core reset
      - the write is not performed and ends with PSLVERR, as every access that
        overlaps a core reset, and the register is 0 after the reset
+   * - ``ACTIVE`` read and the last window of the last draining slot leaving
+     - a read that the core performs in the first cycle in which ``STATE``
+       shows the slot idle returns 1, and one performed a cycle later
+       returns 0
+   * - ``ACTIVE`` read and a ``LIVE0`` or ``LIVE1`` write that sets a live bit
+     - cannot meet, since the core performs one access at a time. The first
+       read after the write returns 1
+   * - ``ACTIVE`` read followed by a ``CTRL`` write or a test start
+     - after a read of 0 the write is not refused for an active slot, because
+       only a live write makes a slot live again. After a read of 1 it can be
+       accepted, since a draining slot can become idle in between
    * - APB access and an APB reset
      - the access is reopened after the reset and can be performed twice, see
        Resets
@@ -350,8 +378,8 @@ Resets
 
 A core reset alone (``rst_n`` low) clears the core and the tiles. Every slot
 becomes idle, queued windows and partial frames are lost, the registers return
-to their reset values. The reset reaches the logic through its synchronizer,
-so ``syn_ready`` and ``corr_valid`` fall within four ``clk`` cycles after
+to their reset values, and ``ACTIVE`` reads 0. The reset reaches the logic
+through its synchronizer, so ``syn_ready`` and ``corr_valid`` fall within four ``clk`` cycles after
 ``rst_n`` falls, and stay low until the reset has been released through the
 synchronizer. A beat taken in those four cycles is lost with the rest. An APB access that overlaps a
 core reset ends with PSLVERR and has no effect. An access that starts in the
@@ -367,8 +395,10 @@ An access in flight when ``presetn`` falls is reopened by the interface after
 its reset and performed by the core then. If the core had already performed it,
 it is performed twice, and the access ends with the answer of the second. A
 write to ``CTRL``, ``LIVE0`` or ``LIVE1`` has the same effect performed once or
-twice. A write to ``CUBE_LAT`` performed twice clears the register twice. Both
-clears fall inside the access, so every cube that ends after the access has
+twice. A read has no effect, so a read of ``ACTIVE`` performed twice returns
+the value of the second, and a write to ``ACTIVE`` is refused both times. A
+write to ``CUBE_LAT`` performed twice clears the register twice. Both clears
+fall inside the access, so every cube that ends after the access has
 ended is still counted, and nothing is lost.
 
 A write of 1 to ``TEST_CTRL`` that the core has performed when ``presetn``

@@ -42,6 +42,18 @@ env DATABASE=$< DEF_FILE=$@ $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) flow
 	|| (tail -20 $@.log; false)
 endef
 
+# One session of a metal-only ECO: $(1) the script, $(2) its folder, $(3)
+# the database that the last session writes, $(4) settings that replace the
+# level's. The sessions pass their work on in the folder.
+define eco_session
+env ECO_REPORTS=$(abspath $(2))/reports ECO_SPARES_USED=$(abspath $(2))/spares_used.txt \
+	ECO_PLAN=$(abspath $(2))/plan.txt ECO_PATCHED=$(abspath $(2))/patched.odb \
+	ECO_PATCHED_DEF=$(abspath $(2))/patched.def ECO_ROUTES=$(abspath $(2))/routes.txt ECO_OUT=$(abspath $(3)) \
+	ECO_LEFS='$(strip $(call flow_value,TECH_LEF) $(call flow_value,SC_LEF) $(call flow_value,ADDITIONAL_LEFS))' $(4) \
+	$(PNR_EXE) -exit -no_init -threads $(NUM_CORES) $(1) > $(2)/$(basename $(notdir $(1))).log 2>&1 \
+	|| (tail -20 $(2)/$(basename $(notdir $(1))).log; false)
+endef
+
 # one session a corner
 view_corner = env DATABASE=$(abspath $<) \
 	VIEW_LIB_FILES='$(call flow_value,$(1))' \

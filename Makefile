@@ -13,7 +13,12 @@ netlist := $(synthesis)/$(LEVEL).v
 # The CI target runs every level in sub-makes of its own, so it reads no
 # level's settings here: they are exported and would reach those sub-makes.
 # The same holds for release 1.2's build.
-ifneq ($(filter-out ci test help signoff release-1.2-starts port-places port-places-check,$(or $(MAKECMDGOALS),help)),)
+eco_goals := eco-source eco-bench eco-bench-base eco-base eco-synth eco-route eco-finish eco-views eco-equivalence \
+	eco-fault-base eco-fault-query eco-flat eco-clock-tree eco-model-compare eco-power eco-ir eco-ir-total \
+	eco-scan-sim eco-scan-reset eco-scan-reset-fault eco-xcheck-routed eco-xcheck-routed-fault eco-endpoint-slack \
+	eco-layout-check eco-layout-check-fault
+ifneq ($(filter-out ci test help signoff release-1.2-starts port-places port-places-check release-record release-base \
+	release-check $(eco_goals),$(or $(MAKECMDGOALS),help)),)
 include $(config)
 endif
 include tools/tools.mk
@@ -42,6 +47,9 @@ $(eval $(call content_stamp,floorplan,$(floorplan_inputs)))
 $(eval $(call content_stamp,place,$(place_inputs)))
 $(eval $(call content_stamp,later,$(later_inputs)))
 
+# ECO 2, whose level takes its database from release 1.3's top
+include eco/eco.mk
+
 .PHONY: FORCE
 FORCE:
 
@@ -62,6 +70,8 @@ help:
 	@echo "make image     LEVEL=name   picture of the placed design"
 	@echo "make routed-image LEVEL=name picture of the routed design with its clock nets"
 	@echo "make equivalence LEVEL=name routed netlist against the RTL"
+	@echo "make eco-finish             ECO 2 on release 1.3's routed top, to GDS"
+	@echo "make eco-views              the ECO's views, its abstract held to release 1.3's"
 	@echo "make clean     LEVEL=name   remove build/name"
 	@echo "make ci                     the checks that CI runs"
 	@echo "make signoff                every level to GDS, sign-off and own scripts"
@@ -80,6 +90,7 @@ $(build) $(results) $(logs) $(synthesis):
 $(netlist): $(stamps)/synth | $(synthesis) $(logs)
 	$(synthesize)
 
+ifeq ($(filter $(LEVEL),$(eco_levels)),)
 $(results)/1_2_yosys.v: $(netlist) | $(results)
 	cp -p $< $@
 
@@ -103,6 +114,7 @@ $(results)/5_route.odb: $(results)/4_cts.odb $(stamps)/later
 
 $(results)/6_final.odb: $(results)/5_route.odb
 	$(layout) do-finish
+endif
 
 $(results)/6_final.spef $(results)/6_final.v: $(results)/6_final.odb
 
@@ -492,11 +504,12 @@ worst-paths:
 .PHONY: endpoint-slack
 SLACK_MARGIN ?= 20
 SLACK_THREADS ?= 4
+SLACK_SDC ?= $(dir $(SDC_FILE))func.sdc
 
 endpoint-slack:
 	test -f $(results)/6_final.v && test -f $(results)/6_final.spef
 	env SLACK_LIBS='$(call flow_value,SLOW_LIB_FILES)' SLACK_NETLIST=$(results)/6_final.v SLACK_TOP=$(DESIGN_NAME) \
-		SLACK_SPEF=$(results)/6_final.spef SLACK_SDC=constraints/$(LEVEL)/func.sdc SLACK_MARGIN=$(SLACK_MARGIN) \
+		SLACK_SPEF=$(results)/6_final.spef SLACK_SDC=$(SLACK_SDC) SLACK_MARGIN=$(SLACK_MARGIN) \
 		sta -no_init -no_splash -threads $(SLACK_THREADS) -exit flow/reports/endpoint_slack.tcl \
 		> $(build)/endpoint_slack.log 2>&1 || (tail -20 $(build)/endpoint_slack.log; false)
 	grep '^endpoints\|^worst slack' $(build)/endpoint_slack.log

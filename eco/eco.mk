@@ -99,6 +99,35 @@ eco-fault-query-runs:
 	! $(call eco_session,eco/eco_2.tcl,$(eco_fault)/spare,$(eco_fault)/spare/out.odb,ECO_SPARE_PATTERN='no_spare_*')
 	grep '^ECO FAIL: 0 spare gates match no_spare_\*, 15 needed' $(eco_fault)/spare/eco_2.log
 
+# Sessions of the path report. In shift mode the scan enable selects SI, so
+# no D pin is timed there.
+eco_path_endpoints := u_reg_bank.response_error*/D u_reg_bank.response_rdata?0?*/D
+eco_path_modes := func mbist
+eco_path_designs := before after
+eco_path_results_before := build/rgd_top/results
+eco_path_results_after := $(results)
+eco_path_files := $(foreach design,$(eco_path_designs),$(foreach mode,$(eco_path_modes),\
+	$(foreach check,setup hold,$(eco_build)/paths/$(design)_$(mode)_$(check).txt)))
+eco_path_libs_setup = $(call flow_value,SLOW_LIB_FILES)
+eco_path_libs_hold = $(call flow_value,FAST_LIB_FILES)
+
+$(eco_build)/paths/%.txt: flow/reports/eco_paths.tcl $(results)/6_final.v FORCE
+	mkdir -p $(dir $@)
+	$(eval path_fields := $(subst _, ,$*))
+	env PATHS_LIBS='$(eco_path_libs_$(word 3,$(path_fields)))' \
+		PATHS_NETLIST=$(eco_path_results_$(word 1,$(path_fields)))/6_final.v PATHS_TOP=rgd_top \
+		PATHS_SPEF=$(eco_path_results_$(word 1,$(path_fields)))/6_final.spef \
+		PATHS_SDC=constraints/rgd_top/$(word 2,$(path_fields)).sdc PATHS_ENDPOINTS='$(eco_path_endpoints)' \
+		PATHS_CHECK=$(word 3,$(path_fields)) PATHS_LABEL='$(subst _, ,$*)' \
+		sta -no_init -no_splash -threads 2 -exit flow/reports/eco_paths.tcl > $@.log 2>&1 || (tail -20 $@.log; false)
+	grep '^PATH' $@.log > $@
+
+.PHONY: eco-path-reports
+eco-path-reports: $(eco_path_files)
+	cat $^ > $(eco_build)/paths/paths.txt
+	test $$(wc -l < $(eco_build)/paths/paths.txt) -eq $(words $(eco_path_files) $(eco_path_files))
+	cat $(eco_build)/paths/paths.txt
+
 # views under the top's own names
 eco_views := $(build)/views
 

@@ -39,10 +39,12 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# The flops hold only QN, so every tapped net is a complement.
+# The flops hold only QN, so every flop net is a complement.
 set bank $::env(ECO_BANK)
 set address_n {}
+set address_flops {}
 for {set bit 0} {$bit < 10} {incr bit} {
+  lappend address_flops [register "$bank.access_addr\[$bit\]"]
   lappend address_n [register_net "$bank.access_addr\[$bit\]" QN]
 }
 set write_n [register_net $bank.access_write QN]
@@ -53,7 +55,177 @@ set read_flop [register "$bank.response_rdata\[0\]"]
 set error_d [[$error_flop findITerm D] getNet]
 set read_d [[$read_flop findITerm D] getNet]
 
-# anchors: the address flops, the error flop, and the read term's flops
+# cell functions from the slow Liberty, as bitwise expressions
+foreach lib $::env(ECO_LIBS) {
+  read_liberty $lib
+}
+set functions [dict create]
+proc output_function {inst} {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $::functions $master]} {
+    return [dict get $::functions $master]
+  }
+  set found {}
+  if {![[$inst getMaster] isSequential]} {
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[$mterm getIoType] ne "OUTPUT"} continue
+      set port [get_lib_pins -quiet "*/$master/[$mterm getName]"]
+      if {[llength $port] == 0} continue
+      set function [get_property [lindex $port 0] function]
+      if {$function eq ""} continue
+      regsub -all {([A-Za-z_][A-Za-z_0-9]*)} $function {$v(\1)} function
+      set found [list [$mterm getName] [string map {* & + | ! ~} $function]]
+    }
+  }
+  dict set ::functions $master $found
+  return $found
+}
+
+# Functions of the ten address bits, as truth tables of 1024 bits, found by
+# walking forward from the address flops through the bank's combinational
+# cells. Bit i of a table is the net's value when access_addr is i.
+set all_ones [expr {(1 << 1024) - 1}]
+proc bit_table {bit} {
+  set table 0
+  for {set address 0} {$address < 1024} {incr address} {
+    if {($address >> $bit) & 1} {
+      set table [expr {$table | (1 << $address)}]
+    }
+  }
+  return $table
+}
+set tables [dict create]
+for {set bit 0} {$bit < 10} {incr bit} {
+  dict set tables [lindex $address_n $bit] [expr {$all_ones & ~[bit_table $bit]}]
+}
+set frontier $address_n
+for {set level 0} {$level < 4} {incr level} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      lassign [output_function $inst] output function
+      if {$function eq ""} continue
+      set out [[$inst findITerm $output] getNet]
+      if {$out eq "NULL" || [dict exists $tables $out]} continue
+      set known 1
+      foreach input [$inst getITerms] {
+        if {![$input isInputSignal]} continue
+        set input_net [$input getNet]
+        if {$input_net eq "NULL" || ![dict exists $tables $input_net]} {
+          set known 0
+          break
+        }
+        set v([[$input getMTerm] getName]) [dict get $tables $input_net]
+      }
+      if {!$known} continue
+      dict set tables $out [expr "\$all_ones & ($function)"]
+      lappend next $out
+    }
+  }
+  set frontier $next
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  eco_fail "[$net getName] has no driver"
+}
+
+proc distance {inst point} {
+  lassign [centre $inst] x y
+  return [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+}
+
+# Word address 3 from one net of the bank's decode, or from the two whose AND
+# it is with the nearest drivers. The read mux shares partial decodes of the
+# address, so the netlist holds them where it holds no single-address one.
+set word_3 [expr {1 << 3}]
+set decode {}
+dict for {net table} $tables {
+  if {$table == ($all_ones ^ $word_3) && $decode eq ""} {
+    set decode [list complement $net]
+  } elseif {$table == $word_3 && $decode eq ""} {
+    set decode [list true $net]
+  }
+}
+if {$decode eq ""} {
+  set best_distance Inf
+  set candidates [dict keys $tables]
+  foreach first $candidates {
+    set a [dict get $tables $first]
+    if {($a & $word_3) == 0} continue
+    foreach second $candidates {
+      if {[string compare [$first getName] [$second getName]] >= 0} continue
+      if {([dict get $tables $second] & $a) != $word_3} continue
+      set d [distance [net_driver $first] [centre [net_driver $second]]]
+      if {$d < $best_distance} {
+        set decode [list pair $first $second]
+        set best_distance $d
+      }
+    }
+  }
+}
+if {$decode eq ""} {
+  eco_fail "no net or pair of nets in the bank decodes word address 3"
+}
+
+# A net of the other polarity, through buffers and inverters within three
+# cells, or "" if there is none. With same set, the nets of equal polarity.
+proc polarity_nets {net same} {
+  set found {}
+  set tables [dict create $net 2]
+  set frontier [list $net]
+  for {set level 0} {$level < 3} {incr level} {
+    set next {}
+    foreach source $frontier {
+      foreach iterm [$source getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set inputs [lmap input [$inst getITerms] {expr {[$input isInputSignal] ? $input : [continue]}}]
+        if {[llength $inputs] != 1} continue
+        lassign [output_function $inst] output function
+        if {$function eq ""} continue
+        set out [[$inst findITerm $output] getNet]
+        if {$out eq "NULL" || [dict exists $tables $out]} continue
+        set v([[$iterm getMTerm] getName]) [dict get $tables $source]
+        set table [expr "3 & ($function)"]
+        dict set tables $out $table
+        if {$table == ($same ? 2 : 1)} {
+          lappend found $out
+        }
+        lappend next $out
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+
+set write [lindex [polarity_nets $write_n 0] 0]
+set reset [lindex [polarity_nets $reset_n 0] 0]
+set reset_tree [concat [list $reset_n] [polarity_nets $reset_n 1]]
+
+# The error flop's D gate holds the bank's reset as one input of its AND
+# terms. The exemption joins that input, so the D path itself is untouched.
+set error_gate [net_driver $error_d]
+set error_reset ""
+foreach iterm [$error_gate getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getNet] in $reset_tree} {
+    set error_reset $iterm
+  }
+}
+if {$error_reset eq ""} {
+  eco_fail "the gate on [$error_flop getName]/D has no input on the bank's reset"
+}
+set reset_d [$error_reset getNet]
+
+# anchors: the decode's drivers, the error flop's D gate, and the read
+# term's flops
 proc centroid {insts} {
   set sum_x 0
   set sum_y 0
@@ -65,36 +237,45 @@ proc centroid {insts} {
   set count [llength $insts]
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
-set address_flops {}
-for {set bit 0} {$bit < 10} {incr bit} {
-  lappend address_flops [register "$bank.access_addr\[$bit\]"]
-}
 set anchors [dict create \
-  decode [centroid $address_flops] \
-  error [centre $error_flop] \
+  decode [centroid [lmap net [lrange $decode 1 end] {net_driver $net}]] \
+  error [centre $error_gate] \
   read [centroid [list $read_flop [register $bank.any_active] [register $::env(ECO_RESET_REGISTER)]]]]
 
-# the logic, as {name function anchor inputs}
-# ACTIVE is read when access_addr is 3 and access_write is low. The error
-# flop's D is kept unless that read is decoded, and rdata[0]'s D gets
-# any_active then, outside reset.
-set roles [list \
-  [list upper_23 nand decode [list [lindex $address_n 2] [lindex $address_n 3]]] \
-  [list upper_45 nand decode [list [lindex $address_n 4] [lindex $address_n 5]]] \
-  [list upper_67 nand decode [list [lindex $address_n 6] [lindex $address_n 7]]] \
-  [list upper_89 nand decode [list [lindex $address_n 8] [lindex $address_n 9]]] \
-  [list upper_low nor decode {upper_23 upper_45}] \
-  [list upper_high nor decode {upper_67 upper_89}] \
-  [list upper_nonzero nand decode {upper_low upper_high}] \
-  [list lower_three nor decode [list [lindex $address_n 0] [lindex $address_n 1]]] \
-  [list active_read_n nand decode [list lower_three $write_n]] \
-  [list active_read nor decode {upper_nonzero active_read_n}] \
-  [list error_kept_n oai error [list upper_nonzero active_read_n $error_d $error_d]] \
-  [list error_next inv error {error_kept_n}] \
+# The logic, as {name function anchor inputs}. ACTIVE is read when
+# access_addr is 3 and access_write is low. That read clears the error
+# gate's reset input, and sets rdata[0]'s D to any_active outside reset.
+# The old D is 0 whenever access_addr is 3, since no register reads there,
+# so an XOR with the read term is its OR and adds one gate to the old path.
+set roles {}
+switch [lindex $decode 0] {
+  complement { set word_3_n [lindex $decode 1] }
+  true {
+    lappend roles [list word_3_n inv decode [list [lindex $decode 1]]]
+    set word_3_n word_3_n
+  }
+  pair {
+    lappend roles [list word_3_n nand decode [lrange $decode 1 2]]
+    set word_3_n word_3_n
+  }
+}
+if {$write eq ""} {
+  lappend roles [list write inv decode [list $write_n]]
+  set write write
+}
+if {$reset eq ""} {
+  lappend roles [list reset inv error [list $reset_n]]
+  set reset reset
+}
+lappend roles \
+  [list active_read nor decode [list $word_3_n $write]] \
+  [list error_reset nor error [list $reset active_read]] \
   [list read_set_n nand read [list $reset_n active_read]] \
-  [list read_old_n inv read [list $read_d]] \
-  [list read_next oai read [list read_set_n $active_n read_old_n read_old_n]] \
-]
+  [list read_term nor read [list read_set_n $active_n]] \
+  [list read_next xor read [list $read_d read_term]]
+
+# pins that leave their nets for a new one
+set cuts [list [list $error_reset $reset_d error_reset] [list [$read_flop findITerm D] $read_d read_next]]
 
 # spare gates and the functions each can take, with the pins used
 # An AOI22 with its B pins left on the tie is a NAND2, and an AOI22 or OAI22
@@ -103,6 +284,7 @@ set implementations {
   NAND2x1 {nand {A B}}
   NOR2x1 {nor {A B}}
   INVx2 {inv {A}}
+  XOR2x1 {xor {A B}}
   AOI22x1 {nand {A1 A2} nor {{A1 A2} {B1 B2}}}
   OAI22x1 {oai {A1 A2 B1 B2} nand {{A1 A2} {B1 B2}}}
 }
@@ -118,11 +300,6 @@ if {[llength $spares] < [llength $roles]} {
   eco_fail "[llength $spares] spare gates match $::env(ECO_SPARE_PATTERN), [llength $roles] needed"
 }
 
-proc distance {inst point} {
-  lassign [centre $inst] x y
-  return [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
-}
-
 proc gate_kind {inst} {
   regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {} kind
   return $kind
@@ -132,32 +309,61 @@ proc can_take {inst function} {
   return [dict exists [dict get $::implementations [gate_kind $inst]] $function]
 }
 
-# distance from a gate to a function's anchor, and 2 um more where the gate
-# stands in for another cell
-proc cost {inst role} {
-  lassign $role name function anchor
-  set cost [distance $inst [dict get $::anchors $anchor]]
-  if {[lindex [dict keys [dict get $::implementations [gate_kind $inst]]] 0] ne $function} {
-    incr cost 2000
+# The wire that an assignment of gates asks for, estimated as the distance
+# from each gate to the driver of every existing net it taps, counted twice
+# since that wire loads a path of the released design, to the gates that
+# feed it, and to the pins its output moves to, with 2 um more for a gate
+# that stands in for another cell.
+set role_names [lmap role $roles {lindex $role 0}]
+set sinks [dict create error_reset [list $error_gate] read_next [list $read_flop]]
+set drivers [dict create]
+foreach role $roles {
+  foreach input [lindex $role 3] {
+    if {$input ni $role_names} {
+      dict set drivers $input [centre [net_driver $input]]
+    }
   }
-  return $cost
 }
 
-# scarce functions first, each to the nearest free gate that can take it
+proc total_cost {assigned} {
+  set total 0
+  foreach role $::roles {
+    lassign $role name function anchor inputs
+    set inst [dict get $assigned $name]
+    if {[lindex [dict keys [dict get $::implementations [gate_kind $inst]]] 0] ne $function} {
+      incr total 2000
+    }
+    foreach input $inputs {
+      if {$input in $::role_names} {
+        incr total [distance $inst [centre [dict get $assigned $input]]]
+      } else {
+        incr total [expr {2 * [distance $inst [dict get $::drivers $input]]}]
+      }
+    }
+    if {[dict exists $::sinks $name]} {
+      foreach sink [dict get $::sinks $name] {
+        incr total [distance $inst [centre $sink]]
+      }
+    }
+  }
+  return $total
+}
+
+# scarce functions first, each to the free gate nearest its anchor
 set assigned [dict create]
 set used {}
-foreach function {oai nor inv nand} {
+foreach function {xor oai nor inv nand} {
   foreach role $roles {
-    lassign $role name role_function
+    lassign $role name role_function anchor
     if {$role_function ne $function} continue
     set best ""
-    set best_cost Inf
+    set best_distance Inf
     foreach inst $spares {
       if {$inst in $used || ![can_take $inst $function]} continue
-      set c [cost $inst $role]
-      if {$c < $best_cost} {
+      set d [distance $inst [dict get $anchors $anchor]]
+      if {$d < $best_distance} {
         set best $inst
-        set best_cost $c
+        set best_distance $d
       }
     }
     if {$best eq ""} {
@@ -169,26 +375,34 @@ foreach function {oai nor inv nand} {
 }
 
 # then swaps between functions and moves to free gates while they shorten
-# the sum of distances
+# the estimated wire
+set cost [total_cost $assigned]
 set improved 1
 while {$improved} {
   set improved 0
-  foreach first $roles {
-    foreach second $roles {
-      set a [dict get $assigned [lindex $first 0]]
-      set b [dict get $assigned [lindex $second 0]]
-      if {$a eq $b || ![can_take $a [lindex $second 1]] || ![can_take $b [lindex $first 1]]} continue
-      if {[cost $b $first] + [cost $a $second] < [cost $a $first] + [cost $b $second]} {
-        dict set assigned [lindex $first 0] $b
-        dict set assigned [lindex $second 0] $a
+  foreach first $role_names {
+    foreach second $role_names {
+      set a [dict get $assigned $first]
+      set b [dict get $assigned $second]
+      set first_function [lindex [lsearch -index 0 -inline $roles $first] 1]
+      set second_function [lindex [lsearch -index 0 -inline $roles $second] 1]
+      if {$a eq $b || ![can_take $a $second_function] || ![can_take $b $first_function]} continue
+      set trial [dict replace $assigned $first $b $second $a]
+      set trial_cost [total_cost $trial]
+      if {$trial_cost < $cost} {
+        set assigned $trial
+        set cost $trial_cost
         set improved 1
       }
     }
+    set function [lindex [lsearch -index 0 -inline $roles $first] 1]
     foreach inst $spares {
-      set current [dict get $assigned [lindex $first 0]]
-      if {$inst in [dict values $assigned] || ![can_take $inst [lindex $first 1]]} continue
-      if {[cost $inst $first] < [cost $current $first]} {
-        dict set assigned [lindex $first 0] $inst
+      if {$inst in [dict values $assigned] || ![can_take $inst $function]} continue
+      set trial [dict replace $assigned $first $inst]
+      set trial_cost [total_cost $trial]
+      if {$trial_cost < $cost} {
+        set assigned $trial
+        set cost $trial_cost
         set improved 1
       }
     }
@@ -197,15 +411,24 @@ while {$improved} {
 set used [dict values $assigned]
 
 # the layers of every net that the ECO taps or cuts, before any edit
-set tapped [lsort -unique [list {*}$address_n $write_n $active_n $reset_n]]
-set cut_nets [list $error_d $read_d]
+set tapped {}
+foreach role $roles {
+  foreach input [lindex $role 3] {
+    if {$input ni $role_names && $input ni $tapped} {
+      lappend tapped $input
+    }
+  }
+}
+set cut_nets [lsort -unique [lmap cut $cuts {lindex $cut 1}]]
 set layers_file [open $reports/eco_nets.txt w]
 puts $layers_file "# net\tuse\tlayers before the ECO"
 foreach net $tapped {
-  puts $layers_file "[$net getName]\ttapped\t[join [net_layers $net] ,]"
+  puts $layers_file "[$net getName]\t[expr {$net in $cut_nets ? "cut and tapped" : "tapped"}]\t[join [net_layers $net] ,]"
 }
 foreach net $cut_nets {
-  puts $layers_file "[$net getName]\tcut and tapped\t[join [net_layers $net] ,]"
+  if {$net ni $tapped} {
+    puts $layers_file "[$net getName]\tcut\t[join [net_layers $net] ,]"
+  }
 }
 
 # new nets, one for each gate output
@@ -268,11 +491,10 @@ dict for {name tie} $ties {
   $tie setDoNotTouch 1
 }
 
-# the response flops' D pins leave their old nets for the new logic
-set flop_moves [list [list $error_flop $error_d error_next] [list $read_flop $read_d read_next]]
-foreach move $flop_moves {
-  lassign $move flop old name
-  set iterm [$flop findITerm D]
+# the error gate's reset pin and rdata[0]'s D pin leave their old nets for
+# the new logic
+foreach cut $cuts {
+  lassign $cut iterm old name
   cut_branch $old $iterm
   $iterm disconnect
   $iterm connect [dict get $new_nets $name]

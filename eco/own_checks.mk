@@ -75,3 +75,8 @@ eco-xcheck-routed-fault:
 
 eco-endpoint-slack:
 	$(MAKE) --no-print-directory LEVEL=$(eco_level) endpoint-slack
+
+# the worst setup path at SS and hold path at FF into each flop whose D pin
+# the ECO moves, in every mode, on release 1.3's top and on the ECO's
+eco-paths:
+	$(MAKE) --no-print-directory LEVEL=$(eco_level) eco-path-reports

@@ -317,21 +317,37 @@ proc cut_branch {net iterm} {
   return [lmap i $removed {lindex $paths $i}]
 }
 
-# the box on M2 to M4 of a net's wire nearest to a point, preferring
-# segments to via landings
+# The part of a net's wire on M2 to M4 nearest to a point, as a box on one
+# layer. Segments are taken without their last 72 nm at each end, so that
+# the box's edges lie inside the wire, and via landings only where the net
+# has no segment long enough.
 proc junction_box {net x y} {
   set best {}
   set best_distance Inf
+  set trim 72
   foreach path [wire_paths $net] {
     set segment [expr {[llength [lsearch -all -index 0 [lindex $path 2] point]] > 1}]
     foreach box [path_boxes $path] {
       lassign $box layer x1 y1 x2 y2
       if {$layer ni {M2 M3 M4}} continue
+      set penalty 0
+      if {$segment} {
+        if {$x2 - $x1 > $y2 - $y1} {
+          set x1 [expr {$x1 + $trim}]
+          set x2 [expr {$x2 - $trim}]
+        } else {
+          set y1 [expr {$y1 + $trim}]
+          set y2 [expr {$y2 - $trim}]
+        }
+        if {$x2 - $x1 < 18 || $y2 - $y1 < 18} continue
+      } else {
+        set penalty 2000
+      }
       set dx [expr {max($x1 - $x, 0, $x - $x2)}]
       set dy [expr {max($y1 - $y, 0, $y - $y2)}]
-      set distance [expr {$dx + $dy + ($segment ? 0 : 2000)}]
+      set distance [expr {$dx + $dy + $penalty}]
       if {$distance < $best_distance} {
-        set best $box
+        set best [list $layer $x1 $y1 $x2 $y2]
         set best_distance $distance
       }
     }

@@ -49,7 +49,8 @@ define eco_session
 env ECO_REPORTS=$(abspath $(2))/reports ECO_SPARES_USED=$(abspath $(2))/spares_used.txt \
 	ECO_PLAN=$(abspath $(2))/plan.txt ECO_PATCHED=$(abspath $(2))/patched.odb \
 	ECO_PATCHED_DEF=$(abspath $(2))/patched.def ECO_ROUTES=$(abspath $(2))/routes.txt ECO_OUT=$(abspath $(3)) \
-	ECO_LEFS='$(strip $(call flow_value,TECH_LEF) $(call flow_value,SC_LEF) $(call flow_value,ADDITIONAL_LEFS))' $(4) \
+	ECO_LEFS='$(strip $(call flow_value,TECH_LEF) $(call flow_value,SC_LEF) $(call flow_value,ADDITIONAL_LEFS))' \
+	ECO_LIBS='$(strip $(call flow_value,SLOW_LIB_FILES))' $(4) \
 	$(PNR_EXE) -exit -no_init -threads $(NUM_CORES) $(1) > $(2)/$(basename $(notdir $(1))).log 2>&1 \
 	|| (tail -20 $(2)/$(basename $(notdir $(1))).log; false)
 endef

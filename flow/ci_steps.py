@@ -1,6 +1,7 @@
 import os
 import subprocess
 import sys
+import threading
 import time
 from pathlib import Path
 
@@ -14,10 +15,14 @@ STEPS = [
     ("stage and tile gate closing", ["make", "stage-gate-check"]),
     ("tile function", ["signoff", "run", "signoff/rgd_tile.toml", "--only", "lock,design,bench,mutants,coverage",
                        "--out", "build/ci/rgd_tile_function"]),
+    # release 1.4's function: the patched bench on the patched RTL, and on
+    # release 1.3's RTL, where every run must fail at an ACTIVE read
+    ("ECO patched copy", ["make", "eco-source"]),
     # The top's mutant check, whose proofs take most of half an hour at its
     # patience, runs in make signoff only.
-    ("top function", ["signoff", "run", "signoff/rgd_top.toml", "--only", "lock,design,bench,coverage",
-                      "--out", "build/ci/rgd_top_function"]),
+    ("top function, patched", ["signoff", "run", "signoff/rgd_top_eco2.toml", "--only", "lock,design,bench,coverage",
+                               "--out", "build/ci/rgd_top_eco2_function"]),
+    ("patched bench on release 1.3's RTL", ["make", "eco-bench-base"]),
     ("tile placement", ["make", "place", "LEVEL=rgd_tile"]),
     ("tile layout check", ["make", "check", "LEVEL=rgd_tile"]),
     ("tile layout check, a flop off its chain", ["make", "check-scan-fault", "LEVEL=rgd_tile"]),
@@ -33,32 +38,38 @@ STEPS = [
     ("tile reset check, routed", ["make", "xcheck-routed", "LEVEL=rgd_tile"]),
     ("tile reset check, routed with a reset removed", ["make", "xcheck-routed-fault", "LEVEL=rgd_tile"]),
     ("tile views", ["make", "views", "LEVEL=rgd_tile"]),
+    ("tile equivalence, routed", ["make", "equivalence", "LEVEL=rgd_tile"]),
     ("top placement", ["make", "place", "LEVEL=rgd_top"]),
     ("top layout check", ["make", "check", "LEVEL=rgd_top"]),
     ("top layout check, a flop off its chain", ["make", "check-scan-fault", "LEVEL=rgd_top"]),
-    ("top early sign-off", ["signoff", "run", "signoff/rgd_top.toml", "--early", "build/rgd_top/placed.def",
-                            "--out", "build/ci/rgd_top_early"]),
-    ("top scan shift, placed", ["make", "scan-sim", "LEVEL=rgd_top"]),
-    ("tile equivalence, routed", ["make", "equivalence", "LEVEL=rgd_tile"]),
+    # release 1.3's top, the ECO's base, held to its checksum
     ("top routing and GDS", ["make", "finish", "LEVEL=rgd_top"]),
-    ("top routed layout and timing", ["signoff", "run", "signoff/rgd_top.toml", "--only",
-                                      "routing,antenna,slack", "-j", "4", "--out", "build/ci/rgd_top_routed"]),
-    ("top equivalence, routed", ["make", "equivalence", "LEVEL=rgd_top"]),
-    ("top reset check, routed", ["make", "xcheck-routed", "LEVEL=rgd_top"]),
-    ("top reset check, routed with a reset removed", ["make", "xcheck-routed-fault", "LEVEL=rgd_top"]),
+    ("ECO routing and GDS", ["make", "eco-finish"]),
+    ("ECO stops on a changed base", ["make", "eco-fault-base"]),
+    ("ECO stops on a register or spare gate not found", ["make", "eco-fault-query"]),
+    ("ECO layout check", ["make", "eco-layout-check"]),
+    ("ECO layout check, a used spare off its list", ["make", "eco-layout-check-fault"]),
+    ("ECO frozen table, routed layout and timing", ["signoff", "run", "signoff/rgd_top_eco2.toml", "--only",
+                                                    "frozen,routing,antenna,slack", "-j", "4",
+                                                    "--out", "build/ci/rgd_top_eco2_routed"]),
+    ("ECO equivalence with the patched RTL", ["make", "eco-equivalence"]),
+    ("ECO reset check, routed", ["make", "eco-xcheck-routed"]),
     ("base checksums as released", ["make", "release-check"]),
 ]
 
-# Every level from a clean checkout to GDS, the whole sign-off of each, and
-# the project's own scripts. Each step runs even when an earlier one fails.
+# Every level from a clean checkout to GDS, the whole sign-off of the tile and
+# of the ECO's top, and the project's own scripts on the ECO's database.
+# Release 1.3's top is the ECO's base, held by its checksum and signed off in
+# its own release. Each step runs even when an earlier one fails. A sign-off
+# run's peak memory, summed over its processes, is printed with its verdict.
 SIGNOFF_STEPS = [
-    # release 1.2's pin-placed layouts, the starts of both frozen tables
+    # release 1.2's pin-placed layouts, the starts of both levels' abstracts
     ("release 1.2 starts", ["make", "release-1.2-starts"]),
     ("top port places as released", ["make", "port-places-check"]),
     ("tile routing and GDS", ["make", "finish", "LEVEL=rgd_tile"]),
     ("tile views", ["make", "views", "LEVEL=rgd_tile"]),
     ("tile sign-off", ["signoff", "run", "signoff/rgd_tile.toml", "-j", "4", "--out", "build/signoff/rgd_tile"]),
-    # The release bars of the tile run beside the top's layout and checks.
+    # The tile's release bars run beside the top's layout and the ECO.
     ("tile sign-off, release bars", ["signoff", "run", "signoff/rgd_tile.toml", "--release", "-j", "2",
                                      "--out", "build/signoff/rgd_tile_release"], None, "background"),
     ("tile layout check", ["make", "check", "LEVEL=rgd_tile"]),
@@ -72,34 +83,43 @@ SIGNOFF_STEPS = [
     ("tile scan load and reset, routed", ["make", "scan-reset", "LEVEL=rgd_tile"]),
     ("tile equivalence, routed", ["make", "equivalence", "LEVEL=rgd_tile"]),
     ("tile endpoints with 20 ps of setup slack", ["make", "endpoint-slack", "LEVEL=rgd_tile"]),
+    # release 1.3's top, rebuilt and held to its checksum, and its views,
+    # whose abstract the ECO's must equal
     ("top routing and GDS", ["make", "finish", "LEVEL=rgd_top"]),
-    ("base checksums as released", ["make", "release-check"]),
-    ("top equivalence, routed", ["make", "equivalence", "LEVEL=rgd_top"]),
-    ("top endpoints with 20 ps of setup slack", ["make", "endpoint-slack", "LEVEL=rgd_top"]),
     ("top views", ["make", "views", "LEVEL=rgd_top"]),
-    # The top's sign-off runs beside the own scripts that follow, which read
+    ("ECO routing and GDS", ["make", "eco-finish"]),
+    ("ECO views", ["make", "eco-views"]),
+    ("base checksums as released", ["make", "release-check"]),
+    ("ECO stops on a changed base", ["make", "eco-fault-base"]),
+    ("ECO stops on a register or spare gate not found", ["make", "eco-fault-query"]),
+    ("ECO equivalence with the patched RTL", ["make", "eco-equivalence"]),
+    # The ECO's sign-off runs beside the own scripts that follow, which read
     # the same layout and write nothing that it reads.
-    ("top sign-off", ["signoff", "run", "signoff/rgd_top.toml", "-j", "4", "--out", "build/signoff/rgd_top"],
+    ("ECO sign-off", ["signoff", "run", "signoff/rgd_top_eco2.toml", "-j", "4", "--out", "build/signoff/rgd_top_eco2"],
      None, "background"),
     ("top reset check, RTL", ["make", "xcheck"]),
     ("stage and tile gate closing", ["make", "stage-gate-check"]),
-    ("top layout check", ["make", "check", "LEVEL=rgd_top"]),
-    ("top reset check, routed", ["make", "xcheck-routed", "LEVEL=rgd_top"]),
-    ("top reset check, routed with a reset removed", ["make", "xcheck-routed-fault", "LEVEL=rgd_top"]),
-    ("top scan shift, routed", ["make", "scan-sim", "LEVEL=rgd_top", "SCAN_DEF=build/rgd_top/results/6_final.def"]),
-    ("top scan load and reset, routed", ["make", "scan-reset", "LEVEL=rgd_top"]),
-    ("top scan load and reset, a reset removed", ["make", "scan-reset-fault", "LEVEL=rgd_top"]),
-    ("flat timing", ["make", "flat"]),
-    ("clock tree across the hierarchy", ["make", "clock-tree-report"]),
-    ("power tables", ["make", "power"]),
-    ("top IR drop", ["make", "ir", "LEVEL=rgd_top"]),
-    ("IR drop of both levels", ["make", "ir", "LEVEL=rgd_tile"]),
-    ("IR drop summed", ["make", "ir-total"]),
-    # The top's release bars start once flat timing and power are done: with
-    # both top runs, the tile's release bars and flat timing together, the
-    # machine's 47 GB ran out.
-    ("top sign-off, release bars", ["signoff", "run", "signoff/rgd_top.toml", "--release", "-j", "3",
-                                    "--out", "build/signoff/rgd_top_release"]),
+    ("patched bench", ["make", "eco-bench"]),
+    ("patched bench on release 1.3's RTL", ["make", "eco-bench-base"]),
+    ("ECO layout check", ["make", "eco-layout-check"]),
+    ("ECO layout check, a used spare off its list", ["make", "eco-layout-check-fault"]),
+    ("ECO reset check, routed", ["make", "eco-xcheck-routed"]),
+    ("ECO reset check, routed with a reset removed", ["make", "eco-xcheck-routed-fault"]),
+    ("ECO scan shift, routed", ["make", "eco-scan-sim"]),
+    ("ECO scan load and reset", ["make", "eco-scan-reset"]),
+    ("ECO scan load and reset, a reset removed", ["make", "eco-scan-reset-fault"]),
+    ("ECO endpoints with 20 ps of setup slack", ["make", "eco-endpoint-slack"]),
+    ("ECO changed paths, before and after", ["make", "eco-paths"]),
+    ("flat timing", ["make", "eco-flat"]),
+    ("clock tree across the hierarchy", ["make", "eco-clock-tree"]),
+    ("tile timing model against flat timing", ["make", "eco-model-compare"]),
+    ("power tables", ["make", "eco-power"]),
+    ("IR drop of both levels", ["make", "eco-ir-total"]),
+    # The ECO's release bars start once flat timing and power are done: with
+    # two top runs, the tile's release bars and flat timing together, the
+    # machine's 47 GB ran out in release 1.3's run.
+    ("ECO sign-off, release bars", ["signoff", "run", "signoff/rgd_top_eco2.toml", "--release", "-j", "3",
+                                    "--out", "build/signoff/rgd_top_eco2_release"]),
 ]
 
 
@@ -113,16 +133,72 @@ def pending_keys():
     return keys
 
 
-def report(name, log, returncode, minutes, key, listed, results):
+def report(name, log, returncode, minutes, peak, key, listed, results):
     passed, failed, missed = results
     miss = returncode != 0 and key and key in listed
     verdict = "PASS" if returncode == 0 else f"MISS (listed as {key})" if miss else "FAIL"
-    print(f"{verdict} {name} ({minutes:.1f} min, {log})", flush=True)
+    print(f"{verdict} {name} ({minutes:.1f} min, peak memory {peak / 2**30:.1f} GiB, {log})", flush=True)
     lines = log.read_text(errors="replace").splitlines()
     shown = [line for line in lines if line.startswith(("SIGNOFF", "PASS", "FAIL", "BENCH"))]
     for line in (shown if returncode == 0 else lines)[-15:]:
         print(f"    {line}")
     (passed if returncode == 0 else missed if miss else failed).append(name)
+
+
+# resident memory of a process and all its descendants, in bytes, from /proc
+def tree_memory(root):
+    children = {}
+    for entry in Path("/proc").iterdir():
+        if not entry.name.isdigit():
+            continue
+        try:
+            fields = (entry / "stat").read_text().rsplit(")", 1)[1].split()
+            children.setdefault(int(fields[1]), []).append(int(entry.name))
+        except (OSError, IndexError, ValueError):
+            continue
+    total = 0
+    pending = [root]
+    while pending:
+        pid = pending.pop()
+        pending.extend(children.get(pid, []))
+        try:
+            for line in Path(f"/proc/{pid}/status").read_text().splitlines():
+                if line.startswith("VmRSS:"):
+                    total += int(line.split()[1]) * 1024
+        except OSError:
+            continue
+    return total
+
+
+class PeakMemory:
+    """Samples the running steps every two seconds and keeps each one's peak."""
+
+    def __init__(self):
+        self.running = {}
+        self.peaks = {}
+        self.lock = threading.Lock()
+        threading.Thread(target=self.sample, daemon=True).start()
+
+    def start(self, name, pid):
+        with self.lock:
+            self.running[name] = pid
+            self.peaks[name] = 0
+
+    def stop(self, name):
+        with self.lock:
+            self.running.pop(name, None)
+            return self.peaks.get(name, 0)
+
+    def sample(self):
+        while True:
+            with self.lock:
+                running = dict(self.running)
+            for name, pid in running.items():
+                memory = tree_memory(pid)
+                with self.lock:
+                    if name in self.running:
+                        self.peaks[name] = max(self.peaks[name], memory)
+            time.sleep(2)
 
 
 # With SIGNOFF_RECORD=1 the whole sign-off runs write their figures to
@@ -138,23 +214,27 @@ def main():
     listed = pending_keys()
     results = ([], [], [])
     background = []
+    memory = PeakMemory()
     for number, (name, command, *options) in enumerate(steps, 1):
         command = recorded(command)
         key = options[0] if options else None
-        log = logs / f"{number:02d}_{name.replace(' ', '_').replace(',', '')}.log"
+        stem = name.replace(" ", "_").replace(",", "").replace("'", "")
+        log = logs / f"{number:02d}_{stem}.log"
         start = time.time()
+        out = open(log, "w")
+        process = subprocess.Popen(command, stdout=out, stderr=subprocess.STDOUT)
+        memory.start(name, process.pid)
         if "background" in options:
-            out = open(log, "w")
-            background.append((name, log, key, start, out, subprocess.Popen(command, stdout=out, stderr=subprocess.STDOUT)))
+            background.append((name, log, key, start, out, process))
             print(f"START {name} ({log})", flush=True)
             continue
-        with open(log, "w") as out:
-            done = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT)
-        report(name, log, done.returncode, (time.time() - start) / 60, key, listed, results)
+        returncode = process.wait()
+        out.close()
+        report(name, log, returncode, (time.time() - start) / 60, memory.stop(name), key, listed, results)
     for name, log, key, start, out, process in background:
         returncode = process.wait()
         out.close()
-        report(name, log, returncode, (time.time() - start) / 60, key, listed, results)
+        report(name, log, returncode, (time.time() - start) / 60, memory.stop(name), key, listed, results)
     passed, failed, missed = results
     print(f"{len(passed)} passed, {len(missed)} listed misses, {len(failed)} failed")
     return 1 if failed else 0

@@ -235,7 +235,7 @@ def reached(net, flops):
     return found
 
 
-def check_scan(report, targets, block):
+def check_scan(report, targets, block, used):
     flops = {inst.getName() for inst in block.getInsts() if inst.findITerm("SI") is not None}
     lengths = []
     seen = set()
@@ -273,7 +273,8 @@ def check_scan(report, targets, block):
         lengths.append(length)
     # Spare flops are tied off and stay off the chains, so that a metal-only
     # ECO can take one into use without cutting a chain.
-    spares = {name for name in flops - seen if is_spare_flop(block.findInst(name))}
+    spares = {name for name in flops - seen if is_spare_flop(block.findInst(name), used)}
+    spares_used = len(spares & set(used))
     missing = sorted(flops - seen - spares)
     block_chains = [inst.getName() + "/" + iterm.getMTerm().getName() for inst in block.getInsts()
                     if inst.getMaster().isBlock() for iterm in inst.getITerms()
@@ -284,6 +285,7 @@ def check_scan(report, targets, block):
                 f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops, {len(missing)} flops on none"
                 + (f" ({', '.join(missing[:4])})" if missing else "")
                 + (f", {len(spares)} spare flops tied off and kept off the chains for metal-only ECOs" if spares else "")
+                + (f" ({spares_used} of them used by the ECO)" if spares_used else "")
                 + (f", through {'/'.join(map(str, through))} block chains each, {missing_blocks} block chains on none"
                    if block_chains else "")
                 + (f"; {'; '.join(problems[:4])}" if problems else ""))
@@ -340,11 +342,14 @@ def tie_low_driver(net):
     return None
 
 
-def is_spare_flop(inst):
-    """A spare flop by name and by structure: D, SI and SE tied low, clocked by a spare clock gate."""
+def is_spare_flop(inst, used=()):
+    """A spare flop by name and by structure: D, SI and SE tied low, clocked by a spare clock gate.
+    A spare flop that the ECO's list names counts by its name alone."""
     role = spare_role(inst.getName())
     if role is None or role[1:] != ("full", "flop"):
         return False
+    if inst.getName() in used:
+        return True
     if any(inst.findITerm(pin) is None or tie_low_driver(inst.findITerm(pin).getNet()) is None
            for pin in ("D", "SI", "SE")):
         return False
@@ -359,7 +364,7 @@ def has_load(iterm):
     return bool(net.getBTerms()) or any(other.isInputSignal() for other in net.getITerms())
 
 
-def check_spares(report, targets, block):
+def check_spares(report, targets, block, used):
     rule = targets["spares"]
     groups = {}
     problems = []
@@ -425,21 +430,27 @@ def check_spares(report, targets, block):
             problems.append(f"{name}_lo is not driven by {tie.getName()} alone")
             continue
 
-        # every input tied to the group's own tie net, and nothing else on it
-        tied = {(inst.getName(), pin) for inst in group["gate"] for pin in
+        # every unused input tied to the group's own tie net, and nothing
+        # else on it but the pins that the ECO's list leaves there
+        unused = {role: [inst for inst in group[role] if inst.getName() not in used]
+                  for role in ("gate", "flop", "clock gate")}
+        tied = {(inst.getName(), pin) for inst in unused["gate"] for pin in
                 [iterm.getMTerm().getName() for iterm in inst.getITerms() if iterm.isInputSignal()]}
-        tied |= {(inst.getName(), pin) for inst in group["flop"] for pin in ("D", "SI", "SE")}
-        tied |= {(inst.getName(), pin) for inst in group["clock gate"] for pin in ("ENA", "SE")}
+        tied |= {(inst.getName(), pin) for inst in unused["flop"] for pin in ("D", "SI", "SE")}
+        tied |= {(inst.getName(), pin) for inst in unused["clock gate"] for pin in ("ENA", "SE")}
         for inst_name, pin in sorted(tied):
             net = block.findInst(inst_name).findITerm(pin).getNet()
             if net is None or net.getId() != tie_net.getId():
                 problems.append(f"{inst_name}/{pin} on {net.getName() if net else 'no net'}, not {tie_net.getName()}")
+        listed = {(inst_name, pin) for inst_name, cell in used.items()
+                  for pin, net_name in cell["pins"].items() if net_name == tie_net.getName()}
+        allowed = tied | listed
         for iterm in tie_net.getITerms():
-            if iterm.isInputSignal() and (iterm.getInst().getName(), iterm.getMTerm().getName()) not in tied:
+            if iterm.isInputSignal() and (iterm.getInst().getName(), iterm.getMTerm().getName()) not in allowed:
                 problems.append(f"{tie_net.getName()} also drives {iterm.getInst().getName()}/{iterm.getMTerm().getName()}")
 
-        # outputs left open
-        for inst in group["gate"] + group["flop"]:
+        # unused outputs left open
+        for inst in unused["gate"] + unused["flop"]:
             for iterm in inst.getITerms():
                 if iterm.isOutputSignal() and has_load(iterm):
                     problems.append(f"{inst.getName()}/{iterm.getMTerm().getName()} drives {iterm.getNet().getName()}")
@@ -459,9 +470,10 @@ def check_spares(report, targets, block):
                                 f"{source if isinstance(source, str) else source.getName()}, not the always-on branch")
     if not groups:
         problems.append("no spare group")
+    held = "unused spares tied off with outputs open" if used else "tied off, outputs open"
     report.item("spare group structure", not problems,
                 "; ".join(problems[:8]) + (f" and {len(problems) - 8} more" if len(problems) > 8 else "")
-                if problems else f"{len(groups)} groups fixed, tied off, outputs open, clocked from the always-on branch"
+                if problems else f"{len(groups)} groups fixed, {held}, clocked from the always-on branch"
                 + (f" or {clock_port}" if clock_port else ""))
     if "pclk_groups" in rule:
         detail = f"{len(pclk_groups)} against {rule['pclk_groups']}"
@@ -474,12 +486,12 @@ def check_spares(report, targets, block):
         report.item(f"spare groups on {clock_port}", len(pclk_groups) == rule["pclk_groups"], detail)
 
 
-def check_spare_distance(report, targets, block):
+def check_spare_distance(report, targets, block, used):
     rule = targets["spares"]
     spares = {"gate": [], "flop": []}
     for inst in block.getInsts():
         role = spare_role(inst.getName())
-        if role is not None and role[2] in spares:
+        if role is not None and role[2] in spares and inst.getName() not in used:
             spares[role[2]].append(centre(inst))
     logic = [inst for inst in block.getInsts()
              if not inst.getMaster().isBlock() and not inst.getMaster().getName().startswith(physical_only)
@@ -496,6 +508,8 @@ def check_spare_distance(report, targets, block):
         farthest = int(nearest.argmax())
         detail = (f"at most {microns(block, nearest[farthest]):.1f} um, Euclidean between cell centres, "
                   f"from {logic[farthest].getName()}, mean {microns(block, nearest.mean()):.1f} um over {len(logic)} cells")
+        if used:
+            detail += f", to the {len(spares[role])} unused spare {role}s only"
         if bound_key in rule:
             report.item(f"distance to a spare {role}", microns(block, nearest[farthest]) <= rule[bound_key],
                         f"{detail}, against at most {rule[bound_key]} um")
@@ -503,7 +517,117 @@ def check_spare_distance(report, targets, block):
             print(f"FIGURE distance to a spare {role}: {detail}")
 
 
-def check_cells(report, targets, block):
+def read_spares_used(path):
+    """The ECO's list of used spare cells: instance, cell, pin and net on each line, tab-separated."""
+    cells = {}
+    problems = []
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        return cells, [f"{path} unreadable: {error.strerror}"]
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != 4 or not all(field.strip() == field and field for field in fields):
+            problems.append(f"{path}:{number}: not four tab-separated fields: {line!r}")
+            continue
+        inst_name, cell, pin, net_name = fields
+        entry = cells.setdefault(inst_name, {"cell": cell, "pins": {}})
+        if entry["cell"] != cell:
+            problems.append(f"{path}:{number}: {inst_name} listed as {cell} and as {entry['cell']}")
+        if pin in entry["pins"]:
+            problems.append(f"{path}:{number}: {inst_name}/{pin} listed twice")
+        entry["pins"][pin] = net_name
+    if not cells and not problems:
+        problems.append(f"{path} lists no spare cell")
+    return cells, problems
+
+
+def spare_kind(name):
+    return spare_name.match(name).group(3).split("_")[0]
+
+
+def check_spares_used(report, block, used, problems):
+    """Each listed cell is a spare of the listed cell type, with every pin on its listed net and no other pin."""
+    problems = list(problems)
+    roles = {"gate": 0, "flop": 0, "clock gate": 0}
+    kinds = {}
+    groups = set()
+    pins = 0
+    for inst_name, entry in sorted(used.items()):
+        inst = block.findInst(inst_name)
+        role = spare_role(inst_name)
+        if inst is None:
+            problems.append(f"{inst_name} is not in the layout")
+            continue
+        if role is None or role[2] not in roles:
+            problems.append(f"{inst_name} is not a spare gate, flop or clock gate")
+            continue
+        roles[role[2]] += 1
+        kinds[spare_kind(inst_name)] = kinds.get(spare_kind(inst_name), 0) + 1
+        groups.add(role[0])
+        if inst.getMaster().getName() != entry["cell"]:
+            problems.append(f"{inst_name} is a {inst.getMaster().getName()}, listed as {entry['cell']}")
+            continue
+        present = set()
+        for iterm in inst.getITerms():
+            if iterm.getMTerm().getSigType() in ("POWER", "GROUND"):
+                continue
+            pin = iterm.getMTerm().getName()
+            present.add(pin)
+            # an open pin is listed with the net name -
+            net = iterm.getNet()
+            net_name = net.getName() if net is not None else "-"
+            shown = net_name if net is not None else "no net"
+            if pin not in entry["pins"]:
+                problems.append(f"{inst_name}/{pin} on {shown} is not listed")
+            elif entry["pins"][pin] != net_name:
+                problems.append(f"{inst_name}/{pin} on {shown}, listed on {entry['pins'][pin]}")
+            pins += 1
+        for pin in sorted(set(entry["pins"]) - present):
+            problems.append(f"{inst_name}/{pin} listed, but {entry['cell']} has no such signal pin")
+    kind_list = ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items()))
+    report.item("spares used by the ECO", not problems,
+                "; ".join(problems[:8]) + (f" and {len(problems) - 8} more" if len(problems) > 8 else "")
+                if problems else f"{len(used)} cells of {len(groups)} spare groups as listed, {pins} pins each on its "
+                f"listed net: {roles['gate']} gates, {roles['flop']} flops, {roles['clock gate']} clock gates "
+                f"({kind_list})")
+
+
+def check_spare_stock(report, block, used, module, radius):
+    """Unused spare gates and flops of each kind within a radius of a module's cells' centroid."""
+    prefixes = (module + ".", module + "/")
+    cells = [centre(inst) for inst in block.getInsts()
+             if inst.getName().startswith(prefixes) and not inst.getMaster().isBlock()
+             and not inst.getMaster().getName().startswith(physical_only)]
+    if not cells:
+        report.item(f"spare stock near {module}", False, f"no placed cell of {module}")
+        return
+    middle = (sum(point[0] for point in cells) / len(cells), sum(point[1] for point in cells) / len(cells))
+    reach = radius * block.getDbUnitsPerMicron()
+    stock = {kind: 0 for kind in list(spare_gate_masters) + ["flop"]}
+    groups = set()
+    used_near = 0
+    for inst in block.getInsts():
+        role = spare_role(inst.getName())
+        if role is None or role[2] not in ("gate", "flop") or distance(centre(inst), middle) > reach:
+            continue
+        if inst.getName() in used:
+            used_near += 1
+            continue
+        stock[spare_kind(inst.getName())] += 1
+        groups.add(role[0])
+    gates = sum(count for kind, count in stock.items() if kind != "flop")
+    print(f"FIGURE spare stock near {module}: {gates} unused spare gates within {radius:g} um of the centroid of its "
+          f"{len(cells)} cells at ({microns(block, middle[0]):.1f}, {microns(block, middle[1]):.1f}) um, "
+          + ", ".join(f"{count} {kind}" for kind, count in stock.items() if kind != "flop")
+          + f", in {len(groups)} groups, and {stock['flop']} unused spare flops; "
+          f"{len(used)} spares used by the ECO, {used_near} of them within that radius")
+
+
+def check_cells(report, targets, block, used):
     rule = targets["cells"]
     logic = [inst for inst in block.getInsts()
              if not inst.getMaster().isBlock() and not inst.getMaster().getName().startswith(physical_only)]
@@ -518,7 +642,7 @@ def check_cells(report, targets, block):
     gated = 0
     spares_gated = 0
     flops = [inst for inst in logic if inst.findITerm("SI") is not None or inst.getMaster().getName().startswith("DFF")]
-    spares = {inst.getName() for inst in flops if is_spare_flop(inst)}
+    spares = {inst.getName() for inst in flops if is_spare_flop(inst, used)}
     for inst in flops:
         source = clock_source(inst.findITerm("CLK").getNet())
         if isinstance(source, str) or not source.getMaster().getName().startswith("ICG"):
@@ -541,10 +665,18 @@ def main():
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--spares-used", metavar="FILE",
+                        help="the ECO's used spare cells, a line for each pin: instance, cell, pin and net, "
+                        "tab-separated, with - as the net of an open pin")
+    parser.add_argument("--stock-near", metavar="MODULE", help="count the unused spares near this module's cells")
+    parser.add_argument("--stock-radius", type=float, metavar="UM")
     args = parser.parse_args()
+    if (args.stock_near is None) != (args.stock_radius is None):
+        parser.error("--stock-near and --stock-radius go together")
     with open(args.targets, "rb") as handle:
         targets = tomllib.load(handle)
     report = Report()
+    used, list_problems = read_spares_used(args.spares_used) if args.spares_used else ({}, [])
     check_settings(report, targets, os.environ)
     floorplan = load(args.floorplan, args.lef)
     check_floorplan(report, targets, floorplan)
@@ -552,12 +684,18 @@ def main():
     check_pins(report, targets, placed)
     check_placement(report, targets, placed)
     if "scan" in targets:
-        check_scan(report, targets, placed)
+        check_scan(report, targets, placed, used)
     if "cells" in targets:
-        check_cells(report, targets, placed)
+        check_cells(report, targets, placed, used)
     if "spares" in targets:
-        check_spares(report, targets, placed)
-        check_spare_distance(report, targets, placed)
+        check_spares(report, targets, placed, used)
+        if args.spares_used:
+            check_spares_used(report, placed, used, list_problems)
+        check_spare_distance(report, targets, placed, used)
+    elif args.spares_used:
+        report.item("spares used by the ECO", False, f"{args.targets} has no [spares] targets")
+    if args.stock_near:
+        check_spare_stock(report, placed, used, args.stock_near, args.stock_radius)
     print(f"{report.failed} failed")
     sys.exit(1 if report.failed else 0)
 

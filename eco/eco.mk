@@ -152,3 +152,4 @@ endif
 
 # the project's own checks on the ECO's database
 include eco/own_checks.mk
+include eco/checks.mk

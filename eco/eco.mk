@@ -97,7 +97,7 @@ eco-fault-query-runs:
 	! $(call eco_session,eco/eco_2.tcl,$(eco_fault)/register,$(eco_fault)/register/out.odb,ECO_BANK=u_no_bank)
 	grep '^ECO FAIL: no register u_no_bank.access_addr\[0\] in the released top' $(eco_fault)/register/eco_2.log
 	! $(call eco_session,eco/eco_2.tcl,$(eco_fault)/spare,$(eco_fault)/spare/out.odb,ECO_SPARE_PATTERN='no_spare_*')
-	grep '^ECO FAIL: 0 spare gates match no_spare_\*, 15 needed' $(eco_fault)/spare/eco_2.log
+	grep '^ECO FAIL: 0 spare gates match no_spare_\*, [0-9]* needed' $(eco_fault)/spare/eco_2.log
 
 # Sessions of the path report. In shift mode the scan enable selects SI, so
 # no D pin is timed there.

@@ -16,7 +16,7 @@ netlist := $(synthesis)/$(LEVEL).v
 eco_goals := eco-source eco-bench eco-bench-base eco-base eco-synth eco-route eco-finish eco-views eco-equivalence \
 	eco-fault-base eco-fault-query eco-flat eco-clock-tree eco-model-compare eco-power eco-ir eco-ir-total \
 	eco-scan-sim eco-scan-reset eco-scan-reset-fault eco-xcheck-routed eco-xcheck-routed-fault eco-endpoint-slack \
-	eco-layout-check eco-layout-check-fault
+	eco-layout-check eco-layout-check-fault eco-paths eco-image
 ifneq ($(filter-out ci test help signoff release-1.2-starts port-places port-places-check release-record release-base \
 	release-check $(eco_goals),$(or $(MAKECMDGOALS),help)),)
 include $(config)

@@ -80,3 +80,14 @@ eco-endpoint-slack:
 # the ECO moves, in every mode, on release 1.3's top and on the ECO's
 eco-paths:
 	$(MAKE) --no-print-directory LEVEL=$(eco_level) eco-path-reports
+
+# picture of the ECO's window, with the wiring of the changed nets alone
+eco-image:
+	$(MAKE) --no-print-directory LEVEL=$(eco_level) $(eco_build)/eco_window.png
+
+ifeq ($(LEVEL),$(eco_level))
+$(eco_build)/eco_window.png: $(results)/6_final.def $(eco_work)/routes.txt eco/eco_image.tcl
+	env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=0.05 IMAGE_ROUTES=$(eco_work)/routes.txt \
+		IMAGE_LEFS='$(strip $(call flow_value,TECH_LEF) $(call flow_value,SC_LEF) $(call flow_value,ADDITIONAL_LEFS))' \
+		openroad -no_init -exit eco/eco_image.tcl > $@.log 2>&1 || (tail -20 $@.log; false)
+endif

@@ -62,16 +62,35 @@ STEPS = [
 # Release 1.3's top is the ECO's base, held by its checksum and signed off in
 # its own release. Each step runs even when an earlier one fails. A sign-off
 # run's peak memory, summed over its processes, is printed with its verdict.
+# The ECO's sign-off starts as soon as its layout is built. At most one
+# top-level sign-off runs at a time, since two of them with the tile's runs
+# and flat timing ran out of the machine's 47 GB in release 1.3's run.
 SIGNOFF_STEPS = [
-    # release 1.2's pin-placed layouts, the starts of both levels' abstracts
-    ("release 1.2 starts", ["make", "release-1.2-starts"]),
-    ("top port places as released", ["make", "port-places-check"]),
     ("tile routing and GDS", ["make", "finish", "LEVEL=rgd_tile"]),
     ("tile views", ["make", "views", "LEVEL=rgd_tile"]),
+    # release 1.3's top, rebuilt and held to its checksum, and its views,
+    # whose abstract the ECO's must equal
+    ("top routing and GDS", ["make", "finish", "LEVEL=rgd_top"]),
+    ("top views", ["make", "views", "LEVEL=rgd_top"]),
+    ("ECO routing and GDS", ["make", "eco-finish"]),
+    ("ECO views", ["make", "eco-views"]),
+    ("base checksums as released", ["make", "release-check"]),
+    ("ECO equivalence with the patched RTL", ["make", "eco-equivalence"]),
+    ("ECO sign-off", ["signoff", "run", "signoff/rgd_top_eco2.toml", "-j", "4", "--out", "build/signoff/rgd_top_eco2"],
+     None, "background"),
+    # release 1.2's pin-placed layouts, the start of the tile's abstract
+    ("release 1.2 starts", ["make", "release-1.2-starts"]),
+    ("top port places as released", ["make", "port-places-check"]),
     ("tile sign-off", ["signoff", "run", "signoff/rgd_tile.toml", "-j", "4", "--out", "build/signoff/rgd_tile"]),
-    # The tile's release bars run beside the top's layout and the ECO.
     ("tile sign-off, release bars", ["signoff", "run", "signoff/rgd_tile.toml", "--release", "-j", "2",
                                      "--out", "build/signoff/rgd_tile_release"], None, "background"),
+    ("ECO stops on a changed base", ["make", "eco-fault-base"]),
+    ("ECO stops on a register or spare gate not found", ["make", "eco-fault-query"]),
+    ("flat timing", ["make", "eco-flat"]),
+    ("clock tree across the hierarchy", ["make", "eco-clock-tree"]),
+    ("power tables", ["make", "eco-power"]),
+    ("IR drop of both levels", ["make", "eco-ir-total"]),
+    ("tile timing model against flat timing", ["make", "eco-model-compare"], "model_compare"),
     ("tile layout check", ["make", "check", "LEVEL=rgd_tile"]),
     ("tile reset check, netlist", ["make", "xcheck", "LEVEL=rgd_tile"]),
     ("tile reset check, netlist with a reset removed", ["make", "xcheck-fault", "LEVEL=rgd_tile"]),
@@ -83,20 +102,6 @@ SIGNOFF_STEPS = [
     ("tile scan load and reset, routed", ["make", "scan-reset", "LEVEL=rgd_tile"]),
     ("tile equivalence, routed", ["make", "equivalence", "LEVEL=rgd_tile"]),
     ("tile endpoints with 20 ps of setup slack", ["make", "endpoint-slack", "LEVEL=rgd_tile"]),
-    # release 1.3's top, rebuilt and held to its checksum, and its views,
-    # whose abstract the ECO's must equal
-    ("top routing and GDS", ["make", "finish", "LEVEL=rgd_top"]),
-    ("top views", ["make", "views", "LEVEL=rgd_top"]),
-    ("ECO routing and GDS", ["make", "eco-finish"]),
-    ("ECO views", ["make", "eco-views"]),
-    ("base checksums as released", ["make", "release-check"]),
-    ("ECO stops on a changed base", ["make", "eco-fault-base"]),
-    ("ECO stops on a register or spare gate not found", ["make", "eco-fault-query"]),
-    ("ECO equivalence with the patched RTL", ["make", "eco-equivalence"]),
-    # The ECO's sign-off runs beside the own scripts that follow, which read
-    # the same layout and write nothing that it reads.
-    ("ECO sign-off", ["signoff", "run", "signoff/rgd_top_eco2.toml", "-j", "4", "--out", "build/signoff/rgd_top_eco2"],
-     None, "background"),
     ("top reset check, RTL", ["make", "xcheck"]),
     ("stage and tile gate closing", ["make", "stage-gate-check"]),
     ("patched bench", ["make", "eco-bench"]),
@@ -110,16 +115,11 @@ SIGNOFF_STEPS = [
     ("ECO scan load and reset, a reset removed", ["make", "eco-scan-reset-fault"]),
     ("ECO endpoints with 20 ps of setup slack", ["make", "eco-endpoint-slack"]),
     ("ECO changed paths, before and after", ["make", "eco-paths"]),
-    ("flat timing", ["make", "eco-flat"]),
-    ("clock tree across the hierarchy", ["make", "eco-clock-tree"]),
-    ("tile timing model against flat timing", ["make", "eco-model-compare"]),
-    ("power tables", ["make", "eco-power"]),
-    ("IR drop of both levels", ["make", "eco-ir-total"]),
-    # The ECO's release bars start once flat timing and power are done: with
-    # two top runs, the tile's release bars and flat timing together, the
-    # machine's 47 GB ran out in release 1.3's run.
-    ("ECO sign-off, release bars", ["signoff", "run", "signoff/rgd_top_eco2.toml", "--release", "-j", "3",
-                                    "--out", "build/signoff/rgd_top_eco2_release"]),
+    ("ECO window picture", ["make", "eco-image"]),
+    # The ECO's release bars wait for its whole run, after flat timing and
+    # power.
+    ("ECO sign-off, release bars", ["signoff", "run", "signoff/rgd_top_eco2.toml", "--release", "-j", "4",
+                                    "--out", "build/signoff/rgd_top_eco2_release"], None, "after:ECO sign-off"),
 ]
 
 
@@ -220,6 +220,15 @@ def main():
         key = options[0] if options else None
         stem = name.replace(" ", "_").replace(",", "").replace("'", "")
         log = logs / f"{number:02d}_{stem}.log"
+        for option in options:
+            if isinstance(option, str) and option.startswith("after:"):
+                for waited in [entry for entry in background if entry[0] == option[len("after:"):]]:
+                    background.remove(waited)
+                    waited_name, waited_log, waited_key, waited_start, waited_out, waited_process = waited
+                    returncode = waited_process.wait()
+                    waited_out.close()
+                    report(waited_name, waited_log, returncode, (time.time() - waited_start) / 60,
+                           memory.stop(waited_name), waited_key, listed, results)
         start = time.time()
         out = open(log, "w")
         process = subprocess.Popen(command, stdout=out, stderr=subprocess.STDOUT)

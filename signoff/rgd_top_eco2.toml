@@ -78,8 +78,8 @@ layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "a metal-only change on release 1.3's base, whose masks from V4 up are reused"
 
 # the ECO's own bounds: no cell added, removed, resized or moved, and the
-# nets rerouted as the trial of the ECO script found them (15 new, 13 tapped,
-# 2 cut and 5 tie nets)
+# nets rerouted as the trial of the ECO script found them (6 new, 7 tapped,
+# one of them also cut, one more cut and 2 tie nets)
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -98,7 +98,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 35
+max = 16
 
 [[inserted]]
 hold = { scan_en = 0 }

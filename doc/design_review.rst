@@ -347,3 +347,105 @@ ECOs, spare cells and frozen tables, and fixed as listed.
      - the frozen table in both levels' sign-off runs
      - fixed; both frozen tables pass 4 of 4 in the release run, after the
        top's ports were taken from release 1.2's shapes
+
+ECO 2
+-----
+
+ECO 2 adds the read-only register ``ACTIVE`` as a metal-only change on
+release 1.3's routed top. The plan's section on it was reviewed against the
+requirements, the earlier findings, the interface specification, the
+register bank, the spare-cell script and the sign-off command's notes on
+ECOs, spare cells and frozen tables, and fixed as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20 9
+
+   * - no.
+     - failing case
+     - severity
+     - fix or reason for none
+     - covering test or run
+     - state
+   * - A1
+     - Release 1.3 gives ``ID`` and ``STATUS`` as whole words with no
+       reserved bits. A revision in ``ID`` or a new ``STATUS`` bit breaks a
+       driver that compares them, and one that waits for ``STATUS`` == 1
+       waits forever while slots stay live.
+     - medium
+     - ``ID`` and ``STATUS`` keep their values. Active slots are shown in a
+       new read-only register ``ACTIVE`` at 0x00C, which release 1.3
+       answers with PSLVERR, so the same read tells the releases apart. The
+       chip's revision must step with the metal change.
+     - bench cases in every run of the patched bench (``ACTIVE`` through
+       idle, live, draining and idle, after each reset and in the first
+       access after it, in the cycle ``any_active`` falls, a write to it,
+       ``CTRL`` and ``TEST_CTRL`` as a read just before says, ``ID`` and
+       ``STATUS``); ``make eco-bench-base``, where each run must fail on
+       release 1.3's RTL
+     - fixed in the specification and the patch; the patched bench passes 12
+       of 12 runs on the patched RTL and on the ECO's netlist (sign-off
+       bench and gatesim), and every run fails on release 1.3's RTL
+   * - A2
+     - The netlist was thought to hold no single-address decode, so about 15
+       to 19 spare gates over four or five groups would be needed, in the
+       window where the base's global route is full on M2, M4 and M6. A
+       tapped net rerouted whole loses its wire on M5 to M7, and an in-place
+       route moves neighbours and the clock trunk.
+     - high
+     - The script lists the layers of every tapped and cut net first, cuts
+       only on M1 to M4, routes in a scratch session with every other wire
+       held as special wiring, joins each new load to its net by a new
+       branch, splices the branches in, and checks them with the router's
+       DRC. M5 and up are held by the frozen table.
+     - the ECO's frozen table with V4 to M9 held, its nets_rerouted figure,
+       the scratch route's and the spliced wiring's violation counts; the
+       layers of each changed net in the record
+     - fixed; the read mux's partial decodes give word address 3, so 6
+       gates in two groups serve; frozen table 16 of 16 with V4 to M9
+       unchanged, 16 nets rerouted, 0 violations in the scratch route and
+       in the spliced wiring (``runs/top_09_eco2_active.rst``)
+   * - A3
+     - The layout check's spare structure item requires every spare input on
+       its tie net and every output open, so it fails on the first used
+       gate, and the distance figures count used gates as stock.
+     - medium
+     - The script writes the spare cells it used with every pin's net. The
+       layout check holds unused spares to release 1.3's rules and used ones
+       to that list, and gives the distances and the stock near
+       ``u_reg_bank`` over unused spares only.
+     - ``make eco-layout-check`` on the ECO's DEF, and ``make
+       eco-layout-check-fault``, which must fail on a DEF copy and on a list
+       copy with one used pin on another net
+     - fixed; the check passes on the ECO's DEF with 6 used cells and fails
+       on both changed copies, and the distances and stock count unused
+       spares only
+   * - A4
+     - Release 1.4's top is rebuilt by the ECO script on every build. After
+       a change of the router or the script, a later metal ECO would start
+       from a top whose M1 to M4 differ from the shipped masks.
+     - medium
+     - Release 1.4 records the checksum of the ECO's final DEF beside the
+       tile's in ``flow/release/release_1.4.sha1``, and ``make
+       release-base-1.4`` is the stop for a later metal-only ECO.
+     - ``make release-check``, which compares both records and fails on a
+       changed copy of each DEF
+     - fixed; the ECO's DEF equals its record in the release run and in a
+       clean clone's build, and each changed copy fails
+   * - A5
+     - Release runs had run out of memory before. The ECO's sign-off and
+       release bars beside the base top's runs and every own script twice
+       means three top runs and flat timing at once, or six to seven hours
+       serial.
+     - medium
+     - Release 1.3's top is an input held by its checksum and is not signed
+       off again. The ECO's configuration takes its place in ``make
+       signoff``, its release bars run after flat timing and power, and the
+       own scripts run on the ECO's database only. Each step's peak memory
+       is measured.
+     - one clean ``make signoff``, with its time and the peak memory of
+       each sign-off run
+     - fixed in ``make signoff``: one top-level sign-off run at a time,
+       each step's peak memory printed; the ECO's sign-off peaked at 22.7 GiB
+       in its trial; figures of the release run in
+       ``runs/top_09_eco2_active.rst``

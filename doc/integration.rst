@@ -5,14 +5,76 @@ The ASIC carries four Tomball-RGD blocks. This note gives the chip team what
 the block is, what it needs from the chip and what the release views hold.
 Ports and registers are specified in the interface document, and the
 decoding and floorplan in the plan. Every figure names the run that made
-it; the runs are recorded in ``runs/``. Release 1.3 is the current base: the
-section below gives what changes for the chip and its figures, from the
-release run recorded in ``runs/top_08_spare_cells.rst``. The later sections
-describe outline, clocks, resets, port timing, power and views; where they
-quote figures, those are release 1.1's, from the ``make signoff`` at commit
-d85fa4f in ``runs/top_05_designed_clock_tree.rst`` (release 1.1's layouts,
-which release 1.2 kept), and the release 1.3 section says how far they
-moved.
+it; the runs are recorded in ``runs/``. Release 1.4 is the current release:
+release 1.3's base with one metal-only ECO. The next two sections give what
+changes for the chip in each of them. The later sections describe outline,
+clocks, resets, port timing, power and views; where they quote figures,
+those are release 1.1's, from the ``make signoff`` at commit d85fa4f in
+``runs/top_05_designed_clock_tree.rst`` (release 1.1's layouts, which
+release 1.2 kept), and the release sections say how far they moved.
+
+Release 1.4
+-----------
+
+Release 1.4 adds one read-only register, ``ACTIVE`` at 0x00C, whose bit 0
+is 1 while any slot is live or draining (interface document, register
+``ACTIVE``). Software reads it before it writes ``CTRL`` or starts the
+memory test, instead of reading ``STATE0`` to ``STATE3`` or taking
+PSLVERR. ``ID``, ``STATUS`` and every other register keep their values, so
+a driver for release 1.3 runs unchanged. Release 1.3 answers 0x00C with
+PSLVERR, and release 1.4 answers it without, so a driver tells the two
+apart by that one read. The block has no revision register: the chip's own
+revision must step with this metal change.
+
+The change is made in the metal layers alone, on release 1.3's routed top,
+from spare gates beside the register bank (``runs/top_09_eco2_active.rst``).
+The tile is release 1.3's, byte for byte. The top keeps every cell, its
+place and size, the clock tree, and every shape from V4 up; M1 to M4 and
+the vias V1 to V3 change. New masks are therefore needed for M1 to M4 and
+V1 to V3 only; on M1 the change is the landing pads of the vias to the
+pins. The block's abstract is release 1.3's: the LEF that the release
+run writes from the ECO's database equals release 1.3's byte for byte.
+The GDS, the top's routed netlist, SPEF, mode SDCs and timing views are
+new; take them from ``build/rgd_top_eco2/views`` of the release run, and
+the tile's from ``build/rgd_tile/views``.
+
+The figures below come from release 1.4's run (``runs/table.rst``); the
+timing, clock, power and IR figures of the top barely move, since six gates
+changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.4
+   * - worst setup slack at SS, func and mbist
+     - +26.2 ps
+     - +26.3 ps
+   * - worst hold slack at FF, every mode
+     - +7.5 ps
+     - +7.5 ps
+   * - flat timing, SS setup and FF hold
+     - +13.7 ps, +8.3 ps
+     - +13.7 ps, +8.3 ps
+   * - clock insertion and skew at SS, across the hierarchy
+     - 418.7 ps, 57.2 ps
+     - 418.7 ps, 57.2 ps
+   * - full-load standard-cell power at TT; idle and quarter load
+     - 80.69 mW; 7.9%, 27.9%
+     - 80.69 mW; 7.9%, 27.9%
+   * - static IR drop at 1.25 times full load, VDD and VSS
+     - 1.35%, 1.38%
+     - 1.35%, 1.38%
+   * - spare gates used, left within 30 um of ``u_reg_bank``
+     - none
+     - 6 (of 2 groups); 46 left
+
+
+A later metal-only ECO starts from release 1.4. ``make release-base-1.4``
+compares the tile's and the ECO's final DEFs with the checksums in
+``flow/release/release_1.4.sha1``, and that ECO's build must stop when it
+fails. The spare stock left near the register bank is given in the record.
 
 Release 1.3
 -----------

@@ -30,14 +30,18 @@ endef
 
 .PHONY: eco-layout-check eco-layout-check-fault
 
-eco-layout-check:
+# release 1.3's floorplan DEF, which the flow keeps as a database only
+$(ECO_LAYOUT_FLOORPLAN):
+	$(MAKE) --no-print-directory LEVEL=rgd_top $@
+
+eco-layout-check: $(ECO_LAYOUT_FLOORPLAN)
 	$(eco_layout_inputs)
 	$(eco_check_layout) --placed $(ECO_LAYOUT_DEF) --spares-used $(ECO_SPARES_USED)
 
 # The check must fail, naming the spare and its pin, on a copy of the DEF in
 # which one used input pin is on another net, and on a copy of the list that
 # names another net for that pin.
-eco-layout-check-fault: tests/spare_use_fault.py
+eco-layout-check-fault: tests/spare_use_fault.py $(ECO_LAYOUT_FLOORPLAN)
 	$(eco_layout_inputs)
 	mkdir -p $(ECO_LAYOUT_FAULT)
 	rm -f $(ECO_LAYOUT_FAULT)/6_final.def $(ECO_LAYOUT_FAULT)/spares_used.txt $(ECO_LAYOUT_FAULT)/spare.txt

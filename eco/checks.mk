@@ -30,9 +30,12 @@ endef
 
 .PHONY: eco-layout-check eco-layout-check-fault
 
-# release 1.3's floorplan DEF, which the flow keeps as a database only
+# release 1.3's floorplan DEF, which the flow keeps as a database only,
+# written by the top's own rule
+ifneq ($(LEVEL),rgd_top)
 $(ECO_LAYOUT_FLOORPLAN):
 	$(MAKE) --no-print-directory LEVEL=rgd_top $@
+endif
 
 eco-layout-check: $(ECO_LAYOUT_FLOORPLAN)
 	$(eco_layout_inputs)

@@ -34,3 +34,21 @@ rgd_top,setup_slack_ns,0
 rgd_top,synth_cells,45934
 rgd_top,timed_endpoints,93638
 rgd_top,wire_length_um,821471
+rgd_top_eco2,bench_cube_latency_cycles,68
+rgd_top_eco2,bench_cycles,18873
+rgd_top_eco2,bench_measure_end_ns,11618
+rgd_top_eco2,bench_measure_start_ns,5038
+rgd_top_eco2,bench_round_interval_cycles,12
+rgd_top_eco2,cell_area_um2,11218.6
+rgd_top_eco2,core_area_um2,117693
+rgd_top_eco2,die_area_um2,119214
+rgd_top_eco2,excepted_endpoints,338
+rgd_top_eco2,exceptions,13
+rgd_top_eco2,hold_slack_ns,0.007459
+rgd_top_eco2,max_delays_ns,10.714
+rgd_top_eco2,period_ns,0.714
+rgd_top_eco2,power_mw,103.341
+rgd_top_eco2,setup_slack_ns,0
+rgd_top_eco2,synth_cells,45885
+rgd_top_eco2,timed_endpoints,93638
+rgd_top_eco2,wire_length_um,821644

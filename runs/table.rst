@@ -130,3 +130,12 @@ Runs
      - 84 edges over by one track
      - 0
      - 11,219 um2 top cells
+   * - top_09_eco2_active
+     - rgd_top_eco2
+     - ECO 2 routed, release run at 64bf2fb
+     - +26.3
+     - 0.00
+     - +7.5
+     - release 1.3's route
+     - 0
+     - 119,214

@@ -257,8 +257,14 @@ A trial of the ECO's whole sign-off on the same layout, before the release
 run, passed 28 checks (DRC, LVS, frozen, equiv, rtl, gatesim, bench,
 slack 54 of 54 among them) and failed on the mutant check (25 of 30 against
 85%) and on the record, which had no row for the new configuration; it took
-83 min with a peak of 22.7 GiB summed over its processes. The release
-run's figures are in ``runs/table.rst``.
+83 min with a peak of 22.7 GiB summed over its processes. In the release run (``make signoff`` in a fresh clone of 64bf2fb, 204 min)
+the ECO's whole sign-off gave SIGNOFF OPEN, 28 passed, open: mutants, in
+104 min with a peak of 22.5 GiB, and its release bars SIGNOFF FAIL on
+mutants alone, 29 passed, in 88 min with 27.8 GiB. The tile gave SIGNOFF
+PASS (18.8 min, 8.1 GiB) and PASS with the release bars (171 min, 7.8 GiB).
+No two top-level runs overlapped. The ECO's layout check and its fault
+failed there for a missing floorplan DEF of release 1.3's top; with the
+rule added (5c14e7e) both passed in the same clone, as given above.
 
 What failed or stayed unchecked
 -------------------------------

@@ -54,11 +54,19 @@ release 1.2 from 45b8bca, each by `make signoff` in its own checkout.
 
 Release 1.4's run is `make signoff` with `SIGNOFF_RECORD=1` in a fresh clone
 of commit 64bf2fb, with an empty build folder and no other heavy run on
-the machine. Its result is given in `runs/top_09_eco2_active.rst` and
-`runs/table.rst`. A trial of the ECO's whole sign-off at the same layout
-passed 28 checks and failed on the
-mutant row and on the record, which had no row for the new configuration
-yet; its peak memory was 22.7 GiB.
+the machine: 204 min, 42 steps passed, 1 listed miss (the tile model
+comparison, `model_compare`) and 3 failed. The ECO's sign-off gave SIGNOFF
+OPEN, 28 passed, open: mutants (104 min, peak 22.5 GiB summed over its
+processes), and wrote its record to `runs/signoff.csv`; its release bars
+gave SIGNOFF FAIL, 29 passed, failed: mutants (88 min, peak 27.8 GiB). The
+tile gave SIGNOFF PASS (18.8 min, 8.1 GiB) and SIGNOFF PASS with the release
+bars (171 min beside the other runs, 7.8 GiB). Both layouts equalled their
+records (top with ECO 2 667c1af66944, release 1.3's top 3e3474e08de2). The
+other two failures were the ECO layout check and its fault check, which
+found no floorplan DEF of release 1.3's top in a fresh build; the rule that
+makes it was added (327b685, 5c14e7e) and both checks were run again in the
+same clone and passed, so the acceptance's "no step run again" is not met
+for them.
 
 **What is signed off.** The tile, `rgd_tile`: SIGNOFF PASS, and SIGNOFF
 PASS with `signoff run --release`, both in the release run.
@@ -138,7 +146,7 @@ builds that recorded the base checksums.
 | frame latency | fixed by the specification (interface, Frame latency) | 184 + R (first window of a slot) and 191 + R cycles exactly for a window alone, at most 191 + R + 96 (n + 1) under rated load; checked on 430 frames of five bench runs |
 | clock-gate closing | fixed by the specification (Clocks, resets and modes) | stage gates 7 and tile root gates 9 cycles after `rst_n` rises, every gate within 2 cycles of the last frame (`make stage-gate-check`) |
 | mutants | the sign-off command's bars | tile: passes; top with ECO 2: 25 of 30 against 85% (open, `signoff/pending`), control logic 17 of 20 against 70% |
-| sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF PASS; top with ECO 2: SIGNOFF OPEN on the mutant row in its trial |
+| sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF PASS; top with ECO 2: SIGNOFF OPEN (mutants), `--release` FAIL on mutants alone, in the release run |
 
 ## Layout of the repository
 

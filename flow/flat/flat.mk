@@ -98,7 +98,8 @@ MODEL_TILE_LIB_FF ?= build/rgd_tile/views/rgd_tile_fast.lib
 # path, a quarter of the setup uncertainty, since sign-off would count that
 # slack, and at most 40 ps less, about what the 5% derate applied a second
 # time to the tile's clock and port delays and the lost clock reconvergence
-# credit inside the tile come to.
+# credit inside the tile come to. Both views are now read with that credit
+# off (flow/flat/port_paths.tcl), and the bound is kept as it was.
 MODEL_OPTIMISM ?= 5
 MODEL_PESSIMISM ?= 40
 

@@ -7,6 +7,15 @@ step "port paths"
 worst_slack -max
 worst_slack -min
 
+# With clock reconvergence pessimism removal on, the timer's pin slacks can
+# carry the credit of another launch: on release 1.4's top at SS the pins
+# from u_tile_3's res_data[24] flop to its slice register read 285.6 ps,
+# while every path through them has 242.95 ps with its own credit of
+# 12.5 ps. With the credit off, pin slack and path slack agree there
+# (230.5 ps). Both views are read without it, so the comparison counts the
+# same clock paths on each side.
+set ::sta_crpr_enabled 0
+
 proc slack_text {value} {
   if {$value eq "INF" || ![string is double -strict $value] || abs($value) > 1e20} {
     return INF

@@ -132,6 +132,12 @@ foreach {check side} {setup max hold min} {
 
 # face paths
 step "face paths"
+# The face slacks are pin slacks, which with clock reconvergence credit on
+# can carry the credit of another launch and read higher than any path
+# through the pin (flow/flat/port_paths.tcl). They are read with the credit
+# off, each then a lower bound of its paths' slack; the worst paths above
+# keep the credit, as sign-off does.
+set ::sta_crpr_enabled 0
 # Each face input of a tile is traced back through the top's repeaters to
 # the output of the tile that drives it. Its slack is the worst slack at the
 # first cells that the input reaches inside the receiving tile. Inputs that

@@ -11,7 +11,9 @@ changes for the chip in each of them. The later sections describe outline,
 clocks, resets, port timing, power and views; where they quote figures,
 those are release 1.1's, from the ``make signoff`` at commit d85fa4f in
 ``runs/top_05_designed_clock_tree.rst`` (release 1.1's layouts, which
-release 1.2 kept), and the release sections say how far they moved.
+release 1.2 kept), and the release sections say how far they moved. The
+power and IR drop tables and the comparison of the tile's timing model with
+flat timing are release 1.4's, from its release run.
 
 Release 1.4
 -----------
@@ -378,9 +380,10 @@ Alternating VDD and VSS bumps at 50 um pitch over the whole block feed its
 M9 straps. The limit is 3% per rail at 1.25 times full-load power for the
 block's two levels together; the chip's own grid above the bumps is
 outside it. The drops of the two levels add, since a tile's grid hangs from the
-top's. From the run of ``runs/top_05_designed_clock_tree.rst`` (``make ir``
-at each level and ``make ir-total``), at 1.25 times full-load power with
-the workload's activity at the typical corner:
+top's. From release 1.4's run (``runs/table.rst``; ``make eco-ir-total``,
+which runs ``make ir`` at each level on ECO 2's top and the tile, and ``make
+ir-total``), at 1.25 times full-load power with the workload's activity at
+the typical corner:
 
 .. list-table::
    :header-rows: 1
@@ -390,25 +393,26 @@ the workload's activity at the typical corner:
      - tile 5 (share 0.75%)
      - sum (limit 3%)
    * - VDD
-     - 4.36 mV, 0.62%
-     - 2.92 mV, 0.42%
-     - 7.28 mV, 1.04%
+     - 5.67 mV, 0.81%
+     - 3.76 mV, 0.54%
+     - 9.43 mV, 1.35%
    * - VSS
-     - 5.98 mV, 0.85%
-     - 3.33 mV, 0.48%
-     - 9.31 mV, 1.33%
+     - 6.34 mV, 0.91%
+     - 3.32 mV, 0.47%
+     - 9.66 mV, 1.38%
 
-The top's grid draws 105.33 mW at 1.25 times full load, of which 5.54 mW
+The top's grid draws 106.40 mW at 1.25 times full load, of which 5.54 mW
 is the SRAMs' share, an estimate from the specification's SRAM figures and
 each SRAM's measured enable duty; the top's figures rest on that estimate.
-The worst nodes are clock buffers in the north logic band (VSS at 240.7,
-198.2 um) and in tile 5's clock tree (69.9, 28.6 um in the tile).
+The worst nodes are the clock buffer ``htree_21`` in the top (224.7,
+160.1 um) and tile 5's clock tree buffers (``clkbuf_2_0__f__03386_`` at
+37.2, 35.9 um and ``clkbuf_leaf_2__03387_`` at 63.2, 34.6 um in the tile).
 
 .. figure:: images/rgd_top_ir_vdd.png
 
-   VDD drop of the top on M1 at 1.25 times full-load power, written by
-   ``make ir LEVEL=rgd_top IR_IMAGES=doc/images``. The tiles and SRAMs are
-   drawn as the loads at their pins.
+   VDD drop of ECO 2's top on M1 at 1.25 times full-load power, the map
+   ``VDD.M1.png`` that ``make eco-ir`` wrote in the release run, copied
+   here. The tiles and SRAMs are drawn as the loads at their pins.
 
 .. figure:: images/rgd_top_ir_vss.png
 
@@ -417,18 +421,19 @@ The worst nodes are clock buffers in the north logic band (VSS at 240.7,
 .. figure:: images/rgd_tile_ir_vdd.png
 
    VDD drop of tile 5 on M1, fed at the vias from the top's M7 straps onto
-   its M6 grid, written by ``make ir LEVEL=rgd_tile IR_IMAGES=doc/images``.
+   its M6 grid, the map that ``make eco-ir-total`` wrote in the release
+   run, copied here.
 
 .. figure:: images/rgd_tile_ir_vss.png
 
    VSS drop of tile 5 on M1, the same run.
 
-Power by load, at the typical corner, from gate-level runs of the
-testbench on the routed netlists with their parasitics (``make power``,
-step 24 of the run of ``runs/top_05_designed_clock_tree.rst``; the full
-tables, by unit and by SRAM, are in ``doc/power.rst``). The SRAM figures
-are estimates from 3.0 mW per 256x128 and 1.8 mW per 256x64 SRAM at an
-enable every cycle, scaled by each SRAM's measured enable duty.
+Power by load, at the typical corner, from gate-level runs of the patched
+testbench on the routed netlists with their parasitics (``make eco-power``
+on ECO 2's top in release 1.4's run; the full tables, by unit and by SRAM,
+are in ``doc/power.rst``). The SRAM figures are estimates from 3.0 mW per
+256x128 and 1.8 mW per 256x64 SRAM at an enable every cycle, scaled by each
+SRAM's measured enable duty.
 
 .. list-table::
    :header-rows: 1
@@ -438,39 +443,39 @@ enable every cycle, scaled by each SRAM's measured enable duty.
      - quarter load
      - full load
    * - eight tiles
-     - 2.19
-     - 13.52
-     - 56.21
+     - 2.84
+     - 14.05
+     - 56.30
    * - of which their clock networks
-     - 1.50
-     - 5.16
-     - 19.17
+     - 2.29
+     - 5.89
+     - 19.65
    * - top's own cells
-     - 3.18
-     - 8.09
-     - 23.62
+     - 3.52
+     - 8.49
+     - 24.38
    * - of which its clock network
-     - 2.48
-     - 4.44
-     - 10.62
+     - 2.76
+     - 4.79
+     - 11.25
    * - standard cells
-     - 5.37 (6.7%, limit 15%)
-     - 21.62 (27.1%, limit 40%)
-     - 79.83
+     - 6.36 (7.9%, limit 15%)
+     - 22.55 (27.9%, limit 40%)
+     - 80.69
    * - SRAMs (estimate)
      - 0.00
      - 1.01
      - 4.43
    * - block (estimate)
-     - 5.37
-     - 22.63
-     - 84.26
+     - 6.36
+     - 23.56
+     - 85.12
 
 Idle is no slot live with APB polling, quarter load 16 live slots, full
 load all 64 live with 10% defects and one round every 12 cycles. The
 sign-off command's power check, which reads the tiles and SRAMs through
-their Liberty views and its own settings, gives 103.1 mW for the block on
-the same layout; it is not broken down, and this table does not rest on
+their Liberty views and its own settings, gives 103.34 mW for the block on
+the same layout in the same run; it is not broken down, and this table does not rest on
 it.
 
 Views
@@ -478,8 +483,9 @@ Views
 
 ``make views LEVEL=rgd_tile`` and ``make views LEVEL=rgd_top`` write each
 level's views into ``build/LEVEL/views`` from its routed database; ``make
-signoff`` builds them from a clean checkout. The release views were built
-at commit d85fa4f in the run of ``runs/top_05_designed_clock_tree.rst``.
+signoff`` builds them from a clean checkout, and ``make eco-views`` writes
+ECO 2's top's into ``build/rgd_top_eco2/views``. Release 1.4's views are
+those of its release run (``runs/table.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -519,17 +525,19 @@ at commit d85fa4f in the run of ``runs/top_05_designed_clock_tree.rst``.
      - as above
 
 The tile's timing model agrees with flat timing of its routed netlist and
-SPEF, path by path over the spine and face ports (``make model-compare``,
-step 23 of the run of ``runs/top_05_designed_clock_tree.rst``): over 3,880 timed tile pins at SS and 3,944 at FF, the model
-reads at most 0.4 ps more setup slack (SS) and 3.7 ps more hold slack (FF)
-than flat timing, and up to 38.4 ps less setup slack (at a result port of
-tile 5 with 343 ps of flat slack) and 27.5 ps less hold slack (at the
-``start`` pins). The project's bounds are +5 ps and -40 ps. The worst port
-path left is 8.7 ps of setup (flat; 7.7 ps by the model) at SS and 29.6 ps
-of hold at FF (both). So the model is safe to time the block with: where it
-departs from the layout it is pessimistic, and its optimism is small
-against the slack left. For the true margin, trust flat timing (``make
-flat``).
+SPEF, path by path over the spine and face ports (``make eco-model-compare``
+on release 1.4's top, in the release run named in ``runs/table.rst``): over
+3,880 timed tile pins at SS and 3,944 at FF, the model reads at most 0.3 ps
+more setup slack (SS) and 3.0 ps more hold slack (FF) than flat timing, and
+at most 5.3 ps less setup slack (at the ``ld_data[60]`` pins) and 0.8 ps less
+hold slack. The project's bounds are +5 ps and -40 ps. Both views are read
+with clock reconvergence credit off, since with it on the timer's pin
+slacks can carry the credit of another launch; each figure is then a lower
+bound of the paths through its pin. The worst port path left is 5.8 ps of
+setup (flat; 5.6 ps by the model, both without the credit) at SS and
+27.0 ps of hold at FF (both). So the model is safe to time the block with:
+its optimism is small against the slack left. For the true margin, trust
+flat timing (``make flat``), whose worst paths keep the credit.
 
 What was not checked
 --------------------
@@ -545,8 +553,7 @@ What was not checked
 - Glitch power is left out: activity comes from zero-delay simulation.
 - The global route of the top of release 1.3 ends 84 gcell edges one track
   over the adjusted capacity; detailed routing ends with no violation.
-- The tile's timing model was compared with flat timing (``make
-  model-compare``) on release 1.1's top only, not on release 1.3's.
-- The mutant check of the top stays open (25 of 30 caught, bar 26); see the
-  pending list.
-- No ECO has been made with a spare group yet.
+- The mutant check of the top stays open (25 of 30 caught on ECO 2's
+  patched RTL, bar 85%); see the pending list.
+- ECO 2 used six spare gates of two groups beside the register bank; no
+  spare flip-flop or clock gate has been used by an ECO yet.

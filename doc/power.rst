@@ -1,11 +1,11 @@
-.. Generated file: written by ``make power`` (flow/power/power.mk, flow/power/power_table.py)
-   in the release ``make signoff`` at commit cdba889 recorded in
-   runs/top_08_spare_cells.rst, and copied here unchanged.
+.. Generated file: written by ``make eco-power`` (flow/power/power.mk, flow/power/power_table.py)
+   on ECO 2's top in the release ``make signoff`` at commit 655b826 recorded in
+   runs/top_09_eco2_active.rst, and copied here unchanged.
 
 Block power at the typical corner
 =================================
 
-Standard-cell power of the routed netlists at the typical corner (TT, 0.70 V, 25 C) with the routed parasitics and clock tree, from the switching activity of gate-level runs of the testbench. The tile is ``build/rgd_tile/results/6_final.def`` of 2026-12-24 02:58 (SHA-1 0541c22e3399), the top ``build/rgd_top/results/6_final.def`` of 2026-12-24 03:23 (SHA-1 3e3474e08de2). Each tile is analysed on its own activity inside the block, and the top without its macros. SRAM power is an estimate from the specification's figures scaled by each chip select's duty in the same window, and so is every total that contains it.
+Standard-cell power of the routed netlists at the typical corner (TT, 0.70 V, 25 C) with the routed parasitics and clock tree, from the switching activity of gate-level runs of the testbench. The tile is ``build/rgd_tile/results/6_final.def`` of 2026-12-24 16:25 (SHA-1 0541c22e3399), the top ``build/rgd_top_eco2/results/6_final.def`` of 2026-12-24 16:33 (SHA-1 667c1af6694f). Each tile is analysed on its own activity inside the block, and the top without its macros. SRAM power is an estimate from the specification's figures scaled by each chip select's duty in the same window, and so is every total that contains it.
 
 .. list-table::
    :header-rows: 1
@@ -17,7 +17,7 @@ Standard-cell power of the routed netlists at the typical corner (TT, 0.70 V, 25
    * - window (ns)
      - 1429 to 8009
      - 4040 to 8427
-     - 4858 to 11438
+     - 5038 to 11618
    * - window (cycles)
      - 9216
      - 6144
@@ -47,7 +47,7 @@ Standard-cell power of the routed netlists at the typical corner (TT, 0.70 V, 25
      - 4.79
      - 11.25
    * - block standard cells
-     - 6.35
+     - 6.36
      - 22.55
      - 80.69
    * - share of full load
@@ -63,7 +63,7 @@ Standard-cell power of the routed netlists at the typical corner (TT, 0.70 V, 25
      - 1.01
      - 4.43
    * - block total (estimate)
-     - 6.35
+     - 6.36
      - 23.56
      - 85.12
 

@@ -132,7 +132,7 @@ Runs
      - 11,219 um2 top cells
    * - top_09_eco2_active
      - rgd_top_eco2
-     - ECO 2 routed, release run at 64bf2fb
+     - ECO 2 routed, release run at 655b826
      - +26.3
      - 0.00
      - +7.5

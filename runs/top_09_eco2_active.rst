@@ -195,8 +195,17 @@ latches, which borrow, as in release 1.3), hold +7.5 ps at FF, as release
 1.3's +26.2 and +7.5 ps. All 31,190 setup endpoints at SS in func mode keep
 20 ps, the worst 22.0 ps at a clock gate enable (``make eco-endpoint-slack``;
 release 1.3: 31,189). Flat timing with the eight routed tiles: setup
-+13.7 ps at SS, hold +8.3 ps at FF, face paths at least +28.5 ps of setup
-and +131.0 ps of hold, as release 1.3.
++13.7 ps at SS, hold +8.3 ps at FF, as release 1.3. Every face path between
+tiles keeps at least +5.8 ps of setup at SS (``u_tile_0`` south to
+``u_tile_4``) and +119.3 ps of hold at FF, read with clock reconvergence
+credit off, so that each figure is a lower bound of the paths through its
+bit. Release 1.3's record gave +28.5 and +131.0 ps for the same layout:
+those were the timer's pin slacks with the credit on, which can carry the
+credit of another launch. At ``u_tile_3``'s ``res_data[24]`` the pins read
+285.6 ps while every path through them has 242.95 ps with its own credit of
+12.5 ps, and 230.5 ps without it; with the credit off, pin and path slack
+agree. Those two figures of release 1.3 are therefore withdrawn, not only
+superseded.
 
 Failure branches
 ----------------
@@ -247,8 +256,10 @@ Own checks on the ECO's database
    * - ``make eco-ir-total``
      - VDD 1.35%, VSS 1.38% at 1.25 times full load
    * - ``make eco-model-compare``
-     - FF passes; SS fails at one pin by 2.6 ps past the -40 ps bound, a
-       reading of the script's flat side (open, ``signoff/pending``)
+     - passes: over 3,880 tile pins at SS the model reads at most 0.3 ps
+       more and 5.3 ps less setup slack than flat timing, over 3,944 at FF
+       at most 3.0 ps more and 0.8 ps less hold slack (bounds +5 and
+       -40 ps); both views read with clock reconvergence credit off
 
 Sign-off runs
 -------------
@@ -257,22 +268,56 @@ A trial of the ECO's whole sign-off on the same layout, before the release
 run, passed 28 checks (DRC, LVS, frozen, equiv, rtl, gatesim, bench,
 slack 54 of 54 among them) and failed on the mutant check (25 of 30 against
 85%) and on the record, which had no row for the new configuration; it took
-83 min with a peak of 22.7 GiB summed over its processes. In the release run (``make signoff`` in a fresh clone of 64bf2fb, 204 min)
-the ECO's whole sign-off gave SIGNOFF OPEN, 28 passed, open: mutants, in
-104 min with a peak of 22.5 GiB, and its release bars SIGNOFF FAIL on
-mutants alone, 29 passed, in 88 min with 27.8 GiB. The tile gave SIGNOFF
-PASS (18.8 min, 8.1 GiB) and PASS with the release bars (171 min, 7.8 GiB).
-No two top-level runs overlapped. The ECO's layout check and its fault
-failed there for a missing floorplan DEF of release 1.3's top; with the
-rule added (5c14e7e) both passed in the same clone, as given above.
+83 min with a peak of 22.7 GiB summed over its processes.
+
+The release run is ``make signoff`` with ``SIGNOFF_RECORD=1`` in a fresh
+clone of 655b826 with an empty build folder and no other heavy run, each
+step run once: 226 min, 45 steps passed, 0 listed misses, 1 failed. Peak
+memory is summed over each step's processes, sampled every 2 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off run
+     - verdict
+     - time
+     - peak memory
+   * - ``rgd_top_eco2``, whole
+     - SIGNOFF OPEN, 28 passed, open: mutants; record written, equal to
+       the committed rows
+     - 116.4 min
+     - 22.2 GiB
+   * - ``rgd_top_eco2``, ``--release``
+     - SIGNOFF FAIL, 29 passed, failed: mutants
+     - 96.7 min
+     - 21.0 GiB
+   * - ``rgd_tile``, whole
+     - SIGNOFF PASS, 28 passed; record written, equal
+     - 23.7 min
+     - 8.6 GiB
+   * - ``rgd_tile``, ``--release``
+     - SIGNOFF PASS, 29 passed (record 19 of 19)
+     - 186.7 min, beside the others
+     - 6.6 GiB
+
+The ECO's release bars start only when its whole run has ended, so no two
+top-level runs overlapped; the tile's runs and the own scripts ran beside
+them, with flat timing (8.9 min, 11.5 GiB), the clock tree (8.0 min,
+11.7 GiB), power (30.9 min, 5.3 GiB), IR (8.9 min, 4.1 GiB) and the model
+comparison (18.2 min, 5.9 GiB) the heaviest. The mutant check gave the same
+25 of 30 and the same survivors on the ECO's draw as before.
+
+An earlier release run at 64bf2fb (204 min) gave the same sign-off
+verdicts; its ECO layout check and that check's fault failed for a missing
+floorplan DEF of release 1.3's top, which make now builds first (327b685,
+5c14e7e), and its model comparison failed at SS at one pin on the
+timer's pin slack, mended in 4fd2f06.
 
 What failed or stayed unchecked
 -------------------------------
 
 - The mutant check's survivors are release 1.3's five, whose proofs still
   run under the tool's fixed CPU limit (``signoff/pending``).
-- ``make eco-model-compare`` fails at SS at one pin on the script's flat-side
-  reading (``signoff/pending``, ``model_compare``).
 - The read term rests on partial decodes that the released netlist happens
   to share; the script fails on a netlist without them rather than build
   the full decode, whose timing failed in the first trial.

@@ -53,20 +53,22 @@ sign-off is not run again. Release 1.3 builds from its commit cdba889 and
 release 1.2 from 45b8bca, each by `make signoff` in its own checkout.
 
 Release 1.4's run is `make signoff` with `SIGNOFF_RECORD=1` in a fresh clone
-of commit 64bf2fb, with an empty build folder and no other heavy run on
-the machine: 204 min, 42 steps passed, 1 listed miss (the tile model
-comparison, `model_compare`) and 3 failed. The ECO's sign-off gave SIGNOFF
-OPEN, 28 passed, open: mutants (104 min, peak 22.5 GiB summed over its
-processes), and wrote its record to `runs/signoff.csv`; its release bars
-gave SIGNOFF FAIL, 29 passed, failed: mutants (88 min, peak 27.8 GiB). The
-tile gave SIGNOFF PASS (18.8 min, 8.1 GiB) and SIGNOFF PASS with the release
-bars (171 min beside the other runs, 7.8 GiB). Both layouts equalled their
-records (top with ECO 2 667c1af66944, release 1.3's top 3e3474e08de2). The
-other two failures were the ECO layout check and its fault check, which
-found no floorplan DEF of release 1.3's top in a fresh build; the rule that
-makes it was added (327b685, 5c14e7e) and both checks were run again in the
-same clone and passed, so the acceptance's "no step run again" is not met
-for them.
+of commit 655b826, with an empty build folder and no other heavy run on
+the machine, each step run once: 226 min, 45 steps passed, 0 listed misses
+and 1 failed, the ECO's release bars on the mutant check alone. The ECO's
+sign-off gave SIGNOFF OPEN, 28 passed, open: mutants (116.4 min, peak
+22.2 GiB summed over its processes), and wrote its record to
+`runs/signoff.csv` unchanged; its release bars gave SIGNOFF FAIL, 29 passed,
+failed: mutants (96.7 min, peak 21.0 GiB). The tile gave SIGNOFF PASS
+(23.7 min, 8.6 GiB) and SIGNOFF PASS with the release bars (186.7 min
+beside the other runs, 6.6 GiB). No two top-level sign-off runs overlapped.
+Both layouts equalled their records (top with ECO 2 667c1af66944, release
+1.3's top 3e3474e08de2, tile 0541c22e3399). Every own script passed,
+among them the tile model comparison, which now reads both views with clock
+reconvergence credit off (the timer's pin slacks had carried another
+launch's credit). The previous run, at 64bf2fb (204 min), gave the same
+sign-off verdicts and failed the ECO layout check and its fault for a
+missing floorplan DEF, since mended (327b685, 5c14e7e).
 
 **What is signed off.** The tile, `rgd_tile`: SIGNOFF PASS, and SIGNOFF
 PASS with `signoff run --release`, both in the release run.
@@ -86,11 +88,6 @@ Open items, with their best figures and causes:
   configuration's `patience = 4` does not raise. No own proof stands in;
   `make stage-gate-check` asserts the gates' closing times on the RTL and
   fails on the changes of 23 and 26.
-- The tile's timing model against flat timing (`make eco-model-compare`):
-  FF passes, SS fails at one pin, `u_tile_3/res_data[24]`, 2.6 ps past the
-  -40 ps bound. The worst path through that pin has the model's slack within
-  0.1 ps; the script reads a timer pin value 42.6 ps larger on the flat side,
-  whose cause was not found (`signoff/pending`, row `model_compare`).
 - Release 1.3's top global route ends 84 gcell edges one track over east of
   the central channel's mouth, with clean detailed routing; the ECO keeps
   that route and adds its branches on M2 to M4 only.
@@ -107,9 +104,7 @@ routing with their layout checks, the tile's early sign-off, routed checks
 and equivalence, ECO 2 through its routing with its failure branches, its
 layout check and the fault of that check, the ECO's frozen table, routing,
 antenna and slack checks, its equivalence with the patched RTL, its routed
-reset check, and both releases' checksums. It took 31.4 min on a clean clone of
-cb24df4, where its two failures were since mended (the spare fault's
-expected message and release 1.4's record). It leaves to `make signoff` the whole sign-off runs, the
+reset check, and both releases' checksums. It passed in 32.0 min on the landing commit 56f48ae. It leaves to `make signoff` the whole sign-off runs, the
 release bars, release 1.2's starts and the port places check, flat timing,
 the clock tree, the tile model comparison, the power tables, IR of both
 levels, scan shift and scan load with each reset on the ECO's netlist, the
@@ -123,7 +118,7 @@ builds that recorded the base checksums.
 
 | target | limit | measured |
 |---|---|---|
-| core clock | 714 ps: no negative slack, setup at SS and hold at FF (and TT) in func, shift and mbist | tile: setup +11.3 ps, hold +5.0 ps; top: setup +26.3 ps in func and mbist (0 ps in shift at the scan entry lockup latches, which borrow), hold +7.5 ps; flat across the hierarchy: setup +13.7 ps (SS), hold +8.3 ps (FF), face paths at least +28.5 ps setup and +131.0 ps hold (`make eco-flat`) |
+| core clock | 714 ps: no negative slack, setup at SS and hold at FF (and TT) in func, shift and mbist | tile: setup +11.3 ps, hold +5.0 ps; top: setup +26.3 ps in func and mbist (0 ps in shift at the scan entry lockup latches, which borrow), hold +7.5 ps; flat across the hierarchy: setup +13.7 ps (SS), hold +8.3 ps (FF), face paths at least +5.8 ps setup and +119.3 ps hold, lower bounds read without clock reconvergence credit (`make eco-flat`) |
 | sustained round interval | at most 12 cycles | 12 (sign-off bench figure, both levels) |
 | tile cube latency | at most 96 cycles | 68 (sign-off bench figure) |
 | tile outline | at most 5,250 um2 (goal) | 5,200.9 um2, 72.14 x 72.09 um, release 1.2's (frozen table) |
@@ -136,7 +131,7 @@ builds that recorded the base checksums.
 | clock-gated flip-flops | at least 95% | tile 99.7%, top 97.6%, the spare flip-flops counted as gated (`make check`) |
 | clock insertion and skew across the hierarchy | 650 ps and 120 ps, over every flip-flop, SRAM clock pin and spare clock gate | SS: 418.7 ps and 57.2 ps; FF: 263.8 ps and 46.6 ps (`make eco-clock-tree`) |
 | static IR drop | 3% per rail at 1.25 times full-load power, both levels together | VDD 1.35%, VSS 1.38% (top 5.67 mV and 6.34 mV, tile 3.76 mV and 3.32 mV), the SRAMs' share an estimate (`make eco-ir-total`) |
-| idle and quarter-load power | 15% and 40% of full-load standard-cell power | idle 6.35 mW (7.9%) and quarter load 22.55 mW (27.9%) of 80.69 mW at full load, typical corner; SRAMs 4.43 mW more at full load (estimate) (`make eco-power`, `doc/power.rst`) |
+| idle and quarter-load power | 15% and 40% of full-load standard-cell power | idle 6.36 mW (7.9%) and quarter load 22.55 mW (27.9%) of 80.69 mW at full load, typical corner; SRAMs 4.43 mW more at full load (estimate) (`make eco-power`, `doc/power.rst`) |
 | spare cells | full groups about 18 um (tile) and 25 um (top) apart, gate-only groups at each match array column and about 12 um apart in the top's island, one full group on `pclk` | tile 16 full and 64 gate-only groups (640 cells), at most 10.6 um from a logic cell to a spare gate and 12.5 um to a spare flip-flop; top 41 full (one on `pclk`) and 28 gate-only groups (688 cells), at most 82.6 and 83.0 um, 8.8 and 11.2 um on average (`make check`) |
 | setup endpoints with 20 ps of slack at SS | for one added gate and 10 um of wire (plan) | tile 7,122 of 7,153; top 31,190 of 31,190 with ECO 2 (31,189 in release 1.3) (`make endpoint-slack`, `make eco-endpoint-slack`) |
 | abstracts | release 1.2's outline, pins and pin order at both levels | tile: frozen table 4 of 4 against release 1.2's pin-placed DEF built from its commit; top: release 1.3's, frozen table of ECO 2 16 of 16, and its LEF equal to release 1.3's (`make eco-views`) |

@@ -104,7 +104,7 @@ routing with their layout checks, the tile's early sign-off, routed checks
 and equivalence, ECO 2 through its routing with its failure branches, its
 layout check and the fault of that check, the ECO's frozen table, routing,
 antenna and slack checks, its equivalence with the patched RTL, its routed
-reset check, and both releases' checksums. It passed in 32.0 min on the landing commit 56f48ae. It leaves to `make signoff` the whole sign-off runs, the
+reset check, and both releases' checksums. It passed in 32.0 min on the landing commit 56f48ae, and in 33.8 min (37 steps) on a clean clone of 20ffded with an empty HOME. It leaves to `make signoff` the whole sign-off runs, the
 release bars, release 1.2's starts and the port places check, flat timing,
 the clock tree, the tile model comparison, the power tables, IR of both
 levels, scan shift and scan load with each reset on the ECO's netlist, the

@@ -15,6 +15,7 @@ ID_BASE = 0x52470000
 REG_ID = 0x000
 REG_CTRL = 0x004
 REG_STATUS = 0x008
+REG_ACTIVE = 0x00C
 REG_LIVE0 = 0x010
 REG_LIVE1 = 0x014
 REG_STATE0 = 0x020
@@ -529,6 +530,8 @@ class Block:
         if addr == REG_STATUS:
             # decoding is immediate, so the pipeline is empty and no test runs between calls
             return 1, 0
+        if addr == REG_ACTIVE:
+            return int(any(s != IDLE for s in self.state)), 0
         if addr in (REG_LIVE0, REG_LIVE1):
             base = 0 if addr == REG_LIVE0 else 32
             return sum(1 << i for i in range(32) if self.state[base + i] == LIVE), 0
@@ -759,8 +762,11 @@ def _registers(tally):
     expect("CTRL above L/2", block.apb_write(REG_CTRL, 5) == 1)
     expect("CTRL zero", block.apb_write(REG_CTRL, 0) == 1)
     expect("write to ID", block.apb_write(REG_ID, 0) == 1)
-    expect("hole at 0x00C", block.apb_read(0x00C)[1] == 1)
+    expect("hole at 0x018", block.apb_read(0x018)[1] == 1)
+    expect("ACTIVE reset", block.apb_read(REG_ACTIVE) == (0, 0))
     expect("slot 36 live", block.apb_write(REG_LIVE1, 1 << 4) == 0)
+    expect("ACTIVE with slot 36 live", block.apb_read(REG_ACTIVE) == (1, 0))
+    expect("write to ACTIVE", block.apb_write(REG_ACTIVE, 0) == 1 and block.apb_read(REG_ACTIVE) == (1, 0))
     expect("CTRL while live", block.apb_write(REG_CTRL, 2) == 1)
     expect("STATE2 slot 36", block.apb_read(REG_STATE0 + 8) == (1 << 8, 0))
 
@@ -775,10 +781,14 @@ def _registers(tally):
     block.beat(36, 0, 0)
     expect("clear slot 36", block.apb_write(REG_LIVE1, 0) == 0)
     expect("slot 36 draining", block.apb_read(REG_STATE0 + 8) == (2 << 8, 0))
+    expect("ACTIVE while draining", block.apb_read(REG_ACTIVE) == (1, 0))
     expect("set while draining", block.apb_write(REG_LIVE1, 1 << 4) == 1)
     for b in range(1, 4):
         block.beat(36, b == 3, 0)
     expect("slot 36 idle", block.apb_read(REG_STATE0 + 8) == (0, 0))
+    expect("ACTIVE idle again", block.apb_read(REG_ACTIVE) == (0, 0))
+    expect("write to ACTIVE while idle", block.apb_write(REG_ACTIVE, MASK32) == 1
+           and block.apb_read(REG_ACTIVE) == (0, 0))
     expect("DROPPED after the clear", block.apb_read(REG_DROPPED) == (2, 0))
     expect("memory test with a fault", block.memory_test(21) == 0x1506)
     expect("memory test", block.memory_test() == 0x2)

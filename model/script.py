@@ -1,9 +1,9 @@
 import os
 import sys
 
-from .rgd_model import (BEAT_MASK, IDLE, LIVE, MASK32, REG_CTRL, REG_CUBE_LAT, REG_DROPPED, REG_LIVE0,
-                        REG_LIVE1, REG_MALFORMED, REG_STATE0, REG_STATE3, REG_STATUS, REG_TEST_CTRL,
-                        REG_TEST_STATUS, REG_WINDOWS, SLOTS, Block)
+from .rgd_model import (BEAT_MASK, IDLE, LIVE, MASK32, REG_ACTIVE, REG_CTRL, REG_CUBE_LAT, REG_DROPPED,
+                        REG_LIVE0, REG_LIVE1, REG_MALFORMED, REG_STATE0, REG_STATE3, REG_STATUS,
+                        REG_TEST_CTRL, REG_TEST_STATUS, REG_WINDOWS, SLOTS, Block)
 
 EITHER = 2
 
@@ -62,12 +62,16 @@ class Script:
         for b in range(4):
             self.beat(slot, b == 3, data >> (128 * b))
 
-    def aimed_round(self, slot, data, cycles):
+    def aimed_round(self, slot, data, cycles, skip=0):
         # the last beat is taken exactly this many clk cycles before the
-        # cycle in which the next APB access enters its access phase
+        # cycle in which an APB access enters its access phase, the next
+        # one or the one after skip others
         for b in range(3):
             self.beat(slot, 0, data >> (128 * b))
-        self._line("A", cycles)
+        if skip:
+            self._line("A", cycles, skip)
+        else:
+            self._line("A", cycles)
         self.beat(slot, 1, data >> 384)
 
     def raw_round(self, slot, beats, lasts):
@@ -186,6 +190,12 @@ class Script:
         addr &= 0xFFC
         if addr == REG_CUBE_LAT:
             return MASK32 if self._latency_bounds() == (0, 0) else 0
+        if addr == REG_ACTIVE:
+            # a slot that the model holds live or draining is so in the block,
+            # but one cleared since the last drain may still be draining there
+            if any(state != IDLE for state in self.block.state):
+                return MASK32
+            return MASK32 & ~1 if any(self._uncertain(slot) for slot in range(SLOTS)) else MASK32
         mask = self.block.known_bits(addr)
         if self.settled:
             return mask
@@ -210,6 +220,20 @@ class Script:
             error = EITHER
         self._line("R", addr & 0xFFF, data & mask, mask, error)
         return data
+
+    def active_at_drain_end(self, slot, offset):
+        # A read of ACTIVE that the core performs offset clk cycles after the
+        # cycle in which any_active falls, as the last window of slot, the
+        # only slot not idle, leaves. The caller aims the read, so the slot
+        # is idle once it has been performed.
+        others = [other for other in range(SLOTS) if other != slot and self._uncertain(other)]
+        if self.block.state[slot] != IDLE or not self._uncertain(slot) or others \
+                or any(state != IDLE for state in self.block.state) or self.after_reset:
+            raise ValueError("the drain end is aimed only for a lone draining slot")
+        value = 1 if offset < 0 else 0
+        self._line("R", REG_ACTIVE, value, MASK32, 0)
+        self.cleared.discard(slot)
+        return value
 
     def poll(self, addr, data, mask, reads):
         self._line("U", addr & 0xFFF, data & mask, mask, reads)

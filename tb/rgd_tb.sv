@@ -18,6 +18,7 @@ module rgd_tb;
   localparam real PCLK_PERIOD_NS = 10.0;
   localparam int CORE_CUT_MIN_PCLK = 4;
 
+  localparam logic [11:0] ACTIVE = 12'h00c;
   localparam logic [11:0] CUBE_LAT = 12'h03c;
 
   // A patched copy's bench runs from the project's root, so the copy names
@@ -393,6 +394,7 @@ module rgd_tb;
   // access phase. That edge is chosen clear of every clk edge, so the count
   // does not rest on the order of two edges at one time.
   int unsigned aim_cycles = 0;
+  int unsigned aim_skip = 0;
   bit          aim_pending = 1'b0;
   bit          aim_access = 1'b0;
   int unsigned aim_edge = 0;
@@ -429,7 +431,7 @@ module rgd_tb;
     syn_valid = 1'b0;
     aim_access = 1'b1;
     aim_edge = access_edge;
-    $display("aimed beat taken in cycle %0d, %0d cycles before the next access phase", access_cycle - aim_cycles,
+    $display("aimed beat taken in cycle %0d, %0d cycles before the aimed access phase", access_cycle - aim_cycles,
              aim_cycles);
   endtask
 
@@ -452,8 +454,12 @@ module rgd_tb;
     int unsigned waited;
     bit complete;
 
-    // psel rises two pclk edges before the aimed access phase
-    if (aim_access) begin
+    // psel rises two pclk edges before the aimed access phase, and the
+    // accesses skipped on the way run as usual
+    if (aim_access && aim_skip > 0) begin
+      aim_skip--;
+    end
+    else if (aim_access) begin
       aim_access = 1'b0;
       if (pclk_cycle + 3 > aim_edge) begin
         fail($sformatf("apb access to %h starts after pclk edge %0d, too late for its aimed beat", address,
@@ -535,6 +541,10 @@ module rgd_tb;
     end
   endtask
 
+  function automatic string register_name(input logic [11:0] address);
+    return address == ACTIVE ? "ACTIVE" : $sformatf("%h", address);
+  endfunction
+
   function automatic bit error_matches(input logic error, input int unsigned expected);
     return expected == 2 ? !$isunknown(error) : error === expected[0];
   endfunction
@@ -553,7 +563,7 @@ module rgd_tb;
       fail($sformatf("apb write %h to %h ended before the reset%s fell", data, address, cut_note));
     end
     if (!error_matches(error, expected_error)) begin
-      fail($sformatf("apb write %h to %h%s: pslverr expected %0d got %b", data, address, cut_note,
+      fail($sformatf("apb write %h to %s%s: pslverr expected %0d got %b", data, register_name(address), cut_note,
                      expected_error, error));
     end
   endtask
@@ -567,11 +577,15 @@ module rgd_tb;
     logic [31:0] read_data;
     logic error;
     apb_read(address, read_data, error);
+    if (address == ACTIVE && error === 1'b0) begin
+      $display("ACTIVE reads %h in cycle %0d", read_data, cycle);
+    end
     if (!error_matches(error, expected_error)) begin
-      fail($sformatf("apb read of %h: pslverr expected %0d got %b", address, expected_error, error));
+      fail($sformatf("apb read of %s: pslverr expected %0d got %b", register_name(address), expected_error, error));
     end
     if (error === 1'b0 && (read_data & mask) !== (data & mask)) begin
-      fail($sformatf("apb read of %h: expected %h under mask %h, got %h", address, data, mask, read_data));
+      fail($sformatf("apb read of %s: expected %h under mask %h, got %h", register_name(address), data, mask,
+                     read_data));
     end
   endtask
 
@@ -786,9 +800,15 @@ module rgd_tb;
           end
         end
         "A": begin
-          fields = $sscanf(line, "A %h", length);
-          if (fields != 1) fail({"bad line: ", line});
+          // an optional count of accesses that run before the aimed one
+          fields = $sscanf(line, "A %h %h", length, number);
+          if (fields != 2) begin
+            fields = $sscanf(line, "A %h", length);
+            if (fields != 1) fail({"bad line: ", line});
+            number = 0;
+          end
           aim_cycles = length;
+          aim_skip = number;
           aim_pending = 1'b1;
         end
         "F": begin

@@ -8,10 +8,10 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
-from model.rgd_model import (LIVE, REG_CTRL, REG_CUBE_LAT, REG_DROPPED, REG_ID, REG_LIVE0,  # noqa: E402
-                             REG_LIVE1, REG_MALFORMED, REG_STATE0, REG_STATUS, REG_TEST_CTRL,
-                             REG_TEST_STATUS, REG_WINDOWS, ROUNDS, SLOTS, coarse_defects,
-                             decode_window, tile_results)
+from model.rgd_model import (LIVE, REG_ACTIVE, REG_CTRL, REG_CUBE_LAT, REG_DROPPED, REG_ID,  # noqa: E402
+                             REG_LIVE0, REG_LIVE1, REG_MALFORMED, REG_STATE0, REG_STATUS,
+                             REG_TEST_CTRL, REG_TEST_STATUS, REG_WINDOWS, ROUNDS, SLOTS,
+                             coarse_defects, decode_window, tile_results)
 from model.script import TEST_POLLS, Script  # noqa: E402
 from model.syndrome import FULL_LOAD_DENSITY, Patch  # noqa: E402
 
@@ -258,7 +258,9 @@ def workload():
     sources = patches(slots, 1)
     script.apb_read(REG_ID)
     script.apb_read(REG_CTRL)
+    script.apb_read(REG_ACTIVE)
     set_live(script, slots)
+    script.apb_read(REG_ACTIVE)
     script.bound_every_frame(loaded_latency)
     for number in range(20):
         if number == 8:
@@ -267,6 +269,8 @@ def workload():
     script.measure_end()
     settle(script)
     script.cube_latency()
+    script.apb_read(REG_ACTIVE)
+    script.apb_read(REG_ID)
     return script
 
 
@@ -283,6 +287,7 @@ def saturate():
     script.measure_end()
     settle(script)
     script.cube_latency()
+    script.apb_read(REG_ACTIVE)
     return script
 
 
@@ -299,11 +304,17 @@ def quarter():
             script.round(slot, sources[slot].next_round())
         script.idle(SLOTS * ROUND_CYCLES - len(slots) * BEATS)
     settle(script)
+    script.apb_read(REG_ACTIVE)
     return script
 
 
 def idle():
     script = Script(generator=GENERATOR)
+
+    # ACTIVE reads 0 with every slot idle, and a write to it is refused
+    script.apb_read(REG_ACTIVE)
+    script.apb_write(REG_ACTIVE, 1)
+    script.apb_read(REG_ACTIVE)
     for _ in range(14):
         script.apb_read(REG_STATUS)
         script.idle(200)
@@ -366,6 +377,7 @@ def single():
     settle(script)
     for (what, _, _), slot in zip(cases, slots):
         require_frames(script, slot, errors[slot].expected_frames(), what=what)
+    script.apb_read(REG_ACTIVE)
     return script
 
 
@@ -377,6 +389,7 @@ def reset_core():
     # windows in flight and a round half sent when rst_n falls
     script.apb_write(REG_CTRL, 3)
     set_live(script, slots)
+    script.apb_read(REG_ACTIVE)
     for _ in range(9):
         full_load_pass(script, sources, slots)
     script.beat(0, 0, sources[0].next_round())
@@ -384,6 +397,7 @@ def reset_core():
     script.core_reset(48)
     script.apb_write(REG_CUBE_LAT, 0)
     script.apb_read(REG_ID)
+    script.apb_read(REG_ACTIVE)
     script.apb_read(REG_CTRL)
     script.apb_read(REG_LIVE0)
     script.apb_read(REG_WINDOWS)
@@ -425,13 +439,16 @@ CORE_CUT_LENGTH = 5
 
 
 def writes_in_core_reset(script):
-    # CUBE_LAT holds a cube when rst_n falls, so the read after the reset
-    # shows it cleared
+    # CUBE_LAT holds a cube and ACTIVE reads 1 when rst_n falls, so the
+    # reads after the reset show both cleared
     script.cube_latency_range()
+    script.apb_read(REG_ACTIVE)
     for delay in (BEFORE_PERFORMED, AFTER_PERFORMED):
         script.write_in_core_reset(REG_CUBE_LAT, 0, delay, CORE_CUT_LENGTH)
+        script.apb_read(REG_ACTIVE)
         script.apb_read(REG_ID)
         script.cube_latency_range()
+        script.apb_read(REG_ACTIVE)
 
     # A CTRL write shows the effect that CUBE_LAT, zero after any reset,
     # cannot: the register must read its reset value, not the written radius.
@@ -446,6 +463,7 @@ def reset_apb():
     sources = patches(slots, 6)
 
     # a clean memory test whose start presetn cuts, then a CTRL write cut the same way
+    script.apb_read(REG_ACTIVE)
     memory_test_replayed(script)
     script.apb_read(REG_STATUS)
     cut_write(script, REG_CTRL, 2, 7)
@@ -460,6 +478,7 @@ def reset_apb():
     round_data = sources[3].next_round()
     script.beat(3, 0, round_data)
     script.apb_reset(4)
+    script.apb_read(REG_ACTIVE)
     script.apb_read(REG_LIVE0)
     script.raw_round(3, [round_data >> 128, round_data >> 256, round_data >> 384], [0, 0, 1])
     script.apb_reset(3)
@@ -489,6 +508,13 @@ def reset_apb():
     script.apb_reset(3)
     script.apb_write(REG_CUBE_LAT, 0)
     script.cube_latency_range()
+
+    # ACTIVE with every slot idle in the first access after presetn, and a
+    # write to it that presetn cuts, refused both times it is performed
+    script.apb_reset(3)
+    script.apb_read(REG_ACTIVE)
+    script.apb_write(REG_ACTIVE, 1, cut=(PERFORMED_DELAY, 4))
+    script.apb_read(REG_ACTIVE)
     return script
 
 
@@ -553,6 +579,7 @@ def handover():
     settle(script)
     if not frames_of(script, leaving, start):
         raise RuntimeError("the new job of the leaving slot gave no frame")
+    script.apb_read(REG_ACTIVE)
     return script
 
 
@@ -581,6 +608,7 @@ def backpressure():
     script._line("R", REG_STATUS, 0, 1, 0)
     script.backpressure(0)
     settle(script)
+    script.apb_read(REG_ACTIVE)
     return script
 
 
@@ -593,6 +621,7 @@ def mbist():
         fault_pass(script, sources, slots)
 
     # a test start while slots are live is refused and traffic goes on
+    script.apb_read(REG_ACTIVE)
     if script.apb_write(REG_TEST_CTRL, 1) != 1:
         raise RuntimeError("memory test start while live was accepted by the model")
     for _ in range(7):
@@ -601,6 +630,7 @@ def mbist():
     settle(script)
     for address in sorted({state_field(slot)[0] for slot in slots}):
         script.apb_read(address)
+    script.apb_read(REG_ACTIVE)
 
     # The bench plants the fault in SRAM 17 with +sram_fault, so the test
     # passes 17 SRAMs and fails on a read of 1.
@@ -663,6 +693,7 @@ def back_to_back():
             for data in rounds:
                 script.round(slot, data)
     settle(script)
+    script.apb_read(REG_ACTIVE)
     return script
 
 
@@ -686,8 +717,10 @@ def directed():
     jobs = [(1, [0, 1, 2, 3]), (4, [8, 9, 10, 11]), (2, [16, 17, 18, 19])]
     for radius, slots in jobs:
         if script.block.radius != radius:
+            script.apb_read(REG_ACTIVE)
             script.apb_write(REG_CTRL, radius)
         set_live(script, slots)
+        script.apb_read(REG_ACTIVE)
         if script.apb_write(REG_CTRL, radius) != 1:
             raise RuntimeError("CTRL write while live was accepted by the model")
         errors = {slot: ErrorSlot() for slot in slots[:3]}
@@ -724,6 +757,8 @@ def directed():
     script.apb_read(REG_CTRL)
     isolated_windows(script)
     clear_meets_last_word(script)
+    active_draining(script)
+    active_falls(script)
     return script
 
 
@@ -798,6 +833,77 @@ def clear_meets_last_word(script):
         clear_live(script, [slot])
         settle(script)
         script.cube_latency_range()
+
+
+def active_draining(script):
+    # A lone live slot with an empty pipeline: only any_active refuses the
+    # test start and the CTRL write. ID and STATUS keep their values.
+    slot = 46
+    source = Patch(seed=12000 + slot)
+    script.drain()
+    radius = script.block.radius
+    other = 1 if radius > 1 else 2
+    set_live(script, [slot])
+    script.apb_read(REG_ACTIVE)
+    script.apb_read(REG_STATUS)
+    if script.apb_write(REG_TEST_CTRL, 1) != 1 or script.apb_write(REG_CTRL, other) != 1:
+        raise RuntimeError("a test start or CTRL write with a slot live was accepted by the model")
+    script.apb_read(REG_ID)
+    script.apb_read(REG_CTRL)
+    script.apb_write(REG_ACTIVE, 0)
+    script.apb_read(REG_ACTIVE)
+    script.apb_read(REG_LIVE1)
+
+    # cleared in the middle of a round, the slot drains until its last beat
+    for _ in range(3):
+        script.round(slot, source.next_round())
+    round_data = source.next_round()
+    script.beat(slot, 0, round_data)
+    script.beat(slot, 0, round_data >> 128)
+    clear_live(script, [slot])
+    script.apb_read(REG_ACTIVE)
+    script.apb_read(REG_STATUS)
+    if script.apb_write(REG_CTRL, other) != 1:
+        raise RuntimeError("a CTRL write with a slot draining was accepted by the model")
+    script.beat(slot, 0, round_data >> 256)
+    script.beat(slot, 1, round_data >> 384)
+    script.apb_read(REG_ACTIVE)
+    settle(script)
+
+    # idle again, and the same write is accepted
+    script.apb_read(REG_ACTIVE)
+    script.apb_write(REG_CTRL, other)
+    script.apb_read(REG_CTRL)
+    script.apb_write(REG_CTRL, radius)
+
+
+# Clk cycles from the aimed last syndrome beat of a first window alone in
+# the pipeline at R = 4 to the access phase of an ACTIVE read that the core
+# performs in the cycle in which any_active falls, the slot having been
+# cleared by the access in between. The figure was found by running the
+# bench. The read one cycle earlier must still find the slot draining, so
+# the pair passes only if the aim is exact.
+ACTIVE_FALLS = 202
+FALLS_RADIUS = 4
+
+
+def active_falls(script):
+    script.drain()
+    if script.block.radius != FALLS_RADIUS:
+        script.apb_write(REG_CTRL, FALLS_RADIUS)
+    for slot, offset in ((44, -1), (45, 0)):
+        set_live(script, [slot])
+        rounds = Patch(seed=12000 + slot).window()
+        for data in rounds[:ROUNDS - 1]:
+            script.round(slot, data)
+        script.aimed_round(slot, rounds[ROUNDS - 1], ACTIVE_FALLS + offset, skip=1)
+        clear_live(script, [slot])
+        if script.active_at_drain_end(slot, offset) == 0:
+            # nothing is active once ACTIVE reads 0, so CTRL takes a new radius
+            if script.apb_write(REG_CTRL, FALLS_RADIUS - 1) != 0:
+                raise RuntimeError("the CTRL write after ACTIVE read 0 was refused by the model")
+        settle(script)
+    script.apb_read(REG_CTRL)
 
 
 RUNS = {

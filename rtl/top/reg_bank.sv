@@ -91,10 +91,12 @@ module reg_bank #(
   logic [63:0]      live_value;
   logic [63:0]      setting;
 
-  // request from the APB clock domain
+  // The request from the APB clock domain passes a synchronizer that has no
+  // reset of its own, so that it shows the request as it is in the first
+  // cycle after the core leaves reset.
   rgd_sync u_request_sync (
     .clk (clk),
-    .rst (rst),
+    .rst (1'b0),
     .d   (request),
     .q   (request_seen)
   );
@@ -264,6 +266,10 @@ module reg_bank #(
   end
 
   // slot states
+  // A write that makes a slot live raises slot_start for one cycle, in which
+  // the input stage clears the slot's window state, and the slot reads as
+  // live only from the next cycle, so that a round opening meanwhile is
+  // dropped whole and a later one starts the slot's first window.
   for (genvar s = 0; s < 64; s++) begin : g_state
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -272,9 +278,11 @@ module reg_bank #(
       end
       else begin
         slot_start[s] <= 1'b0;
+        if (slot_start[s]) begin
+          state[s] <= SLOT_LIVE;
+        end
         if (execute && write_live && live_mask[s]) begin
           if (live_value[s] && state[s] == SLOT_IDLE) begin
-            state[s] <= SLOT_LIVE;
             slot_start[s] <= 1'b1;
           end
           else if (!live_value[s] && state[s] == SLOT_LIVE) begin

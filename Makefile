@@ -13,12 +13,8 @@ netlist := $(synthesis)/$(LEVEL).v
 # The CI target runs every level in sub-makes of its own, so it reads no
 # level's settings here: they are exported and would reach those sub-makes.
 # The same holds for release 1.2's build.
-eco_goals := eco-source eco-bench eco-bench-base eco-base eco-synth eco-route eco-finish eco-views eco-equivalence \
-	eco-fault-base eco-fault-query eco-flat eco-clock-tree eco-model-compare eco-power eco-ir eco-ir-total \
-	eco-scan-sim eco-scan-reset eco-scan-reset-fault eco-xcheck-routed eco-xcheck-routed-fault eco-endpoint-slack \
-	eco-layout-check eco-layout-check-fault eco-paths eco-image
-ifneq ($(filter-out ci test help signoff release-1.2-starts port-places port-places-check release-record release-base \
-	release-check $(eco_goals),$(or $(MAKECMDGOALS),help)),)
+ifneq ($(filter-out ci test help signoff release-1.2-starts port-places port-places-check release-record \
+	release-check,$(or $(MAKECMDGOALS),help)),)
 include $(config)
 endif
 include tools/tools.mk
@@ -47,9 +43,6 @@ $(eval $(call content_stamp,floorplan,$(floorplan_inputs)))
 $(eval $(call content_stamp,place,$(place_inputs)))
 $(eval $(call content_stamp,later,$(later_inputs)))
 
-# ECO 2, whose level takes its database from release 1.3's top
-include eco/eco.mk
-
 .PHONY: FORCE
 FORCE:
 
@@ -70,8 +63,6 @@ help:
 	@echo "make image     LEVEL=name   picture of the placed design"
 	@echo "make routed-image LEVEL=name picture of the routed design with its clock nets"
 	@echo "make equivalence LEVEL=name routed netlist against the RTL"
-	@echo "make eco-finish             ECO 2 on release 1.3's routed top, to GDS"
-	@echo "make eco-views              the ECO's views, its abstract held to release 1.3's"
 	@echo "make clean     LEVEL=name   remove build/name"
 	@echo "make ci                     the checks that CI runs"
 	@echo "make signoff                every level to GDS, sign-off and own scripts"
@@ -90,7 +81,6 @@ $(build) $(results) $(logs) $(synthesis):
 $(netlist): $(stamps)/synth | $(synthesis) $(logs)
 	$(synthesize)
 
-ifeq ($(filter $(LEVEL),$(eco_levels)),)
 $(results)/1_2_yosys.v: $(netlist) | $(results)
 	cp -p $< $@
 
@@ -114,7 +104,6 @@ $(results)/5_route.odb: $(results)/4_cts.odb $(stamps)/later
 
 $(results)/6_final.odb: $(results)/5_route.odb
 	$(layout) do-finish
-endif
 
 $(results)/6_final.spef $(results)/6_final.v: $(results)/6_final.odb
 
@@ -362,6 +351,23 @@ stage-gate-check: $(rtl_files) $(stage_gate_benches) $(patsubst %,tests/cases/%.
 	$(call stage_gate_folder,drain_run)
 	$(call simulate_fails,$(stage_gate)/drain_run,stage_gate_tb,$(call stage_gate_sources,drain),,+test=single,$(stage_gate_drain_fails))
 
+# The register bank alone, with a request held high across the release of
+# its reset, and the same on a copy whose request synchronizer is reset with
+# the bank, which must fail.
+.PHONY: reg-bank-check
+
+reg_bank := build/sim/reg_bank
+reg_bank_sources = rtl/common/rgd_sync.sv $(1) tb/reg_bank_tb.sv
+reg_bank_fails := ^BANK FAIL request up [0-9]* cycles before the reset release, held [0-9]* cycles after, cycle [0-9]*: request held across the reset release was acknowledged
+
+reg-bank-check: rtl/common/rgd_sync.sv rtl/top/reg_bank.sv tb/reg_bank_tb.sv
+	$(call simulate,$(reg_bank)/rtl,reg_bank_tb,$(call reg_bank_sources,rtl/top/reg_bank.sv),,,BANK)
+	rm -rf $(reg_bank)/reset
+	mkdir -p $(reg_bank)/reset
+	sed "/^  rgd_sync u_request_sync (/,/);/s/^    .rst (1'b0),/    .rst (rst),/" rtl/top/reg_bank.sv > $(reg_bank)/reset/reg_bank.sv
+	! cmp -s rtl/top/reg_bank.sv $(reg_bank)/reset/reg_bank.sv
+	$(call simulate_fails,$(reg_bank)/reset/run,reg_bank_tb,$(call reg_bank_sources,$(reg_bank)/reset/reg_bank.sv),,,$(reg_bank_fails))
+
 # The reset check must fail on a copy of the level's netlist in which one
 # register no longer resets.
 fault_reset_rgd_tile := u_control.rst
@@ -487,7 +493,7 @@ scan-reset-fault: $(cell_models) tests/scan_reset_tb.sv tests/scan_reset_flops.p
 include flow/flat/flat.mk
 include flow/power/power.mk
 
-# release 1.2's pin-placed starts, and the base checksums of release 1.3
+# release 1.2's pin-placed starts, and the base checksums of the release
 # A later metal-only ECO level lists release-base as an order-only
 # prerequisite of its first step, so that its build stops when the rebuilt
 # base differs from the released one, without rebuilding when it matches.

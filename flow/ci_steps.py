@@ -10,19 +10,16 @@ STEPS = [
     ("model self-test", ["python3", "-m", "model.rgd_model", "--selftest"]),
     ("case files up to date", ["python3", "tests/gen_cases.py", "--check"]),
     ("top reset check, RTL", ["make", "xcheck"]),
+    ("register bank, request held across its reset", ["make", "reg-bank-check"]),
     ("CUBE_EDGE defaults", ["make", "cube-edge"]),
     ("tile root-gate assertions", ["make", "gate-check"]),
     ("stage and tile gate closing", ["make", "stage-gate-check"]),
     ("tile function", ["signoff", "run", "signoff/rgd_tile.toml", "--only", "lock,design,bench,mutants,coverage",
                        "--out", "build/ci/rgd_tile_function"]),
-    # release 1.4's function: the patched bench on the patched RTL, and on
-    # release 1.3's RTL, where every run must fail at an ACTIVE read
-    ("ECO patched copy", ["make", "eco-source"]),
     # The top's mutant check, whose proofs take most of half an hour at its
     # patience, runs in make signoff only.
-    ("top function, patched", ["signoff", "run", "signoff/rgd_top_eco2.toml", "--only", "lock,design,bench,coverage",
-                               "--out", "build/ci/rgd_top_eco2_function"]),
-    ("patched bench on release 1.3's RTL", ["make", "eco-bench-base"]),
+    ("top function", ["signoff", "run", "signoff/rgd_top.toml", "--only", "lock,design,bench,coverage",
+                      "--out", "build/ci/rgd_top_function"]),
     ("tile placement", ["make", "place", "LEVEL=rgd_tile"]),
     ("tile layout check", ["make", "check", "LEVEL=rgd_tile"]),
     ("tile layout check, a flop off its chain", ["make", "check-scan-fault", "LEVEL=rgd_tile"]),
@@ -42,55 +39,49 @@ STEPS = [
     ("top placement", ["make", "place", "LEVEL=rgd_top"]),
     ("top layout check", ["make", "check", "LEVEL=rgd_top"]),
     ("top layout check, a flop off its chain", ["make", "check-scan-fault", "LEVEL=rgd_top"]),
-    # release 1.3's top, the ECO's base, held to its checksum
     ("top routing and GDS", ["make", "finish", "LEVEL=rgd_top"]),
-    ("ECO routing and GDS", ["make", "eco-finish"]),
-    ("ECO stops on a changed base", ["make", "eco-fault-base"]),
-    ("ECO stops on a register or spare gate not found", ["make", "eco-fault-query"]),
-    ("ECO layout check", ["make", "eco-layout-check"]),
-    ("ECO layout check, a used spare off its list", ["make", "eco-layout-check-fault"]),
-    ("ECO frozen table, routed layout and timing", ["signoff", "run", "signoff/rgd_top_eco2.toml", "--only",
+    ("top frozen table, routed layout and timing", ["signoff", "run", "signoff/rgd_top.toml", "--only",
                                                     "frozen,routing,antenna,slack", "-j", "4",
-                                                    "--out", "build/ci/rgd_top_eco2_routed"]),
-    ("ECO equivalence with the patched RTL", ["make", "eco-equivalence"]),
-    ("ECO reset check, routed", ["make", "eco-xcheck-routed"]),
+                                                    "--out", "build/ci/rgd_top_routed"]),
+    ("top equivalence, routed", ["make", "equivalence", "LEVEL=rgd_top"]),
+    ("top reset check, routed", ["make", "xcheck-routed", "LEVEL=rgd_top"]),
     ("base checksums as released", ["make", "release-check"]),
 ]
 
-# Every level from a clean checkout to GDS, the whole sign-off of the tile and
-# of the ECO's top, and the project's own scripts on the ECO's database.
-# Release 1.3's top is the ECO's base, held by its checksum and signed off in
-# its own release. Each step runs even when an earlier one fails. A sign-off
-# run's peak memory, summed over its processes, is printed with its verdict.
-# The ECO's sign-off starts as soon as its layout is built. At most one
-# top-level sign-off runs at a time, since two of them with the tile's runs
-# and flat timing ran out of the machine's 47 GB in release 1.3's run.
+# Every level from a clean checkout to GDS, the whole sign-off of each level
+# and the project's own scripts. Each step runs even when an earlier one
+# fails. A sign-off run's peak memory, summed over its processes, is printed
+# with its verdict. The top's sign-off starts as soon as its layout is built.
+# At most one top-level sign-off runs at a time, since two of them with the
+# tile's runs and flat timing ran out of the machine's 47 GB in release
+# 1.3's run. With SIGNOFF_TILE=0 the tile is built and held to its checksum
+# but not signed off again, for a release that keeps the tile's layout.
+SIGNOFF_TILE = os.environ.get("SIGNOFF_TILE", "1") != "0"
+
 SIGNOFF_STEPS = [
     ("tile routing and GDS", ["make", "finish", "LEVEL=rgd_tile"]),
     ("tile views", ["make", "views", "LEVEL=rgd_tile"]),
-    # release 1.3's top, rebuilt and held to its checksum, and its views,
-    # whose abstract the ECO's must equal
     ("top routing and GDS", ["make", "finish", "LEVEL=rgd_top"]),
     ("top views", ["make", "views", "LEVEL=rgd_top"]),
-    ("ECO routing and GDS", ["make", "eco-finish"]),
-    ("ECO views", ["make", "eco-views"]),
     ("base checksums as released", ["make", "release-check"]),
-    ("ECO equivalence with the patched RTL", ["make", "eco-equivalence"]),
-    ("ECO sign-off", ["signoff", "run", "signoff/rgd_top_eco2.toml", "-j", "4", "--out", "build/signoff/rgd_top_eco2"],
+    ("top equivalence, routed", ["make", "equivalence", "LEVEL=rgd_top"]),
+    ("top sign-off", ["signoff", "run", "signoff/rgd_top.toml", "-j", "4", "--out", "build/signoff/rgd_top"],
      None, "background"),
-    # release 1.2's pin-placed layouts, the start of the tile's abstract
+    # release 1.2's pin-placed layouts, the start of both abstracts
     ("release 1.2 starts", ["make", "release-1.2-starts"]),
     ("top port places as released", ["make", "port-places-check"]),
+] + ([
     ("tile sign-off", ["signoff", "run", "signoff/rgd_tile.toml", "-j", "4", "--out", "build/signoff/rgd_tile"]),
     ("tile sign-off, release bars", ["signoff", "run", "signoff/rgd_tile.toml", "--release", "-j", "2",
                                      "--out", "build/signoff/rgd_tile_release"], None, "background"),
-    ("ECO stops on a changed base", ["make", "eco-fault-base"]),
-    ("ECO stops on a register or spare gate not found", ["make", "eco-fault-query"]),
-    ("flat timing", ["make", "eco-flat"]),
-    ("clock tree across the hierarchy", ["make", "eco-clock-tree"]),
-    ("power tables", ["make", "eco-power"]),
-    ("IR drop of both levels", ["make", "eco-ir-total"]),
-    ("tile timing model against flat timing", ["make", "eco-model-compare"], "model_compare"),
+] if SIGNOFF_TILE else []) + [
+    ("flat timing", ["make", "flat"]),
+    ("clock tree across the hierarchy", ["make", "clock-tree-report"]),
+    ("power tables", ["make", "power"]),
+    ("IR drop of the top", ["make", "LEVEL=rgd_top", "ir"]),
+    ("IR drop of the tile", ["make", "LEVEL=rgd_tile", "ir"]),
+    ("IR drop of both levels", ["make", "ir-total"]),
+    ("tile timing model against flat timing", ["make", "model-compare"], "model_compare"),
     ("tile layout check", ["make", "check", "LEVEL=rgd_tile"]),
     ("tile reset check, netlist", ["make", "xcheck", "LEVEL=rgd_tile"]),
     ("tile reset check, netlist with a reset removed", ["make", "xcheck-fault", "LEVEL=rgd_tile"]),
@@ -103,23 +94,22 @@ SIGNOFF_STEPS = [
     ("tile equivalence, routed", ["make", "equivalence", "LEVEL=rgd_tile"]),
     ("tile endpoints with 20 ps of setup slack", ["make", "endpoint-slack", "LEVEL=rgd_tile"]),
     ("top reset check, RTL", ["make", "xcheck"]),
+    ("register bank, request held across its reset", ["make", "reg-bank-check"]),
     ("stage and tile gate closing", ["make", "stage-gate-check"]),
-    ("patched bench", ["make", "eco-bench"]),
-    ("patched bench on release 1.3's RTL", ["make", "eco-bench-base"]),
-    ("ECO layout check", ["make", "eco-layout-check"]),
-    ("ECO layout check, a used spare off its list", ["make", "eco-layout-check-fault"]),
-    ("ECO reset check, routed", ["make", "eco-xcheck-routed"]),
-    ("ECO reset check, routed with a reset removed", ["make", "eco-xcheck-routed-fault"]),
-    ("ECO scan shift, routed", ["make", "eco-scan-sim"]),
-    ("ECO scan load and reset", ["make", "eco-scan-reset"]),
-    ("ECO scan load and reset, a reset removed", ["make", "eco-scan-reset-fault"]),
-    ("ECO endpoints with 20 ps of setup slack", ["make", "eco-endpoint-slack"]),
-    ("ECO changed paths, before and after", ["make", "eco-paths"]),
-    ("ECO window picture", ["make", "eco-image"]),
-    # The ECO's release bars wait for its whole run, after flat timing and
+    ("top layout check", ["make", "check", "LEVEL=rgd_top"]),
+    ("top layout check, a flop off its chain", ["make", "check-scan-fault", "LEVEL=rgd_top"]),
+    ("top reset check, netlist", ["make", "xcheck", "LEVEL=rgd_top"]),
+    ("top reset check, routed", ["make", "xcheck-routed", "LEVEL=rgd_top"]),
+    ("top reset check, routed with a reset removed", ["make", "xcheck-routed-fault", "LEVEL=rgd_top"]),
+    ("top scan shift, routed", ["make", "scan-sim", "LEVEL=rgd_top", "SCAN_DEF=build/rgd_top/results/6_final.def"]),
+    ("top scan load and reset", ["make", "scan-reset", "LEVEL=rgd_top"]),
+    ("top scan load and reset, a reset removed", ["make", "scan-reset-fault", "LEVEL=rgd_top"]),
+    ("top endpoints with 20 ps of setup slack", ["make", "endpoint-slack", "LEVEL=rgd_top"]),
+    ("top routed picture", ["make", "routed-image", "LEVEL=rgd_top"]),
+    # The top's release bars wait for its whole run, after flat timing and
     # power.
-    ("ECO sign-off, release bars", ["signoff", "run", "signoff/rgd_top_eco2.toml", "--release", "-j", "4",
-                                    "--out", "build/signoff/rgd_top_eco2_release"], None, "after:ECO sign-off"),
+    ("top sign-off, release bars", ["signoff", "run", "signoff/rgd_top.toml", "--release", "-j", "4",
+                                    "--out", "build/signoff/rgd_top_release"], None, "after:top sign-off"),
 ]
 
 

@@ -42,42 +42,42 @@ $(release_build)/rgd_top_pins.def: $(release_build)/extracted $(release_build)/r
 	$(release_make) LEVEL=rgd_top build/rgd_top/results/3_2_place_iop.def
 	cp $(release_source)/build/rgd_top/results/3_2_place_iop.def $@
 
-# release 1.3's base and release 1.4's record
+# release 1.5's record and release 1.3's tile
 # A metal-only ECO must start from exactly the released base, so each
-# level's final DEF is held to the checksum recorded at the release. ECO 2
-# starts from release 1.3's tile and top; release 1.4 ships that tile and
-# the ECO's top, whose record is the base of a later metal-only ECO.
-RELEASE_RECORD ?= flow/release/release_1.3.sha1
+# level's final DEF is held to the checksum recorded at the release. Release
+# 1.5 is a new top on release 1.3's tile, which must stay byte for byte the
+# one released then.
+RELEASE_RECORD ?= flow/release/release_1.5.sha1
 release_defs := build/rgd_tile/results/6_final.def build/rgd_top/results/6_final.def
-release_1_4_record := flow/release/release_1.4.sha1
-release_1_4_defs := build/rgd_tile/results/6_final.def build/rgd_top_eco2/results/6_final.def
+release_tile_record := flow/release/release_1.3.sha1
+release_tile_defs := build/rgd_tile/results/6_final.def
 release_check := build/release_check
 
-.PHONY: release-record release-base release-base-1.4 release-check
+.PHONY: release-record release-base release-check
 
-# Release 1.4's record is written only over release 1.3's base as recorded.
-release-record: release-base
-	(echo "# written by make release-record from the final DEFs of the release build"; sha1sum $(release_1_4_defs)) \
-		> $(release_1_4_record).new
-	mv $(release_1_4_record).new $(release_1_4_record)
-	cat $(release_1_4_record)
+# The record is written only over release 1.3's tile.
+release-record:
+	$(call release_compare,$(release_tile_record),$(release_tile_defs))
+	(echo "# written by make release-record from the final DEFs of the release build"; sha1sum $(release_defs)) \
+		> $(RELEASE_RECORD).new
+	mv $(RELEASE_RECORD).new $(RELEASE_RECORD)
+	cat $(RELEASE_RECORD)
 
 define release_listed
 grep -q '  $(2)$$' $(1) || (echo "$(1) has no checksum of $(2)"; false)
 
 endef
 
+# only the listed DEFs' lines of a record are compared
 define release_compare
 $(foreach def,$(2),$(call release_listed,$(1),$(def)))
-grep -v '^#' $(1) | sha1sum --check --strict
+grep -v '^#' $(1) | grep -F $(foreach def,$(2),-e '  $(def)') | sha1sum --check --strict
 endef
 
+# the stop for a metal-only ECO on release 1.5
 release-base:
 	$(call release_compare,$(RELEASE_RECORD),$(release_defs))
-
-# the stop for a metal-only ECO on release 1.4
-release-base-1.4:
-	$(call release_compare,$(release_1_4_record),$(release_1_4_defs))
+	$(call release_compare,$(release_tile_record),$(release_tile_defs))
 
 # The comparison must pass on a copy of each DEF in a folder of its own, and
 # fail once one line is added to the copy.
@@ -91,9 +91,9 @@ cd $(release_check)/$(1) && ! grep '  $(3)$$' $(abspath $(2)) | sha1sum --check 
 
 endef
 
-release-check: release-base release-base-1.4
-	$(foreach def,$(release_defs),$(call release_changed_copy,1.3_$(word 2,$(subst /, ,$(def))),$(RELEASE_RECORD),$(def)))
-	$(foreach def,$(release_1_4_defs),$(call release_changed_copy,1.4_$(word 2,$(subst /, ,$(def))),$(release_1_4_record),$(def)))
+release-check: release-base
+	$(foreach def,$(release_defs),$(call release_changed_copy,1.5_$(word 2,$(subst /, ,$(def))),$(RELEASE_RECORD),$(def)))
+	$(call release_changed_copy,1.3_rgd_tile,$(release_tile_record),$(release_tile_defs))
 
 # release 1.2's port shapes for the top's pin script, committed, and the
 # committed copy against one written anew from release 1.2's build

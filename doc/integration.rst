@@ -297,7 +297,9 @@ Frame latency and idle clock gating
 
 The interface specification (section Frame latency) fixes the cycles from a
 window's last syndrome beat to the first beat of its correction frame, with
-``R`` the radius in ``CTRL`` (4 after reset):
+``R`` the radius in ``CTRL`` (4 after reset) and ``k`` set by the slot: 0
+for slots 24 to 39, 1 for 16 to 23 and 40 to 47, 2 for 8 to 15 and 48 to
+55, and 3 for 0 to 7 and 56 to 63.
 
 .. list-table::
    :header-rows: 1
@@ -306,24 +308,29 @@ window's last syndrome beat to the first beat of its correction frame, with
      - ``clk`` cycles
      - at ``R`` = 4, 714 ps
    * - window alone in the pipeline, first of its slot
-     - exactly 184 + ``R``
-     - 188, 134.2 ns
+     - exactly 178 + ``R`` + 6 ``k``
+     - 182 to 200, 129.9 to 142.8 ns
    * - window alone in the pipeline, later window
-     - exactly 191 + ``R``
-     - 195, 139.2 ns
+     - exactly 185 + ``R`` + 6 ``k``
+     - 189 to 207, 134.9 to 147.8 ns
    * - under load at the rated rate, ``corr_ready`` high, ``n`` frames
        ahead
-     - at most 191 + ``R`` + 96 (``n`` + 1)
-     - 291 + 96 ``n``
+     - at most 185 + ``R`` + 6 ``k`` + 96 (``n`` + 1)
+     - at most 303 + 96 ``n``
 
 The exact figures hold whatever the window's defects. Above the rated
 rate, or while ``corr_ready`` holds frames back, the latency grows with the
 queue of complete windows (at most 64) and has no bound of its own. The
-sign-off bench fails on any frame outside these figures: six windows alone
-(first and later windows at ``R`` = 2 and 4, with no defect and with defects
-that reach coarse level 3) in the run ``directed``, and every frame of the
-runs ``workload``, ``quarter``, ``single`` and ``back_to_back`` against the
-bound (``runs/top_06_latency_and_gate_closing.rst``).
+rated rate needs rounds of at least three slots in turn; one slot alone is
+taken at about one round in 20 cycles. The figures by slot come from a
+probe run of the bench on release 1.5's RTL, one first and one later window
+alone on each of the 64 slots at ``R`` = 1 and 4, and the same run's
+``workload``, ``quarter``, ``single`` and ``back_to_back`` frames (424) keep
+at least 39 cycles below the bound of their slot
+(``runs/top_10_release_1_5.rst``). The sign-off bench itself checks six
+windows alone of slots 40 and 41 (``k`` = 1) exactly, in the run
+``directed``, and every frame of the four runs above between 184 + ``R``
+and 191 + ``R`` + 96 (``n`` + 1).
 
 The idle power figures rest on the clock gates closing (the specification,
 section Clocks, resets and modes): the ten stage root gates close 7 cycles after ``rst_n`` rises and

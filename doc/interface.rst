@@ -4,9 +4,11 @@ Tomball-RGD interface
 The block has a syndrome input stream, a correction output stream, an APB
 configuration port, scan ports, and two clocks with their resets. All top ports
 are on the north edge. The decoding that joins input to output is specified in
-the plan document. This document describes release 1.4, which differs from
-release 1.3 only in the read-only register ``ACTIVE``. Release 1.3 has the
-function of release 1.2, which differs from release 1.1 only in the write to
+the plan document. This document describes release 1.5, which has the
+registers of release 1.4 and mends two of its faults (integration notes,
+Release 1.5). Release 1.4 differs from release 1.3
+only in the read-only register ``ACTIVE``. Release 1.3 has the function of
+release 1.2, which differs from release 1.1 only in the write to
 ``CUBE_LAT``.
 
 Top ports
@@ -165,14 +167,23 @@ radius in ``CTRL``.
      - frame latency, cycles
    * - a window alone in the pipeline, the first of its slot after the slot
        was made live
-     - exactly 184 + ``R``
+     - exactly 178 + ``R`` + 6 ``k``
    * - a window alone in the pipeline, any later window of its slot
-     - exactly 191 + ``R``
+     - exactly 185 + ``R`` + 6 ``k``
    * - any window, with ``corr_ready`` high and the syndrome stream at or
-       below its rated rate (one round every 12 cycles on average)
-     - at least 184 + ``R``, at most 191 + ``R`` + 96 (``n`` + 1), where
-       ``n`` is the number of frames of earlier windows that have not been
-       taken in whole when this window's last beat is taken
+       below its rated rate (one round every 12 cycles on average, from at
+       least three slots in turn)
+     - at least 178 + ``R`` + 6 ``k``, at most 185 + ``R`` + 6 ``k`` + 96
+       (``n`` + 1), where ``n`` is the number of frames of earlier windows
+       that have not been taken in whole when this window's last beat is
+       taken
+
+``k`` depends on the slot: 0 for slots 24 to 39, 1 for slots 16 to 23 and
+40 to 47, 2 for slots 8 to 15 and 48 to 55, and 3 for slots 0 to 7 and 56
+to 63. It counts the window SRAM pairs between the slot's pair and the
+middle of the band, whose reads return later (plan, Memories). Over all
+slots the latency is thus at least 178 + ``R`` and, under load, at most
+203 + ``R`` + 96 (``n`` + 1).
 
 "Alone" means that every earlier frame has been taken, no syndrome beat
 arrives until the first beat of this frame, and ``corr_ready`` is high. The
@@ -188,7 +199,9 @@ sooner.
 
 Under load a window waits for the windows ahead of it, since every stage
 takes one window at a time in order, and each stage's interval is at most 96
-cycles at the rated rate. Above the rated rate (a source that never idles)
+cycles at the rated rate. A slot's next window is loaded only after the
+carry of its previous window has been written, so one slot alone is taken at
+about one round in 20 cycles and two slots in turn at about one in 12.3. Above the rated rate (a source that never idles)
 and while ``corr_ready`` holds frames back, the latency has no bound of its
 own: it grows with the queue of complete windows, at most 64.
 
@@ -219,12 +232,16 @@ Registers
      - ``CTRL``
      - RW
      - ``L``/2
-     - bits 2:0 radius R, 1 to ``L``/2
+     - bits 2:0 radius R, 1 to ``L``/2; bits 31:3 are ignored and read 0
    * - 0x008
      - ``STATUS``
      - RO
      - 1
-     - bit 0 pipeline empty, bit 1 test running
+     - bit 0 pipeline empty, bit 1 test running. Bit 0 reads 0 while a
+       round whose slot was live at its beat 0 is being received, or while
+       any complete window or frame is in the block, and 1 when the block
+       holds only partial windows or a round of a slot that was not live at
+       its beat 0
    * - 0x00C
      - ``ACTIVE``
      - RO
@@ -256,7 +273,8 @@ Registers
      - ``MALFORMED``
      - RO
      - 0
-     - malformed rounds
+     - malformed rounds, whatever the slot's state (a malformed round is not
+       counted in ``DROPPED``)
    * - 0x038
      - ``WINDOWS``
      - RO
@@ -288,13 +306,15 @@ An access ends with ``apb_pslverr`` high and has no effect in these cases:
 - the address is not in the table, or the access writes a read-only register;
 - a write to ``CTRL`` with R outside 1 to ``L``/2, or while any slot is not
   idle;
-- a write to ``LIVE0`` or ``LIVE1`` that sets a bit whose slot is not idle, or
-  that sets any bit while the memory test runs;
+- a write to ``LIVE0`` or ``LIVE1`` that sets a bit whose slot is draining,
+  or that sets any bit while the memory test runs;
 - a write of 1 to ``TEST_CTRL`` bit 0 while the test runs, any slot is not idle
   or the pipeline is not empty;
 - the access overlaps a core reset.
 
-A write that clears a live bit is always accepted and makes that slot draining.
+A write sets a bit when it writes 1 for a slot that is not live. A 1 written
+for a live slot keeps it live and is accepted. A write that clears a live bit
+is always accepted and makes that slot draining.
 
 A write to ``CUBE_LAT``, with any data, sets it to 0 in the core cycle in which
 the core performs the access, and ends without PSLVERR. Release 1.1 answers a
@@ -303,10 +323,13 @@ write to ``CUBE_LAT`` with PSLVERR and leaves the register unchanged.
 ``ACTIVE`` bit 0 is 1 while some slot is live or draining. It is the term that
 the ``CTRL`` and ``TEST_CTRL`` checks use, and it follows the slot states one
 ``clk`` cycle later. A read returns it as it stands in the core cycle in which
-the core performs the read. Bits 31:1 read 0.
+the core performs the read. Bits 31:1 read 0. A read of 0 tells that a
+``CTRL`` write will be accepted; a memory test start also needs ``STATUS``
+bit 0 to read 1.
 
 Release 1.3 and earlier releases answer every access to 0x00C with PSLVERR, so
-a driver tells release 1.4 from them by reading ``ACTIVE``. ``ID``, ``STATUS``
+a driver tells release 1.4 and later releases from them by reading
+``ACTIVE``. ``ID``, ``STATUS``
 and every other register keep the addresses and values of release 1.3, and
 ``ID`` does not change with the release.
 
@@ -346,9 +369,11 @@ Requests that meet
      - cannot meet, since the core performs one access at a time. The first
        read after the write returns 1
    * - ``ACTIVE`` read followed by a ``CTRL`` write or a test start
-     - after a read of 0 the write is not refused for an active slot, because
-       only a live write makes a slot live again. After a read of 1 it can be
-       accepted, since a draining slot can become idle in between
+     - after a read of 0 a ``CTRL`` write is accepted, because only a live
+       write makes a slot live again. A test start also needs ``STATUS`` bit
+       0 to read 1, since a draining slot's last frame can still be held at
+       the output. After a read of 1 either can be accepted, since a draining
+       slot can become idle in between
    * - APB access and an APB reset
      - the access is reopened after the reset and can be performed twice, see
        Resets
@@ -362,12 +387,21 @@ Requests that meet
        windows is queued; its first window is applied to a zero frame
    * - test start and traffic
      - the start ends with PSLVERR and traffic goes on undisturbed
+   * - test start and a round of a slot that is not live
+     - the start is accepted. The round's remaining beats are taken after the
+       test, and the round is counted in ``DROPPED``
    * - live bit set during the test
      - the write ends with PSLVERR
+   * - live bit set and beat 0 of a round of that slot, in the cycle in which
+       the core performs the write
+     - the round is either dropped whole and counted in ``DROPPED``, or taken
+       whole as round 0 of the slot's first window; which one is free, since
+       software does not see the cycle in which the core performs the write
    * - live bit cleared in the middle of a round
-     - the round is discarded at its last beat and counted in ``DROPPED``; the
-       slot becomes idle once that beat has arrived and its queued windows have
-       left
+     - the round is discarded at its last beat and counted in ``DROPPED``. The
+       slot becomes idle once that beat has arrived and its last frame is
+       presented at the output, where ``corr_ready`` can still hold it.
+       ``STATUS`` bit 0 stays 0 until the frame has been taken
    * - first beat after a core reset
      - accepted once ``syn_ready`` rises, as beat 0 of a round
    * - first APB access after either reset
@@ -382,9 +416,18 @@ to their reset values, and ``ACTIVE`` reads 0. The reset reaches the logic
 through its synchronizer, so ``syn_ready`` and ``corr_valid`` fall within four ``clk`` cycles after
 ``rst_n`` falls, and stay low until the reset has been released through the
 synchronizer. A beat taken in those four cycles is lost with the rest. An APB access that overlaps a
-core reset ends with PSLVERR and has no effect. An access that starts in the
+core reset ends with PSLVERR and has no effect, but for the edge case in the
+next paragraph. An access that starts in the
 first four ``pclk`` cycles after ``rst_n`` rises either ends with PSLVERR and
-has no effect, or completes normally. Later accesses complete normally.
+has no effect, or completes normally. Later accesses complete normally. An
+access that an APB reset holds or reopens counts, for the core reset, as
+starting when ``presetn`` rises.
+
+The core reset reaches the APB side through its synchronizers, so an access
+that the core has already performed can end without PSLVERR when its answer
+comes up to three ``pclk`` cycles after ``rst_n`` falls. The reset then
+undoes the access's effect, and a read returns the value from before the
+reset.
 
 An APB reset alone (``presetn`` low) clears only the APB interface and its side
 of the handshake into the core. ``apb_pready`` is low while it is in reset, so an
@@ -529,3 +572,29 @@ In every cube each face carries one halo each way, then an unmatched mask from
 the west or south tile and a consumed mask back from the east or north tile. A
 message leaves the sender's output register, crosses the channel into the
 receiver's input register in the next cycle, and is used one cycle later.
+Each phase of the cube waits until the message that it expects from each
+neighbour has arrived. When the eight tiles start together, each message
+leaves the sender's output register this many cycles after the cycle in
+which ``start`` is high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - message
+     - face
+     - cycle
+   * - halo
+     - every face, both ways
+     - 2
+   * - unmatched mask
+     - east, toward the east neighbour
+     - 5 + ``R``
+   * - consumed mask
+     - west, back toward the west neighbour
+     - 7 + ``R``
+   * - unmatched mask, south row
+     - spine
+     - 10 + ``R`` (8 + ``R`` in column 3)
+   * - consumed mask, north row
+     - spine
+     - 12 + ``R`` (10 + ``R`` in column 3)

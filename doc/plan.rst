@@ -287,7 +287,10 @@ every 12 cycles if every stage's interval is at most 96 cycles per window. The
 window SRAMs share one request bus, and a window costs it 32 writes, 36 loader
 reads and 8 carry accesses, 76 of the 96 cycles. The cycle counts above were
 measured at R = 3 with 64 slots at full load. A source that never idles is
-taken at about 9 cycles a round, the limit set by that bus.
+taken at about 9 cycles a round, the limit set by that bus. The rated rate
+holds for rounds of at least three slots in turn, since a slot's next window
+is loaded only after the carry of its previous window has been written
+(interface, Frame latency).
 
 Slots
 ~~~~~
@@ -297,8 +300,10 @@ idle and no memory test runs. It clears the slot's half and round counters and
 marks its next window as the first, whose round -1 is zero and whose frame
 starts from zero. Clearing the live bit makes the slot draining. The round in
 progress for it, if any, and its partial window are discarded. Its complete
-windows are decoded and output, and it becomes idle when none is left and no
-round of it is in progress. Memories are enabled only for accesses of live and
+windows are decoded and output, and it becomes idle once its last frame is
+presented at the output, where ``corr_ready`` can still hold it, and no round
+of it is in progress. ``STATUS`` bit 0 stays 0 until that frame has been
+taken. Memories are enabled only for accesses of live and
 draining slots.
 
 Rounds
@@ -312,7 +317,8 @@ next beat with ``syn_last``, and the slot's round counter does not advance. A
 round for a slot that is not live at beat 0 is accepted, dropped and counted. A
 round whose slot is no longer live at its last beat is discarded and counted
 the same way. ``syn_last`` thus restarts the beat count after any fault,
-including a core reset in the middle of a round.
+including a core reset in the middle of a round. A malformed round is
+counted in ``MALFORMED`` only, whatever its slot's state.
 
 A round is accepted at beat 0 only into a half whose previous window has been
 loaded. Round 7 also waits until the window in the other half has been loaded,

@@ -51,7 +51,7 @@
       "+test=handover",
       "+test=backpressure",
       "+test=mbist +sram_fault=u_dmap_1.u_ram",
-      "+test=directed",
+      "+test=directed +next=live_race",
       "+test=back_to_back"
     ],
     "timescale": "1ns/1ps"

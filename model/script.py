@@ -1,3 +1,4 @@
+import copy
 import os
 import sys
 
@@ -73,6 +74,54 @@ class Script:
         else:
             self._line("A", cycles)
         self.beat(slot, 1, data >> 384)
+
+    def live_race(self, slot, data, cycles, taken, dropped):
+        # Beat 0 of the round is taken exactly this many clk cycles after the
+        # cycle in which the LIVE write that makes the slot live enters its
+        # access phase. The round is dropped whole or opens the slot's first
+        # window, so the bench reads how far DROPPED moved and runs the lines
+        # of taken(script) or of dropped(script), each going on after the
+        # round's last beat. Both must leave the registers alike.
+        base = slot - slot % 32
+        address = REG_LIVE0 if base == 0 else REG_LIVE1
+        value = sum(1 << (other - base) for other in range(base, base + 32) if self.block.state[other] == LIVE)
+        value |= 1 << (slot - base)
+        if self.block.state[slot] != IDLE or self._depends_on_drain(address, value) or self.after_reset:
+            raise ValueError("the race needs an idle slot that no drain or reset holds up")
+        lines, self.lines = self.lines, []
+        outcomes = []
+        for write_first, follow in ((True, taken), (False, dropped)):
+            branch = copy.deepcopy(self)
+            if write_first:
+                branch.apb_write(address, value)
+            branch.round(slot, data)
+            if not write_first:
+                branch.apb_write(address, value)
+            opening, branch.lines = branch.lines, []
+            follow(branch)
+            outcomes.append((branch, opening))
+        self.lines = lines
+        (taken_branch, taken_opening), (dropped_branch, dropped_opening) = outcomes
+        write, beats = taken_opening[0], taken_opening[1:]
+        if len(beats) != 4 or dropped_opening != beats + [write] or not write.endswith(" 0"):
+            raise ValueError(f"the race round and write of slot {slot} do not make the same lines in both outcomes")
+        registers = [REG_ACTIVE, REG_LIVE0, REG_LIVE1, REG_DROPPED, REG_MALFORMED, REG_WINDOWS]
+        registers += range(REG_STATE0, REG_STATE3 + 4, 4)
+        for register in registers:
+            if taken_branch.block.apb_read(register) != dropped_branch.block.apb_read(register):
+                raise ValueError(f"the two outcomes of the race of slot {slot} leave {register:#x} apart")
+
+        self.lines.append("D")
+        self._line("T", cycles)
+        self.lines += [beats[0], write] + beats[1:]
+        self._line("J", 0, 1)
+        self.lines += taken_branch.lines + ["O"] + dropped_branch.lines + ["H"]
+        lines = self.lines
+        vars(self).update(vars(dropped_branch))
+        self.lines = lines
+
+    def branches_seen(self, least=1):
+        self._line("V", least)
 
     def raw_round(self, slot, beats, lasts):
         if len(beats) != len(lasts):

@@ -399,22 +399,27 @@ module rgd_tb;
   bit          aim_access = 1'b0;
   int unsigned aim_edge = 0;
 
-  task automatic send_aimed_beat(input logic [5:0] slot, input logic last, input logic [127:0] data);
-    int unsigned access_edge;
-    int unsigned access_cycle;
+  task automatic clear_access_edge(input int unsigned lead, output int unsigned access_edge,
+                                   output int unsigned access_cycle);
     real position;
     real phase;
-    align_clk();
     access_edge = pclk_cycle + 3;
     forever begin
       position = (pclk_rise_ns + PCLK_PERIOD_NS * real'(access_edge - pclk_cycle) - clk_rise_ns) / period_ns;
       phase = position - $floor(position);
       access_cycle = cycle + int'($floor(position));
-      if (access_cycle > cycle + aim_cycles && phase > 0.125 && phase < 0.875) begin
+      if (access_cycle > cycle + lead && phase > 0.125 && phase < 0.875) begin
         break;
       end
       access_edge++;
     end
+  endtask
+
+  task automatic send_aimed_beat(input logic [5:0] slot, input logic last, input logic [127:0] data);
+    int unsigned access_edge;
+    int unsigned access_cycle;
+    align_clk();
+    clear_access_edge(aim_cycles, access_edge, access_cycle);
 
     while (cycle < access_cycle - aim_cycles) begin
       clk_step();
@@ -435,6 +440,42 @@ module rgd_tb;
              aim_cycles);
   endtask
 
+  // The late beat is taken exactly late_cycles clk cycles after the clk cycle
+  // that holds the pclk edge at which the next APB access enters its access
+  // phase. Its own process drives it while the driver runs that access.
+  int unsigned late_cycles = 0;
+  bit          late_pending = 1'b0;
+  bit          late_armed = 1'b0;
+  bit          late_busy = 1'b0;
+  int unsigned late_cycle = 0;
+  logic [5:0]  late_slot = '0;
+  logic        late_last = 1'b0;
+  logic [127:0] late_data = '0;
+
+  initial begin : late_driver
+    forever begin
+      wait (late_busy);
+      if (cycle >= late_cycle) begin
+        fail($sformatf("late beat for slot %0d due in cycle %0d, started in cycle %0d", late_slot, late_cycle, cycle));
+      end
+      while (cycle < late_cycle) begin
+        clk_step();
+      end
+      syn_valid = 1'b1;
+      syn_slot = late_slot;
+      syn_last = late_last;
+      syn_data = late_data;
+      @(negedge clk);
+      if (syn_ready !== 1'b1) begin
+        fail($sformatf("late beat for slot %0d not taken in cycle %0d", late_slot, cycle));
+      end
+      clk_step();
+      syn_valid = 1'b0;
+      $display("late beat taken in cycle %0d, %0d cycles after the access phase", late_cycle, late_cycles);
+      late_busy = 1'b0;
+    end
+  end
+
   task automatic idle(input int unsigned count);
     align_clk();
     syn_valid = 1'b0;
@@ -452,11 +493,25 @@ module rgd_tb;
                             input int unsigned reset_delay = 0, input int unsigned reset_length = 0,
                             input bit core_cut = 1'b0);
     int unsigned waited;
+    int unsigned access_edge;
+    int unsigned access_cycle;
     bit complete;
 
-    // psel rises two pclk edges before the aimed access phase, and the
-    // accesses skipped on the way run as usual
-    if (aim_access && aim_skip > 0) begin
+    // psel rises two pclk edges before the access phase that a late beat
+    // follows or an aimed beat went before, and the accesses skipped on the
+    // way to an aimed one run as usual
+    if (late_armed) begin
+      late_armed = 1'b0;
+      align_clk();
+      clear_access_edge(0, access_edge, access_cycle);
+      late_cycle = access_cycle + late_cycles;
+      late_busy = 1'b1;
+      while (pclk_cycle + 2 < access_edge) begin
+        pclk_step();
+      end
+      at_pclk = 1'b1;
+    end
+    else if (aim_access && aim_skip > 0) begin
       aim_skip--;
     end
     else if (aim_access) begin
@@ -513,6 +568,7 @@ module rgd_tb;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     apb_pwrite = 1'b0;
+    wait (!late_busy);
     access_cut = reset_length > 0 && waited > reset_delay;
 
     // an access that ended before the reset came still gets the reset
@@ -661,6 +717,28 @@ module rgd_tb;
     rst_n = 1'b1;
   endtask
 
+  // both resets, released as at power-on
+  task automatic reset_both();
+    int unsigned pclk_start;
+    align_clk();
+    core_reset_assert();
+    presetn = 1'b0;
+    pclk_start = pclk_cycle;
+    repeat (RESET_CYCLES) clk_step();
+    while (pclk_cycle - pclk_start < 4) begin
+      clk_step();
+    end
+    rst_n = 1'b1;
+    core_checks = 1'b1;
+    pclk_step();
+    presetn = 1'b1;
+    apb_checks = 1'b1;
+    at_pclk = 1'b1;
+
+    // an access in the first four pclk cycles after rst_n rises may be refused
+    repeat (RESET_SETTLE_PCLK) pclk_step();
+  endtask
+
   task automatic apb_reset(input int unsigned length);
     if (length < 3) begin
       fail($sformatf("apb reset of %0d pclk cycles is shorter than 3", length));
@@ -736,6 +814,53 @@ module rgd_tb;
     end
   endtask
 
+  // branches on DROPPED
+  localparam logic [11:0] DROPPED = 12'h030;
+  logic [31:0] dropped_mark = '0;
+  bit          branch_open = 1'b0;
+  byte         skip_to = 0;
+  int unsigned branch_taken [2] = '{0, 0};
+
+  task automatic read_dropped(output logic [31:0] value);
+    logic error;
+    apb_read(DROPPED, value, error);
+    if (error !== 1'b0 || $isunknown(value)) begin
+      fail($sformatf("DROPPED read: %h, pslverr %b", value, error));
+    end
+  endtask
+
+  // The first block runs if DROPPED moved by first since its mark and the
+  // second if by second. The second block follows an O line and ends at H.
+  task automatic branch_on_dropped(input logic [31:0] first, input logic [31:0] second);
+    logic [31:0] value;
+    int unsigned block;
+    read_dropped(value);
+    value = value - dropped_mark;
+    if (value == first) begin
+      block = 0;
+      skip_to = 0;
+    end
+    else if (value == second) begin
+      block = 1;
+      skip_to = "O";
+    end
+    else begin
+      fail($sformatf("DROPPED moved by %0d since its mark, expected %0d or %0d", value, first, second));
+    end
+    branch_taken[block]++;
+    branch_open = 1'b1;
+    $display("DROPPED moved by %0d, block %0d taken", value, block + 1);
+  endtask
+
+  task automatic check_branches(input int unsigned least);
+    $display("blocks taken %0d and %0d times", branch_taken[0], branch_taken[1]);
+    if (branch_taken[0] < least || branch_taken[1] < least) begin
+      fail($sformatf("blocks taken %0d and %0d times since the last check, expected each at least %0d",
+                     branch_taken[0], branch_taken[1], least));
+    end
+    branch_taken = '{0, 0};
+  endtask
+
   // case file
   initial begin : driver
     string path;
@@ -753,6 +878,7 @@ module rgd_tb;
     logic [11:0] address;
     logic [5:0] slot;
     logic last;
+    string next_name;
 
     if (!$value$plusargs("test=%s", test_name)) begin
       fail("no +test=NAME given");
@@ -763,21 +889,13 @@ module rgd_tb;
       fail({"cannot open ", path});
     end
 
-    // power-on reset
-    started = 1'b1;
-    repeat (RESET_CYCLES) clk_step();
-    while (pclk_cycle < 4) begin
-      clk_step();
+    // +next names a case file that runs after this one, from both resets
+    if (!$value$plusargs("next=%s", next_name)) begin
+      next_name = "";
     end
-    rst_n = 1'b1;
-    core_checks = 1'b1;
-    pclk_step();
-    presetn = 1'b1;
-    apb_checks = 1'b1;
-    at_pclk = 1'b1;
 
-    // an access in the first four pclk cycles after rst_n rises may be refused
-    repeat (RESET_SETTLE_PCLK) pclk_step();
+    started = 1'b1;
+    reset_both();
 
     while (!finished) begin
       if ($fgets(line, fd) == 0) begin
@@ -787,11 +905,31 @@ module rgd_tb;
       if (line.len() == 0 || line[0] == "#" || line[0] == "\n") begin
         continue;
       end
+
+      // lines of a block not taken
+      if (skip_to != 0) begin
+        if (line[0] == skip_to) begin
+          branch_open = skip_to == "O";
+          skip_to = 0;
+        end
+        continue;
+      end
+
       case (line[0])
         "B": begin
           fields = $sscanf(line, "B %h %h %h", slot, last, data);
           if (fields != 3) fail({"bad line: ", line});
-          if (aim_pending) begin
+          if (late_pending) begin
+            late_pending = 1'b0;
+            late_armed = 1'b1;
+            late_slot = slot;
+            late_last = last;
+            late_data = data;
+          end
+          else if (late_armed) begin
+            fail({"beat while a late beat waits for its access: ", line});
+          end
+          else if (aim_pending) begin
             aim_pending = 1'b0;
             send_aimed_beat(slot, last, data);
           end
@@ -810,6 +948,33 @@ module rgd_tb;
           aim_cycles = length;
           aim_skip = number;
           aim_pending = 1'b1;
+        end
+        "T": begin
+          fields = $sscanf(line, "T %h", length);
+          if (fields != 1 || aim_pending || aim_access || late_pending || late_armed) fail({"bad line: ", line});
+          late_cycles = length;
+          late_pending = 1'b1;
+        end
+        "D": begin
+          read_dropped(dropped_mark);
+        end
+        "J": begin
+          fields = $sscanf(line, "J %h %h", number, length);
+          if (fields != 2 || number == length || branch_open) fail({"bad line: ", line});
+          branch_on_dropped(number, length);
+        end
+        "O": begin
+          if (!branch_open) fail({"O line outside a branch: ", line});
+          skip_to = "H";
+        end
+        "H": begin
+          if (!branch_open) fail({"H line outside a branch: ", line});
+          branch_open = 1'b0;
+        end
+        "V": begin
+          fields = $sscanf(line, "V %h", number);
+          if (fields != 1 || branch_open) fail({"bad line: ", line});
+          check_branches(number);
         end
         "F": begin
           fields = $sscanf(line, "F %h %h", slot, frame);
@@ -913,6 +1078,22 @@ module rgd_tb;
 
           // give a stray frame time to show
           repeat (SETTLE_CYCLES) clk_step();
+          if (next_name != "") begin
+            $display("case file %s passed in cycle %0d", test_name, cycle);
+            $fclose(fd);
+            test_name = next_name;
+            next_name = "";
+            path = {CASE_FOLDER, "/", test_name, ".txt"};
+            fd = $fopen(path, "r");
+            if (fd == 0) begin
+              fail({"cannot open ", path});
+            end
+            line_number = 0;
+            hold_chance = 0;
+            branch_taken = '{0, 0};
+            reset_both();
+            continue;
+          end
           $display("FIGURE cycles %0d", cycle);
           $display("frames received %0d", frames_received);
           $display("frame latencies checked %0d", latency_checks);

@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import random
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -906,6 +907,59 @@ def active_falls(script):
     script.apb_read(REG_CTRL)
 
 
+# Clk cycles from the access phase of the LIVE write to beat 0 of the round
+# that meets it, swept across the cycle in which the core performs the write.
+# Where the round is dropped, round 7 waits for longer than a frame takes, so
+# a window closed early shows as a frame that nothing expects.
+RACE_CYCLES = range(9)
+RACE_GAP = 300
+
+
+def race_taken(script, slot, rounds):
+    for data in rounds[1:]:
+        script.round(slot, data)
+    clear_live(script, [slot])
+
+    # a round for the idle slot brings DROPPED level with the other outcome
+    script.round(slot, rounds[0])
+
+
+def race_dropped(script, slot, rounds):
+    for data in rounds[1:ROUNDS]:
+        script.round(slot, data)
+    script.idle(RACE_GAP)
+    script.round(slot, rounds[ROUNDS])
+    clear_live(script, [slot])
+
+
+def live_race(earlier_jobs=(ROUNDS, 7, 4)):
+    script = Script(generator=GENERATOR)
+
+    # the earlier job of the slot ends on a whole window, or is cleared after 7 or 4 rounds
+    for earlier in earlier_jobs:
+        rng = random.Random(1500 + earlier)
+        for cycles in RACE_CYCLES:
+            slot = rng.randrange(SLOTS)
+            source = Patch(seed=rng.randrange(1 << 30))
+            set_live(script, [slot])
+            for _ in range(earlier):
+                script.round(slot, source.next_round())
+            clear_live(script, [slot])
+            script.drain()
+
+            rounds = [source.next_round() for _ in range(ROUNDS + 1)]
+            start = len(script.lines)
+            script.live_race(slot, rounds[0], cycles,
+                             lambda branch: race_taken(branch, slot, rounds),
+                             lambda branch: race_dropped(branch, slot, rounds))
+            frames = frames_of(script, slot, start)
+            if len(frames) != 2 or frames[0] == frames[1]:
+                raise RuntimeError(f"race of slot {slot}: the two outcomes do not give two different frames")
+        script.branches_seen(1)
+        settle(script)
+    return script
+
+
 RUNS = {
     "workload": (workload, ""),
     "saturate": (saturate, ""),
@@ -917,8 +971,11 @@ RUNS = {
     "handover": (handover, ""),
     "backpressure": (backpressure, ""),
     "mbist": (mbist, f"+sram_fault={FAULT_INSTANCE}.u_ram"),
-    "directed": (directed, ""),
+    "directed": (directed, "+next=live_race"),
     "back_to_back": (back_to_back, ""),
+
+    # runs after directed, within its run
+    "live_race": (live_race, None),
 }
 
 
@@ -930,7 +987,8 @@ def main():
     args = parser.parse_args()
     if args.plusargs:
         for name, (_, extra) in RUNS.items():
-            print(" ".join(filter(None, [f"+test={name}", extra])))
+            if extra is not None:
+                print(" ".join(filter(None, [f"+test={name}", extra])))
         return 0
     os.makedirs(CASES, exist_ok=True)
     stale = []

@@ -91,11 +91,14 @@ column gives what has been run so far. Bench runs are named by their
        ends with PSLVERR only after dropping its request and seeing the
        acknowledge low.
      - ``reset_core``, ``reset_apb`` (reset during an access and an access in
-       the first cycle after each reset)
-     - both pass on the RTL; from release 1.3, ``reset_core`` cuts writes
-       with ``rst_n`` before and after the core performs them, which no run
-       did before (the bench's coverage showed the ``apb_if`` branch
-       untaken)
+       the first cycle after each reset); ``make reg-bank-check`` (a request
+       held high across the release of the register bank's reset must not be
+       performed)
+     - all pass on the RTL. ``reset_core`` cuts writes with ``rst_n`` before
+       and after the core performs them. The request synchronizer has no
+       reset, so the guard sees the real request in the first cycle after
+       reset; ``make reg-bank-check`` fails on a copy whose synchronizer is
+       reset with the bank
    * - 7
      - South tiles' coarse anchors sit on odd global rows, so level 1 pairs
        across the spine are one row off.
@@ -358,7 +361,9 @@ ECO 2 adds the read-only register ``ACTIVE`` as a metal-only change on
 release 1.3's routed top. The plan's section on it was reviewed against the
 requirements, the earlier findings, the interface specification, the
 register bank, the spare-cell script and the sign-off command's notes on
-ECOs, spare cells and frozen tables, and fixed as listed.
+ECOs, spare cells and frozen tables, and fixed as listed. Release 1.5
+builds the register from the RTL on a new top, so A2 to A5 concern release
+1.4 alone; its scripts and the checks named there run at commit 6ba935a.
 
 .. list-table::
    :header-rows: 1
@@ -380,15 +385,14 @@ ECOs, spare cells and frozen tables, and fixed as listed.
        new read-only register ``ACTIVE`` at 0x00C, which release 1.3
        answers with PSLVERR, so the same read tells the releases apart. The
        chip's revision must step with the metal change.
-     - bench cases in every run of the patched bench (``ACTIVE`` through
+     - bench cases in every bench run (``ACTIVE`` through
        idle, live, draining and idle, after each reset and in the first
        access after it, in the cycle ``any_active`` falls, a write to it,
        ``CTRL`` and ``TEST_CTRL`` as a read just before says, ``ID`` and
-       ``STATUS``); ``make eco-bench-base``, where each run must fail on
-       release 1.3's RTL
-     - fixed in the specification and the patch; the patched bench passes 12
-       of 12 runs on the patched RTL and on the ECO's netlist (sign-off
-       bench and gatesim), and every run fails on release 1.3's RTL
+       ``STATUS``)
+     - fixed in the specification and the RTL; the bench passes on the RTL
+       and on the routed netlist (sign-off bench and gatesim). At 6ba935a
+       every run of the patched bench also fails on release 1.3's RTL
    * - A2
      - The netlist was thought to hold no single-address decode, so about 15
        to 19 spare gates over four or five groups would be needed, in the

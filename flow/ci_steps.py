@@ -65,17 +65,18 @@ SIGNOFF_STEPS = [
     ("top views", ["make", "views", "LEVEL=rgd_top"]),
     ("base checksums as released", ["make", "release-check"]),
     ("top equivalence, routed", ["make", "equivalence", "LEVEL=rgd_top"]),
-    ("top sign-off", ["signoff", "run", "signoff/rgd_top.toml", "-j", "4", "--out", "build/signoff/rgd_top"],
-     None, "background"),
-    # release 1.2's pin-placed layouts, the start of both abstracts
+    # release 1.2's pin-placed layouts, the start of both frozen tables, which
+    # the top's sign-off reads
     ("release 1.2 starts", ["make", "release-1.2-starts"]),
     ("top port places as released", ["make", "port-places-check"]),
+    ("top sign-off", ["signoff", "run", "signoff/rgd_top.toml", "-j", "4", "--out", "build/signoff/rgd_top"],
+     None, "background"),
 ] + ([
     ("tile sign-off", ["signoff", "run", "signoff/rgd_tile.toml", "-j", "4", "--out", "build/signoff/rgd_tile"]),
     ("tile sign-off, release bars", ["signoff", "run", "signoff/rgd_tile.toml", "--release", "-j", "2",
                                      "--out", "build/signoff/rgd_tile_release"], None, "background"),
 ] if SIGNOFF_TILE else []) + [
-    ("flat timing", ["make", "flat"]),
+    ("flat timing", ["make", "flat"], "flat_timing"),
     ("clock tree across the hierarchy", ["make", "clock-tree-report"]),
     ("power tables", ["make", "power"]),
     ("IR drop of the top", ["make", "LEVEL=rgd_top", "ir"]),
@@ -102,7 +103,7 @@ SIGNOFF_STEPS = [
     ("top reset check, routed", ["make", "xcheck-routed", "LEVEL=rgd_top"]),
     ("top reset check, routed with a reset removed", ["make", "xcheck-routed-fault", "LEVEL=rgd_top"]),
     ("top scan shift, routed", ["make", "scan-sim", "LEVEL=rgd_top", "SCAN_DEF=build/rgd_top/results/6_final.def"]),
-    ("top scan load and reset", ["make", "scan-reset", "LEVEL=rgd_top"]),
+    ("top scan load and reset", ["make", "scan-reset", "LEVEL=rgd_top"], "scan_reset_rgd_top"),
     ("top scan load and reset, a reset removed", ["make", "scan-reset-fault", "LEVEL=rgd_top"]),
     ("top endpoints with 20 ps of setup slack", ["make", "endpoint-slack", "LEVEL=rgd_top"]),
     ("top routed picture", ["make", "routed-image", "LEVEL=rgd_top"]),

@@ -140,13 +140,14 @@ column gives what has been run so far. Bench runs are named by their
      - medium
      - Tile constraints hold face inputs for hold at 80 ps of skew plus OCV.
      - flat timing across the hierarchy, hold at SS and FF on every face path
-     - flat timing of release 1.4's top with the eight routed tiles
-       (``make eco-flat`` in the release run, ``runs/top_09_eco2_active.rst``):
-       every face path between tiles has at least 5.8 ps of setup at SS and
-       119.3 ps of hold at FF, lower bounds read with clock reconvergence
-       credit off. The earlier records' face figures (16.8 and 141.3 ps in
-       ``runs/top_05_designed_clock_tree.rst``) were pin slacks read with the
-       credit on, which can be higher than any path through the pin.
+     - flat timing of release 1.5's top with the eight routed tiles (``make
+       flat`` in the release run, ``runs/top_10_release_1_5.rst``): hold at
+       FF is at least +8.4 ps on every path and at least 116.0 ps on every
+       face path between tiles, lower bounds read with clock reconvergence
+       credit off. Setup at SS keeps 0 ps or more on every face path with
+       the credit; without it the spine face paths from the north row read
+       down to -16.7 ps as lower bounds. The one setup miss (-2.9 ps) is an
+       input port path, not a face path (``signoff/pending``)
    * - 12
      - An error between round 7 of one window and round 0 of the next gives one
        defect in each. Each matches a time boundary, so no correction is ever

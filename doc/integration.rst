@@ -5,25 +5,95 @@ The ASIC carries four Tomball-RGD blocks. This note gives the chip team what
 the block is, what it needs from the chip and what the release views hold.
 Ports and registers are specified in the interface document, and the
 decoding and floorplan in the plan. Every figure names the run that made
-it; the runs are recorded in ``runs/``. Release 1.4 is the current release:
-release 1.3's base with one metal-only ECO. The next two sections give what
-changes for the chip in each of them. The later sections describe outline,
-clocks, resets, port timing, power and views; where they quote figures,
-those are release 1.1's, from the ``make signoff`` at commit d85fa4f in
-``runs/top_05_designed_clock_tree.rst`` (release 1.1's layouts, which
-release 1.2 kept), and the release sections say how far they moved. The
-power and IR drop tables and the comparison of the tile's timing model with
-flat timing are release 1.4's, from its release run.
+it; the runs are recorded in ``runs/``. Release 1.5 is the current release:
+a new top, built from its RTL, on release 1.3's tile. The next sections give
+what changes for the chip in each release. The later sections describe
+outline, clocks, resets, port timing, power and views; where they quote
+figures, those are release 1.1's, from the ``make signoff`` at commit
+d85fa4f in ``runs/top_05_designed_clock_tree.rst`` (release 1.1's layouts,
+which release 1.2 kept), and the release sections say how far they moved.
+The power and IR drop tables and the comparison of the tile's timing model
+with flat timing are release 1.5's, from its release run.
+
+Release 1.5
+-----------
+
+Release 1.5 has the registers of release 1.4 and mends two of its faults:
+
+- A round whose beat 0 is taken in the cycle in which the core performs the
+  ``LIVE0`` or ``LIVE1`` write that makes its slot live was written at the
+  half and round of the slot's earlier job. The slot's next frames were
+  wrong, and nothing was counted. Release 1.5 drops such a round whole and
+  counts it in ``DROPPED``, or takes it whole as round 0 of the slot's first
+  window (interface document, Requests that meet). On release 1.4 and
+  earlier, a source that sends a slot's rounds only after the answer of the
+  write that makes it live never meets the fault.
+- An APB access that overlaps a short core reset could be performed by the
+  core after the reset while it ended with PSLVERR, because the core's
+  request synchronizer was reset with it and hid a request still high. The
+  synchronizer has no reset now, and the core ignores such a request.
+
+The top is a new base: every mask changes. Its abstract is release 1.3's
+and 1.4's, with the outline, every pin's shape, layer and order, and the
+tile places of release 1.2, held by the frozen table of the top's sign-off
+configuration. The tile is release 1.3's, byte for byte
+(``make release-check``). The GDS, the top's routed netlist, SPEF, mode
+SDCs and timing views are new; take them from ``build/rgd_top/views`` of
+the release run, and the tile's from ``build/rgd_tile/views``. ``ID`` does
+not change, so a driver cannot tell release 1.5 from 1.4 by a register;
+the chip's revision must step.
+
+The figures below come from release 1.5's run (``runs/table.rst``,
+``runs/top_10_release_1_5.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - release 1.5
+   * - worst setup slack at SS, func and mbist (sign-off)
+     - +26.3 ps
+     - +19.1 ps
+   * - worst hold slack at FF, every mode (sign-off)
+     - +7.5 ps
+     - +5.1 ps
+   * - flat timing, SS setup and FF hold
+     - +13.7 ps, +8.3 ps
+     - -2.9 ps on one input port path (see What was not checked), +8.4 ps
+   * - clock insertion and skew at SS, across the hierarchy
+     - 418.7 ps, 57.2 ps
+     - 458.3 ps, 62.5 ps
+   * - full-load standard-cell power at TT; idle and quarter load
+     - 80.69 mW; 7.9%, 27.9%
+     - 80.37 mW; 8.0%, 28.0%
+   * - static IR drop at 1.25 times full load, VDD and VSS
+     - 1.35%, 1.38%
+     - 1.38%, 1.72%
+   * - global route, gcell edges one track over
+     - 84
+     - 32
+
+The port budgets are unchanged; take the port latencies from the new mode
+SDCs and timing views. Shift mode still reads 0 ps of setup slack at the
+scan entry lockup latches, which borrow by design.
+
+A later metal-only ECO starts from release 1.5. ``make release-base``
+compares the tile's and the top's final DEFs with the checksums in
+``flow/release/release_1.5.sha1`` (and the tile's with release 1.3's), and
+that ECO's build must stop when it fails. Release 1.4's scripts, the ECO
+on release 1.3's top, stay in ``eco/`` and run at commit 6ba935a.
 
 Release 1.4
 -----------
 
 Release 1.4 adds one read-only register, ``ACTIVE`` at 0x00C, whose bit 0
 is 1 while any slot is live or draining (interface document, register
-``ACTIVE``). Software reads it before it writes ``CTRL`` or starts the
-memory test, instead of reading ``STATE0`` to ``STATE3`` or taking
-PSLVERR. ``ID``, ``STATUS`` and every other register keep their values, so
-a driver for release 1.3 runs unchanged. Release 1.3 answers 0x00C with
+``ACTIVE``). A read of 0 tells software that a ``CTRL`` write will be
+accepted, without reading ``STATE0`` to ``STATE3`` or taking PSLVERR; a
+memory test start also needs ``STATUS`` bit 0 to read 1. ``ID``,
+``STATUS`` and every other register keep their values, so a driver for
+release 1.3 runs unchanged. Release 1.3 answers 0x00C with
 PSLVERR, and release 1.4 answers it without, so a driver tells the two
 apart by that one read. The block has no revision register: the chip's own
 revision must step with this metal change.
@@ -73,10 +143,8 @@ changed.
      - 6 (of 2 groups); 46 left
 
 
-A later metal-only ECO starts from release 1.4. ``make release-base-1.4``
-compares the tile's and the ECO's final DEFs with the checksums in
-``flow/release/release_1.4.sha1``, and that ECO's build must stop when it
-fails. The spare stock left near the register bank is given in the record.
+Release 1.4 is built by ``make signoff`` at commit 6ba935a, whose
+``make release-base-1.4`` holds it to ``flow/release/release_1.4.sha1``.
 
 Release 1.3
 -----------
@@ -387,10 +455,9 @@ Alternating VDD and VSS bumps at 50 um pitch over the whole block feed its
 M9 straps. The limit is 3% per rail at 1.25 times full-load power for the
 block's two levels together; the chip's own grid above the bumps is
 outside it. The drops of the two levels add, since a tile's grid hangs from the
-top's. From release 1.4's run (``runs/table.rst``; ``make eco-ir-total``,
-which runs ``make ir`` at each level on ECO 2's top and the tile, and ``make
-ir-total``), at 1.25 times full-load power with the workload's activity at
-the typical corner:
+top's. From release 1.5's run (``runs/table.rst``; ``make ir`` at each level and
+``make ir-total``), at 1.25 times full-load power with the workload's
+activity at the typical corner:
 
 .. list-table::
    :header-rows: 1
@@ -400,25 +467,26 @@ the typical corner:
      - tile 5 (share 0.75%)
      - sum (limit 3%)
    * - VDD
-     - 5.67 mV, 0.81%
+     - 5.88 mV, 0.84%
      - 3.76 mV, 0.54%
-     - 9.43 mV, 1.35%
+     - 9.64 mV, 1.38%
    * - VSS
-     - 6.34 mV, 0.91%
+     - 8.71 mV, 1.24%
      - 3.32 mV, 0.47%
-     - 9.66 mV, 1.38%
+     - 12.03 mV, 1.72%
 
-The top's grid draws 106.40 mW at 1.25 times full load, of which 5.54 mW
-is the SRAMs' share, an estimate from the specification's SRAM figures and
-each SRAM's measured enable duty; the top's figures rest on that estimate.
-The worst nodes are the clock buffer ``htree_21`` in the top (224.7,
-160.1 um) and tile 5's clock tree buffers (``clkbuf_2_0__f__03386_`` at
+The top's grid draws 105.99 mW at 1.25 times full load, of which the SRAMs'
+share is an estimate from the specification's SRAM figures and each SRAM's
+measured enable duty; the top's figures rest on that estimate. The worst
+nodes are the clock buffers ``clkbuf_0__017133_`` (VDD, 224.1, 156.3 um)
+and ``clkbuf_leaf_0__017200_`` (VSS, 293.1, 138.8 um) in the top, and tile
+5's clock tree buffers (``clkbuf_2_0__f__03386_`` at
 37.2, 35.9 um and ``clkbuf_leaf_2__03387_`` at 63.2, 34.6 um in the tile).
 
 .. figure:: images/rgd_top_ir_vdd.png
 
-   VDD drop of ECO 2's top on M1 at 1.25 times full-load power, the map
-   ``VDD.M1.png`` that ``make eco-ir`` wrote in the release run, copied
+   VDD drop of the top on M1 at 1.25 times full-load power, the map
+   ``VDD.M1.png`` that ``make ir LEVEL=rgd_top`` wrote in the release run, copied
    here. The tiles and SRAMs are drawn as the loads at their pins.
 
 .. figure:: images/rgd_top_ir_vss.png
@@ -428,16 +496,16 @@ The worst nodes are the clock buffer ``htree_21`` in the top (224.7,
 .. figure:: images/rgd_tile_ir_vdd.png
 
    VDD drop of tile 5 on M1, fed at the vias from the top's M7 straps onto
-   its M6 grid, the map that ``make eco-ir-total`` wrote in the release
+   its M6 grid, the map that ``make ir LEVEL=rgd_tile`` wrote in the release
    run, copied here.
 
 .. figure:: images/rgd_tile_ir_vss.png
 
    VSS drop of tile 5 on M1, the same run.
 
-Power by load, at the typical corner, from gate-level runs of the patched
-testbench on the routed netlists with their parasitics (``make eco-power``
-on ECO 2's top in release 1.4's run; the full tables, by unit and by SRAM,
+Power by load, at the typical corner, from gate-level runs of the
+testbench on the routed netlists with their parasitics (``make power`` in
+release 1.5's run; the full tables, by unit and by SRAM,
 are in ``doc/power.rst``). The SRAM figures are estimates from 3.0 mW per
 256x128 and 1.8 mW per 256x64 SRAM at an enable every cycle, scaled by each
 SRAM's measured enable duty.
@@ -458,41 +526,39 @@ SRAM's measured enable duty.
      - 5.89
      - 19.65
    * - top's own cells
-     - 3.52
-     - 8.49
-     - 24.38
+     - 3.59
+     - 8.48
+     - 24.06
    * - of which its clock network
-     - 2.76
-     - 4.79
-     - 11.25
+     - 2.84
+     - 4.75
+     - 10.85
    * - standard cells
-     - 6.36 (7.9%, limit 15%)
-     - 22.55 (27.9%, limit 40%)
-     - 80.69
+     - 6.42 (8.0%, limit 15%)
+     - 22.53 (28.0%, limit 40%)
+     - 80.37
    * - SRAMs (estimate)
      - 0.00
      - 1.01
      - 4.43
    * - block (estimate)
-     - 6.36
-     - 23.56
-     - 85.12
+     - 6.42
+     - 23.54
+     - 84.79
 
 Idle is no slot live with APB polling, quarter load 16 live slots, full
 load all 64 live with 10% defects and one round every 12 cycles. The
 sign-off command's power check, which reads the tiles and SRAMs through
-their Liberty views and its own settings, gives 103.34 mW for the block on
-the same layout in the same run; it is not broken down, and this table does not rest on
-it.
+their Liberty views and its own settings, passes on the same layout in the
+same run; this table does not rest on it.
 
 Views
 -----
 
 ``make views LEVEL=rgd_tile`` and ``make views LEVEL=rgd_top`` write each
 level's views into ``build/LEVEL/views`` from its routed database; ``make
-signoff`` builds them from a clean checkout, and ``make eco-views`` writes
-ECO 2's top's into ``build/rgd_top_eco2/views``. Release 1.4's views are
-those of its release run (``runs/table.rst``).
+signoff`` builds them from a clean checkout. Release 1.5's views are those
+of its release run (``runs/table.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -532,19 +598,19 @@ those of its release run (``runs/table.rst``).
      - as above
 
 The tile's timing model agrees with flat timing of its routed netlist and
-SPEF, path by path over the spine and face ports (``make eco-model-compare``
-on release 1.4's top, in the release run named in ``runs/table.rst``): over
-3,880 timed tile pins at SS and 3,944 at FF, the model reads at most 0.3 ps
+SPEF, path by path over the spine and face ports (``make model-compare`` on
+release 1.5's top, in the release run named in ``runs/table.rst``): over
+3,880 timed tile pins at SS and 3,944 at FF, the model reads at most 0.4 ps
 more setup slack (SS) and 3.0 ps more hold slack (FF) than flat timing, and
-at most 5.3 ps less setup slack (at the ``ld_data[60]`` pins) and 0.8 ps less
-hold slack. The project's bounds are +5 ps and -40 ps. Both views are read
-with clock reconvergence credit off, since with it on the timer's pin
-slacks can carry the credit of another launch; each figure is then a lower
-bound of the paths through its pin. The worst port path left is 5.8 ps of
-setup (flat; 5.6 ps by the model, both without the credit) at SS and
-27.0 ps of hold at FF (both). So the model is safe to time the block with:
-its optimism is small against the slack left. For the true margin, trust
-flat timing (``make flat``), whose worst paths keep the credit.
+at most 5.3 ps less setup slack (at the ``ld_data[60]`` pins). The
+project's bounds are +5 ps and -40 ps. Both views are read with clock
+reconvergence credit off, since with it on the timer's pin slacks can
+carry the credit of another launch; each figure is then a lower bound of
+the paths through its pin. The worst port path left is -16.7 ps of setup
+(flat; -16.8 ps by the model, both without the credit, at
+``u_tile_1/face_s_i_data[2]``) at SS and 22.6 ps of hold at FF (both). So
+the model's optimism is small against flat timing. For the true margin,
+trust flat timing (``make flat``), whose worst paths keep the credit.
 
 What was not checked
 --------------------
@@ -558,8 +624,15 @@ What was not checked
 - Crosstalk delay and noise were not analysed; the tools used here have no
   signal-integrity analysis.
 - Glitch power is left out: activity comes from zero-delay simulation.
-- The global route of the top of release 1.3 ends 84 gcell edges one track
+- The global route of the top of release 1.5 ends 32 gcell edges one track
   over the adjusted capacity; detailed routing ends with no violation.
+- Flat timing at SS misses by 2.9 ps on one input port path
+  (``syn_data[59]``), timed against the mean clock arrival over the top's
+  and the tiles' registers; the sign-off run's timing, against the mean over
+  the top's registers, leaves that path +6.9 ps (``runs/top_10_release_1_5.rst``).
+- After a scan load and the core reset, ``scan_out`` can show a data
+  register's unknown value in simulation; in functional mode ``scan_out``
+  carries no defined value.
 - The mutant check of the top stays open (25 of 30 caught on ECO 2's
   patched RTL, bar 85%); see the pending list.
 - ECO 2 used six spare gates of two groups beside the register bank; no

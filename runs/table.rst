@@ -139,3 +139,12 @@ Runs
      - release 1.3's route
      - 0
      - 119,214
+   * - top_10_release_1_5
+     - rgd_top
+     - release 1.5: top rebuilt from its RTL with ECO 2 folded in and the LIVE write race and request guard mended; release make signoff at 27f7415 (SIGNOFF FAIL: frozen not run, mutants 24 of 30), release bars by hand in the same clone
+     - 0 (sign-off, SS; +19.1 in func and mbist)
+     - 0
+     - +5.1 (sign-off)
+     - 32 edges over by one track
+     - 0
+     - 11,279 um2 top cells

@@ -227,7 +227,12 @@ commit once the start existed (``signoff run signoff/rgd_top.toml --release
 two top-level sign-off runs did not share the machine's memory:
 
 When this record was written the run had passed 26 checks, frozen 4 of 4
-and bench 16 of 16 among them, and its mutant and DRC checks had not ended.
+and bench 16 of 16 among them, and failed the mutant check on the same
+draw (168 min in); its DRC check had not ended::
+
+    PASS  frozen       4 of 4 items passed, 304 s
+    FAIL  mutants      1 of 2 items passed, 10092 s
+            fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent, 1 set aside)
 
 The mutant draw is new, since the RTL changed. Its survivors 13, 16, 23
 and 27 are release 1.3's 13, 15, 23 and 26; 31 sets tile 7's

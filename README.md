@@ -43,7 +43,7 @@ passed, failed: frozen, open: mutants, and wrote its figures to
 `runs/signoff.csv`. Its frozen check could not run, because that make
 signoff started the sign-off before it built release 1.2's start; the
 order is mended (81be157). The release bars were then run by hand in the
-same clone at the same commit, after the start was built: when this was written, that run had passed its 26 finished checks (frozen 4 of 4 among them), with the mutant and DRC checks still running. The
+same clone at the same commit, after the start was built: that run passed 26 checks, frozen 4 of 4 among them, and failed the mutant check alone (24 of 30, as above) by the time this was written, with its DRC check, which passed in the first run, not yet ended. The
 make's own release step was stopped at its start, so that two top-level
 sign-off runs would not share the machine's memory, and counts as one of
 the four failures. The other two are own scripts: flat timing misses by
@@ -122,7 +122,7 @@ Figures come from release 1.5's run above unless another run is named.
 | request held across a core reset | not performed (interface, Resets) | `make reg-bank-check`: 49 cases pass; fails on the RTL before the mend and on a copy with the synchronizer reset |
 | clock-gate closing | fixed by the specification (Clocks, resets and modes) | stage gates 7 and tile root gates 9 cycles after `rst_n` rises, every gate within 2 cycles of the last frame (`make stage-gate-check`) |
 | mutants | the sign-off command's bars | tile: passes (release 1.4's run); top: 24 of 30 against 85% (open, `signoff/pending`), control logic 17 of 20 against 70% |
-| sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF PASS (release 1.4's run); top: SIGNOFF FAIL in the release run (frozen could not run, mutants open); the release bars run by hand: 26 checks passed, mutants and DRC not yet ended when this was written |
+| sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF PASS (release 1.4's run); top: SIGNOFF FAIL in the release run (frozen could not run, mutants open); the release bars run by hand: mutants FAIL, 26 other checks passed, DRC not yet ended when this was written |
 
 ## Layout of the repository
 

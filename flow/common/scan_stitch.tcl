@@ -169,6 +169,102 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend chains $legs
 }
 
+# chain ends
+# scan_out shows the last flop of its chain, so where SCAN_CHAIN_END_RESETS
+# names the registers that carry the core reset (their QN low while it is
+# asserted), each chain ends on a flop that the reset alone makes known: with
+# those QN pins, scan_en and scan_mode held low, the flop's D input must take a
+# constant through the Liberty functions of its fan-in, every other register,
+# port and macro output being unknown. Its fan-in up to the registers must
+# also reach no macro, so that after a reset of the APB side alone it takes
+# no unknown SRAM read data or tile output either. The last such flop in the
+# chain's order moves to its end; the others keep their order.
+set chain_ends {}
+if {[info exists ::env(SCAN_CHAIN_END_RESETS)] && $::env(SCAN_CHAIN_END_RESETS) ne ""} {
+  set held {}
+  foreach pattern $::env(SCAN_CHAIN_END_RESETS) {
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]] && [$inst findITerm QN] ne "NULL"} {
+        lappend held [sta::find_pin "[$inst getName]/QN"] 0
+      }
+    }
+  }
+  if {[llength $held] == 0} {
+    utl::error FLW 25 "no reset register matches SCAN_CHAIN_END_RESETS"
+  }
+  foreach port [get_ports -quiet {scan_en scan_mode}] {
+    lappend held [sta::get_port_pin $port] 0
+  }
+  set already {}
+  foreach {pin value} $held {
+    if {[sta::pin_case_logic_value $pin] ne "X"} {
+      lappend already $pin
+      continue
+    }
+    set_case_analysis $value $pin
+  }
+
+  # fan-in of a flop's D input up to registers, ports and macros; 1 if it
+  # reaches no macro within the limit
+  proc macro_free {iterm limit} {
+    set seen {}
+    set todo [list $iterm]
+    while {[llength $todo]} {
+      set todo [lassign $todo current]
+      set net [$current getNet]
+      if {$net eq "NULL"} continue
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set inst [$driver getInst]
+        if {[dict exists $seen $inst]} continue
+        dict set seen $inst 1
+        if {[dict size $seen] > $limit} {
+          return 0
+        }
+        if {[$inst isBlock]} {
+          return 0
+        }
+        if {[[$inst getMaster] isSequential]} continue
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal]} {
+            lappend todo $input
+          }
+        }
+      }
+    }
+    return 1
+  }
+
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set members [lindex $chains $chain]
+    set end -1
+    for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
+      set inst [lindex $members $index]
+      if {[dict exists $followers $inst] || $inst in [dict values $followers]} continue
+      set d [$inst findITerm D]
+      if {$d eq "NULL"} continue
+      set value [sta::pin_sim_logic_value [sta::find_pin "[$inst getName]/D"]]
+      if {$value in {0 1} && [macro_free $d 2000]} {
+        set end $index
+        break
+      }
+    }
+    if {$end < 0} {
+      utl::error FLW 26 "scan chain $chain has no flop that the core reset makes known"
+    }
+    set inst [lindex $members $end]
+    lset chains $chain [list {*}[lreplace $members $end $end] $inst]
+    lappend chain_ends $inst
+    utl::info FLW 27 "scan chain $chain ends on [$inst getName], [expr {[llength $members] - 1 - $end}] flops from the end"
+  }
+
+  foreach {pin value} $held {
+    if {$pin ni $already} {
+      unset_case_analysis $pin
+    }
+  }
+}
+
 # chain starts
 # In a tile each chain starts at its scan_in port. At the top the source
 # already runs each chain through a tile and ends it on a lockup latch that

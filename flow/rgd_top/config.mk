@@ -70,6 +70,11 @@ export SCAN_CHAIN_START = exit_latch
 export SCAN_SEGMENT_CLOCK = pclk
 export SCAN_CLOCK_GATE_ENABLE = scan_en
 export SCAN_SYNCHRONIZERS = *sync_first*
+# scan_out shows the last flop of each chain after a reset, so each chain
+# ends on a flop that the core reset makes known and whose fan-in reaches
+# no SRAM or tile: the core reset's registered copies are named here.
+export SCAN_CHAIN_END_RESETS = u_clk_rst.reset_* u_clk_rst.tile_reset* \
+                               u_clk_rst.gate_reset* u_clk_rst.core_reset_state*
 # spare groups, fixed before detailed placement
 export POST_GLOBAL_PLACE_TCL = $(level_dir)/spares.tcl
 export POST_RESIZE_TCL = $(project_dir)/flow/common/place_repair.tcl

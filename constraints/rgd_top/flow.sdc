@@ -17,3 +17,12 @@ source $constraints/crossings.sdc
 # tiles' scan enables across the whole block, and into the APB flops under
 # the crossing bound. Hold stays on the launch edge.
 set_max_delay 10000 -from [get_ports scan_en]
+
+# Paths into the tiles get 30 ps more setup uncertainty here than at
+# sign-off. Flat timing reads the face paths between tiles as lower bounds,
+# without clock reconvergence credit, and on a face path that credit is 10%
+# of the clock path that the two tiles share (5% derate either way): 23 ps
+# on the spine face path from u_tile_5 to u_tile_1 in release 1.5's release
+# run. The uncertainty on a tile's clock pin replaces the clock's 21 ps for
+# the paths that the tile captures; paths that it launches keep 21 ps.
+set_clock_uncertainty -setup [expr {21 + 30}] [get_pins u_tile_*/clk]

@@ -11,18 +11,25 @@ set core_outside [at_mean_arrival clk]
 set apb_outside [at_mean_arrival pclk]
 
 # In shift mode every port has half of the 10 ns tester period outside.
+# The layout gives the core clock's input ports 15 ps less than sign-off.
+# Flat timing of the block with its tiles counts their budget from the mean
+# clock arrival over the tiles' registers as well, which the layout, with
+# the tiles as macros, does not see; those sit later in the tree than the
+# top's own, which moved the reference 9.8 ps later in release 1.5's release
+# run and took that much from every input port path.
 set syndrome_budget [dict get {func 320 mbist 320 shift 5000 layout 320} $mode]
 set correction_budget [dict get {func 285 mbist 285 shift 5000 layout 285} $mode]
+set input_margin [dict get {func 0 mbist 0 shift 0 layout 15} $mode]
 set scan_budget [expr {$clk_period / 2}]
 
 # syndrome stream
-set_input_delay {*}$core_outside -max $syndrome_budget [get_ports {syn_valid syn_data* syn_slot* syn_last}]
+set_input_delay {*}$core_outside -max [expr {$syndrome_budget + $input_margin}] [get_ports {syn_valid syn_data* syn_slot* syn_last}]
 set_input_delay {*}$core_outside -min 0 [get_ports {syn_valid syn_data* syn_slot* syn_last}]
 set_output_delay {*}$core_outside -max $syndrome_budget [get_ports syn_ready]
 set_output_delay {*}$core_outside -min 0 [get_ports syn_ready]
 
 # correction stream
-set_input_delay {*}$core_outside -max $correction_budget [get_ports corr_ready]
+set_input_delay {*}$core_outside -max [expr {$correction_budget + $input_margin}] [get_ports corr_ready]
 set_input_delay {*}$core_outside -min 0 [get_ports corr_ready]
 set_output_delay {*}$core_outside -max $correction_budget [get_ports {corr_valid corr_data* corr_slot* corr_last}]
 set_output_delay {*}$core_outside -min 0 [get_ports {corr_valid corr_data* corr_slot* corr_last}]

@@ -42,12 +42,12 @@ $(release_build)/rgd_top_pins.def: $(release_build)/extracted $(release_build)/r
 	$(release_make) LEVEL=rgd_top build/rgd_top/results/3_2_place_iop.def
 	cp $(release_source)/build/rgd_top/results/3_2_place_iop.def $@
 
-# release 1.5's record and release 1.3's tile
+# release 1.6's record and release 1.3's tile
 # A metal-only ECO must start from exactly the released base, so each
 # level's final DEF is held to the checksum recorded at the release. Release
-# 1.5 is a new top on release 1.3's tile, which must stay byte for byte the
+# 1.6 is a new top on release 1.3's tile, which must stay byte for byte the
 # one released then.
-RELEASE_RECORD ?= flow/release/release_1.5.sha1
+RELEASE_RECORD ?= flow/release/release_1.6.sha1
 release_defs := build/rgd_tile/results/6_final.def build/rgd_top/results/6_final.def
 release_tile_record := flow/release/release_1.3.sha1
 release_tile_defs := build/rgd_tile/results/6_final.def
@@ -74,7 +74,7 @@ $(foreach def,$(2),$(call release_listed,$(1),$(def)))
 grep -v '^#' $(1) | grep -F $(foreach def,$(2),-e '  $(def)') | sha1sum --check --strict
 endef
 
-# the stop for a metal-only ECO on release 1.5
+# the stop for a metal-only ECO on release 1.6
 release-base:
 	$(call release_compare,$(RELEASE_RECORD),$(release_defs))
 	$(call release_compare,$(release_tile_record),$(release_tile_defs))
@@ -92,7 +92,7 @@ cd $(release_check)/$(1) && ! grep '  $(3)$$' $(abspath $(2)) | sha1sum --check 
 endef
 
 release-check: release-base
-	$(foreach def,$(release_defs),$(call release_changed_copy,1.5_$(word 2,$(subst /, ,$(def))),$(RELEASE_RECORD),$(def)))
+	$(foreach def,$(release_defs),$(call release_changed_copy,1.6_$(word 2,$(subst /, ,$(def))),$(RELEASE_RECORD),$(def)))
 	$(call release_changed_copy,1.3_rgd_tile,$(release_tile_record),$(release_tile_defs))
 
 # release 1.2's port shapes for the top's pin script, committed, and the

@@ -179,7 +179,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # also reach no macro, so that after a reset of the APB side alone it takes
 # no unknown SRAM read data or tile output either. The last such flop in the
 # chain's order moves to its end; the others keep their order.
-set chain_ends {}
 if {[info exists ::env(SCAN_CHAIN_END_RESETS)] && $::env(SCAN_CHAIN_END_RESETS) ne ""} {
   set held {}
   foreach pattern $::env(SCAN_CHAIN_END_RESETS) {
@@ -250,12 +249,11 @@ if {[info exists ::env(SCAN_CHAIN_END_RESETS)] && $::env(SCAN_CHAIN_END_RESETS) 
       }
     }
     if {$end < 0} {
-      utl::error FLW 26 "scan chain $chain has no flop that the core reset makes known"
+      utl::error FLW 26 "scan strip $chain has no flop that the core reset makes known"
     }
     set inst [lindex $members $end]
     lset chains $chain [list {*}[lreplace $members $end $end] $inst]
-    lappend chain_ends $inst
-    utl::info FLW 27 "scan chain $chain ends on [$inst getName], [expr {[llength $members] - 1 - $end}] flops from the end"
+    utl::info FLW 27 "scan strip $chain ends on [$inst getName], moved from [expr {[llength $members] - 1 - $end}] flops before the end"
   }
 
   foreach {pin value} $held {

@@ -512,7 +512,10 @@ margin against the skew between a tile's clock tree and the top's.
 The RTL holds the latches and the connections through the tiles. A tile's
 chains are stitched in its layout, so in the RTL its ``scan_out`` is 0 and so is
 the top's. The layout of the top inserts the top's own flip-flops between
-``u_lockup_k_8`` and ``scan_out[k]``.
+``u_lockup_k_8`` and ``scan_out[k]``. It ends each chain on a flip-flop that
+the core reset takes to a known value and whose input logic reaches no SRAM
+or tile, so that ``scan_out`` is known after a scan load and either reset
+alone.
 
 Size
 ----

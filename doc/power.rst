@@ -1,11 +1,11 @@
 .. Generated file: written by ``make power`` (flow/power/power.mk, flow/power/power_table.py)
-   in the release ``make signoff`` at commit 27f7415 recorded in
-   runs/top_10_release_1_5.rst, and copied here unchanged.
+   in the release ``make signoff`` at commit 0113e17 recorded in
+   runs/top_11_release_1_6.rst, and copied here unchanged.
 
 Block power at the typical corner
 =================================
 
-Standard-cell power of the routed netlists at the typical corner (TT, 0.70 V, 25 C) with the routed parasitics and clock tree, from the switching activity of gate-level runs of the testbench. The tile is ``build/rgd_tile/results/6_final.def`` of 2026-12-25 05:36 (SHA-1 0541c22e3399), the top ``build/rgd_top/results/6_final.def`` of 2026-12-25 05:44 (SHA-1 4263e5d3a19b). Each tile is analysed on its own activity inside the block, and the top without its macros. SRAM power is an estimate from the specification's figures scaled by each chip select's duty in the same window, and so is every total that contains it.
+Standard-cell power of the routed netlists at the typical corner (TT, 0.70 V, 25 C) with the routed parasitics and clock tree, from the switching activity of gate-level runs of the testbench. The tile is ``build/rgd_tile/results/6_final.def`` of 2026-12-25 13:07 (SHA-1 0541c22e3399), the top ``build/rgd_top/results/6_final.def`` of 2026-12-25 13:16 (SHA-1 0c0328f4c33f). Each tile is analysed on its own activity inside the block, and the top without its macros. SRAM power is an estimate from the specification's figures scaled by each chip select's duty in the same window, and so is every total that contains it.
 
 .. list-table::
    :header-rows: 1
@@ -39,20 +39,20 @@ Standard-cell power of the routed netlists at the typical corner (TT, 0.70 V, 25
      - 5.89
      - 19.65
    * - top's own cells
-     - 3.59
-     - 8.48
-     - 24.06
+     - 3.44
+     - 8.40
+     - 24.02
    * - top's own cells, clock network
-     - 2.84
-     - 4.75
-     - 10.85
+     - 2.70
+     - 4.63
+     - 10.77
    * - block standard cells
-     - 6.42
-     - 22.53
-     - 80.37
+     - 6.28
+     - 22.45
+     - 80.32
    * - share of full load
-     - 8.0%
-     - 28.0%
+     - 7.8%
+     - 27.9%
      - 100.0%
    * - limit
      - 15%
@@ -63,9 +63,9 @@ Standard-cell power of the routed netlists at the typical corner (TT, 0.70 V, 25
      - 1.01
      - 4.43
    * - block total (estimate)
-     - 6.42
-     - 23.54
-     - 84.79
+     - 6.28
+     - 23.46
+     - 84.75
 
 At full load the standard-cell power divides as below.
 
@@ -85,11 +85,11 @@ At full load the standard-cell power divides as below.
      - 0.06
      - 7.04
    * - top
-     - 7.81
-     - 5.40
-     - 10.85
-     - 0.22
-     - 24.06
+     - 7.82
+     - 5.43
+     - 10.77
+     - 0.23
+     - 24.02
 
 Standard-cell power of the top's own cells by unit. A unit is named by the first part of its cells' names, which keep the RTL hierarchy. Clock buffers and gates are counted apart as the clock network wherever they sit, and cells added by the layout tools without a unit's name are unnamed.
 
@@ -139,7 +139,7 @@ Standard-cell power of the top's own cells by unit. A unit is named by the first
    * - u_collect
      - 0.00
      - 0.03
-     - 0.14
+     - 0.13
    * - u_corr_out
      - 0.00
      - 0.02
@@ -199,7 +199,7 @@ Standard-cell power of the top's own cells by unit. A unit is named by the first
    * - u_reg_bank
      - 0.34
      - 0.34
-     - 0.35
+     - 0.34
    * - u_result_slice_N (8)
      - 0.00
      - 0.31
@@ -221,17 +221,17 @@ Standard-cell power of the top's own cells by unit. A unit is named by the first
      - 0.08
      - 0.33
    * - clock network
-     - 2.84
-     - 4.75
-     - 10.85
+     - 2.70
+     - 4.63
+     - 10.77
    * - unnamed cells
      - 0.21
-     - 1.43
-     - 5.40
+     - 1.47
+     - 5.43
    * - total
-     - 3.59
-     - 8.48
-     - 24.06
+     - 3.44
+     - 8.40
+     - 24.02
 
 Standard-cell power of tile u_tile_5 by unit. A unit is named by the first part of its cells' names, which keep the RTL hierarchy. Clock buffers and gates are counted apart as the clock network wherever they sit, and cells added by the layout tools without a unit's name are unnamed.
 

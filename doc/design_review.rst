@@ -33,10 +33,11 @@ column gives what has been run so far. Bench runs are named by their
        run on the synthesized and routed netlists from random and all-ones
        starts, and passed; ``make xcheck`` passes on the top's RTL and the
        tile's netlist, and fails on a netlist with one reset removed (``make
-       xcheck-fault``); a scan load followed by each reset alone (``make
-       scan-reset``) leaves every control output known and every reset flop at
-       its reset value at both routed levels, and fails on a routed copy with
-       one reset removed (``runs/top_05_designed_clock_tree.rst``); ``make
+       xcheck-fault``); a scan load of random bits, all ones or all zeros
+       followed by each reset alone (``make scan-reset``) leaves every control
+       output, ``scan_out`` among them, known and every reset flop at its
+       reset value at both routed levels, and fails on a routed copy with one
+       reset removed (release 1.6's run, ``runs/top_11_release_1_6.rst``); ``make
        stage-gate-check`` shows on the RTL that the ten stage gates stay open
        7 cycles and the tile root gates 9 cycles after ``rst_n`` rises and then
        close, and fails on four copies with a planted fault
@@ -140,14 +141,11 @@ column gives what has been run so far. Bench runs are named by their
      - medium
      - Tile constraints hold face inputs for hold at 80 ps of skew plus OCV.
      - flat timing across the hierarchy, hold at SS and FF on every face path
-     - flat timing of release 1.5's top with the eight routed tiles (``make
-       flat`` in the release run, ``runs/top_10_release_1_5.rst``): hold at
-       FF is at least +8.4 ps on every path and at least 116.0 ps on every
-       face path between tiles, lower bounds read with clock reconvergence
-       credit off. Setup at SS keeps 0 ps or more on every face path with
-       the credit; without it the spine face paths from the north row read
-       down to -16.7 ps as lower bounds. The one setup miss (-2.9 ps) is an
-       input port path, not a face path (``signoff/pending``)
+     - flat timing of release 1.6's top with the eight routed tiles (``make
+       flat`` in the release run, ``runs/top_11_release_1_6.rst``): hold at
+       FF is at least +7.7 ps on every path and at least 104.7 ps on every
+       face path between tiles, and setup at SS at least +11.3 ps on every
+       face path, all lower bounds read with clock reconvergence credit off
    * - 12
      - An error between round 7 of one window and round 0 of the next gives one
        defect in each. Each matches a time boundary, so no correction is ever

@@ -5,15 +5,91 @@ The ASIC carries four Tomball-RGD blocks. This note gives the chip team what
 the block is, what it needs from the chip and what the release views hold.
 Ports and registers are specified in the interface document, and the
 decoding and floorplan in the plan. Every figure names the run that made
-it; the runs are recorded in ``runs/``. Release 1.5 is the current release:
-a new top, built from its RTL, on release 1.3's tile. The next sections give
-what changes for the chip in each release. The later sections describe
-outline, clocks, resets, port timing, power and views; where they quote
-figures, those are release 1.1's, from the ``make signoff`` at commit
-d85fa4f in ``runs/top_05_designed_clock_tree.rst`` (release 1.1's layouts,
-which release 1.2 kept), and the release sections say how far they moved.
-The power and IR drop tables and the comparison of the tile's timing model
-with flat timing are release 1.5's, from its release run.
+it; the runs are recorded in ``runs/``. Release 1.6 is the current release:
+release 1.5's RTL in a new layout of the top, on release 1.3's tile. The
+next sections give what changes for the chip in each release. The later
+sections describe outline, clocks, resets, port timing, power and views;
+where they quote figures, those are release 1.1's, from the ``make
+signoff`` at commit d85fa4f in ``runs/top_05_designed_clock_tree.rst``
+(release 1.1's layouts, which release 1.2 kept), and the release sections
+say how far they moved. The power and IR drop tables, the comparison of the
+tile's timing model with flat timing and the scan load and reset check are
+release 1.6's, from its release run.
+
+Release 1.6
+-----------
+
+Release 1.6 has release 1.5's RTL and registers; software sees no change.
+The top is laid out again, with two changes in its flow:
+
+- Each scan chain ends on a flip-flop that the core reset takes to a known
+  value and whose input logic reaches no SRAM or tile (plan, Scan chains).
+  In release 1.5, chain 6 ended on a data register that holds an SRAM's
+  read data, so ``scan_out[6]`` could stay unknown in simulation after a
+  scan load and the core reset. The chains' order differs from release
+  1.5's: scan patterns must be generated from release 1.6's routed netlist
+  and its chain list (``build/rgd_top/results/scan_chains.txt`` of the
+  release run).
+- The layout holds the core clock's input ports 15 ps, and the paths that
+  the tiles capture 30 ps, beyond sign-off's budgets, so that flat timing
+  across the hierarchy keeps setup at SS on the input port paths and on
+  the face paths between tiles, which it reads without clock reconvergence
+  credit. Release 1.5 missed by 2.9 ps on ``syn_data[59]`` and read
+  the spine face paths down to -16.7 ps. The port budgets of the mode SDCs
+  are unchanged.
+
+Every mask of the top changes. Its abstract is release 1.2's outline, every
+pin's shape, layer and order, and the tile places, held by the frozen table
+of the top's sign-off configuration. The tile is release 1.3's, byte for
+byte (``make release-check``). The GDS, the top's routed netlist, SPEF, mode
+SDCs and timing views are new; take them from ``build/rgd_top/views`` of
+the release run, and the tile's from ``build/rgd_tile/views``. ``ID`` does
+not change, so a driver cannot tell release 1.6 from 1.5 by a register; the
+chip's revision must step.
+
+The figures below come from release 1.6's run (``runs/table.rst``,
+``runs/top_11_release_1_6.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5
+     - release 1.6
+   * - worst setup slack at SS, func and mbist (sign-off), the scan lockup
+       latches left out (0 ps by borrowing)
+     - +6.9 ps, at the input port path from ``syn_data[59]``
+     - +13.4 ps (func), +20.8 ps (mbist)
+   * - worst hold slack at FF, every mode (sign-off)
+     - +5.1 ps
+     - +8.4 ps
+   * - flat timing, SS setup and FF hold
+     - -2.9 ps, +8.4 ps
+     - 0 ps (the scan exit lockup latches, which borrow), +7.7 ps
+   * - flat timing, input port paths and face paths, setup at SS
+     - -2.9 ps; -16.7 ps
+     - +12.2 ps; +11.3 ps
+   * - clock insertion and skew at SS, across the hierarchy
+     - 458.3 ps, 62.5 ps
+     - 460.5 ps, 62.2 ps
+   * - full-load standard-cell power at TT; idle and quarter load
+     - 80.37 mW; 8.0%, 28.0%
+     - 80.32 mW; 7.8%, 27.9%
+   * - static IR drop at 1.25 times full load, VDD and VSS
+     - 1.38%, 1.72%
+     - 1.32%, 1.47%
+   * - global route, gcell edges one track over
+     - 32
+     - 9
+
+Shift mode still reads 0 ps of setup slack at the scan entry lockup
+latches, which borrow by design.
+
+A later metal-only ECO starts from release 1.6. ``make release-base``
+compares the tile's and the top's final DEFs with the checksums in
+``flow/release/release_1.6.sha1`` (and the tile's with release 1.3's), and
+that ECO's build must stop when it fails. Release 1.4's scripts, the ECO
+on release 1.3's top, stay in ``eco/`` and run at commit 6ba935a.
 
 Release 1.5
 -----------
@@ -33,15 +109,9 @@ Release 1.5 has the registers of release 1.4 and mends two of its faults:
   request synchronizer was reset with it and hid a request still high. The
   synchronizer has no reset now, and the core ignores such a request.
 
-The top is a new base: every mask changes. Its abstract is release 1.3's
-and 1.4's, with the outline, every pin's shape, layer and order, and the
-tile places of release 1.2, held by the frozen table of the top's sign-off
-configuration. The tile is release 1.3's, byte for byte
-(``make release-check``). The GDS, the top's routed netlist, SPEF, mode
-SDCs and timing views are new; take them from ``build/rgd_top/views`` of
-the release run, and the tile's from ``build/rgd_tile/views``. ``ID`` does
-not change, so a driver cannot tell release 1.5 from 1.4 by a register;
-the chip's revision must step.
+The top was a new base: every mask changed, on release 1.3's tile, with
+release 1.2's abstract. ``ID`` did not change, so a driver cannot tell
+release 1.5 from 1.4 by a register; the chip's revision must step.
 
 The figures below come from release 1.5's run (``runs/table.rst``,
 ``runs/top_10_release_1_5.rst``).
@@ -54,13 +124,13 @@ The figures below come from release 1.5's run (``runs/table.rst``,
      - release 1.5
    * - worst setup slack at SS, func and mbist (sign-off)
      - +26.3 ps
-     - +19.1 ps
+     - +6.9 ps, the scan lockup latches left out (0 ps by borrowing)
    * - worst hold slack at FF, every mode (sign-off)
      - +7.5 ps
      - +5.1 ps
    * - flat timing, SS setup and FF hold
      - +13.7 ps, +8.3 ps
-     - -2.9 ps on one input port path (see What was not checked), +8.4 ps
+     - -2.9 ps on one input port path (mended in release 1.6), +8.4 ps
    * - clock insertion and skew at SS, across the hierarchy
      - 418.7 ps, 57.2 ps
      - 458.3 ps, 62.5 ps
@@ -74,15 +144,9 @@ The figures below come from release 1.5's run (``runs/table.rst``,
      - 84
      - 32
 
-The port budgets are unchanged; take the port latencies from the new mode
-SDCs and timing views. Shift mode still reads 0 ps of setup slack at the
-scan entry lockup latches, which borrow by design.
-
-A later metal-only ECO starts from release 1.5. ``make release-base``
-compares the tile's and the top's final DEFs with the checksums in
-``flow/release/release_1.5.sha1`` (and the tile's with release 1.3's), and
-that ECO's build must stop when it fails. Release 1.4's scripts, the ECO
-on release 1.3's top, stay in ``eco/`` and run at commit 6ba935a.
+The port budgets were unchanged. Release 1.5's checksums are in
+``flow/release/release_1.5.sha1``; it builds by ``make signoff`` at commit
+27f7415.
 
 Release 1.4
 -----------
@@ -357,8 +421,9 @@ clocks must run during reset:
    retry it.
 
 ``make scan-reset`` shows, at both routed levels, that after a scan load of
-all ones or all zeros each reset alone brings every reset register to its
-reset value and every control output to a known value (``runs/top_05_designed_clock_tree.rst``).
+random bits, all ones or all zeros each reset alone brings every reset
+register to its reset value and every control output, ``scan_out`` among
+them, to a known value (release 1.6's run, ``runs/top_11_release_1_6.rst``).
 
 Frame latency and idle clock gating
 -----------------------------------
@@ -455,7 +520,7 @@ Alternating VDD and VSS bumps at 50 um pitch over the whole block feed its
 M9 straps. The limit is 3% per rail at 1.25 times full-load power for the
 block's two levels together; the chip's own grid above the bumps is
 outside it. The drops of the two levels add, since a tile's grid hangs from the
-top's. From release 1.5's run (``runs/table.rst``; ``make ir`` at each level and
+top's. From release 1.6's run (``runs/table.rst``; ``make ir`` at each level and
 ``make ir-total``), at 1.25 times full-load power with the workload's
 activity at the typical corner:
 
@@ -467,19 +532,19 @@ activity at the typical corner:
      - tile 5 (share 0.75%)
      - sum (limit 3%)
    * - VDD
-     - 5.88 mV, 0.84%
+     - 5.46 mV, 0.78%
      - 3.76 mV, 0.54%
-     - 9.64 mV, 1.38%
+     - 9.22 mV, 1.32%
    * - VSS
-     - 8.71 mV, 1.24%
+     - 6.97 mV, 1.00%
      - 3.32 mV, 0.47%
-     - 12.03 mV, 1.72%
+     - 10.29 mV, 1.47%
 
-The top's grid draws 105.99 mW at 1.25 times full load, of which the SRAMs'
+The top's grid draws 105.94 mW at 1.25 times full load, of which the SRAMs'
 share is an estimate from the specification's SRAM figures and each SRAM's
 measured enable duty; the top's figures rest on that estimate. The worst
-nodes are the clock buffers ``clkbuf_0__017133_`` (VDD, 224.1, 156.3 um)
-and ``clkbuf_leaf_0__017200_`` (VSS, 293.1, 138.8 um) in the top, and tile
+nodes are the clock buffers ``clkbuf_3_2__f__017201_`` (VDD, 329.9, 146.1
+um) and ``clkbuf_0__017133_`` (VSS, 223.9, 132.3 um) in the top, and tile
 5's clock tree buffers (``clkbuf_2_0__f__03386_`` at
 37.2, 35.9 um and ``clkbuf_leaf_2__03387_`` at 63.2, 34.6 um in the tile).
 
@@ -505,7 +570,7 @@ and ``clkbuf_leaf_0__017200_`` (VSS, 293.1, 138.8 um) in the top, and tile
 
 Power by load, at the typical corner, from gate-level runs of the
 testbench on the routed netlists with their parasitics (``make power`` in
-release 1.5's run; the full tables, by unit and by SRAM,
+release 1.6's run; the full tables, by unit and by SRAM,
 are in ``doc/power.rst``). The SRAM figures are estimates from 3.0 mW per
 256x128 and 1.8 mW per 256x64 SRAM at an enable every cycle, scaled by each
 SRAM's measured enable duty.
@@ -526,25 +591,25 @@ SRAM's measured enable duty.
      - 5.89
      - 19.65
    * - top's own cells
-     - 3.59
-     - 8.48
-     - 24.06
+     - 3.44
+     - 8.40
+     - 24.02
    * - of which its clock network
-     - 2.84
-     - 4.75
-     - 10.85
+     - 2.70
+     - 4.63
+     - 10.77
    * - standard cells
-     - 6.42 (8.0%, limit 15%)
-     - 22.53 (28.0%, limit 40%)
-     - 80.37
+     - 6.28 (7.8%, limit 15%)
+     - 22.45 (27.9%, limit 40%)
+     - 80.32
    * - SRAMs (estimate)
      - 0.00
      - 1.01
      - 4.43
    * - block (estimate)
-     - 6.42
-     - 23.54
-     - 84.79
+     - 6.28
+     - 23.46
+     - 84.75
 
 Idle is no slot live with APB polling, quarter load 16 live slots, full
 load all 64 live with 10% defects and one round every 12 cycles. The
@@ -557,7 +622,7 @@ Views
 
 ``make views LEVEL=rgd_tile`` and ``make views LEVEL=rgd_top`` write each
 level's views into ``build/LEVEL/views`` from its routed database; ``make
-signoff`` builds them from a clean checkout. Release 1.5's views are those
+signoff`` builds them from a clean checkout. Release 1.6's views are those
 of its release run (``runs/table.rst``).
 
 .. list-table::
@@ -599,18 +664,19 @@ of its release run (``runs/table.rst``).
 
 The tile's timing model agrees with flat timing of its routed netlist and
 SPEF, path by path over the spine and face ports (``make model-compare`` on
-release 1.5's top, in the release run named in ``runs/table.rst``): over
+release 1.6's top, in the release run named in ``runs/table.rst``): over
 3,880 timed tile pins at SS and 3,944 at FF, the model reads at most 0.4 ps
 more setup slack (SS) and 3.0 ps more hold slack (FF) than flat timing, and
 at most 5.3 ps less setup slack (at the ``ld_data[60]`` pins). The
 project's bounds are +5 ps and -40 ps. Both views are read with clock
 reconvergence credit off, since with it on the timer's pin slacks can
 carry the credit of another launch; each figure is then a lower bound of
-the paths through its pin. The worst port path left is -16.7 ps of setup
-(flat; -16.8 ps by the model, both without the credit, at
-``u_tile_1/face_s_i_data[2]``) at SS and 22.6 ps of hold at FF (both). So
-the model's optimism is small against flat timing. For the true margin,
-trust flat timing (``make flat``), whose worst paths keep the credit.
+the paths through its pin. The worst face path left is +11.2 ps of setup
+(flat; +11.1 ps by the model), the worst port path 0 ps at a scan output
+into an exit lockup latch, which borrows, at SS, and 24.0 ps of hold at FF
+(both). So the model's optimism is small against flat timing. For the true
+margin, trust flat timing (``make flat``), whose worst paths keep the
+credit.
 
 What was not checked
 --------------------
@@ -624,16 +690,11 @@ What was not checked
 - Crosstalk delay and noise were not analysed; the tools used here have no
   signal-integrity analysis.
 - Glitch power is left out: activity comes from zero-delay simulation.
-- The global route of the top of release 1.5 ends 32 gcell edges one track
+- The global route of the top of release 1.6 ends 9 gcell edges one track
   over the adjusted capacity; detailed routing ends with no violation.
-- Flat timing at SS misses by 2.9 ps on one input port path
-  (``syn_data[59]``), timed against the mean clock arrival over the top's
-  and the tiles' registers; the sign-off run's timing, against the mean over
-  the top's registers, leaves that path +6.9 ps (``runs/top_10_release_1_5.rst``).
-- After a scan load and the core reset, ``scan_out`` can show a data
-  register's unknown value in simulation; in functional mode ``scan_out``
-  carries no defined value.
-- The mutant check of the top stays open (25 of 30 caught on ECO 2's
-  patched RTL, bar 85%); see the pending list.
+- The mutant check of the top stays open (24 of 30 caught in release
+  1.6's run, bar 85%); see the pending list.
+- In functional mode ``scan_out`` follows the last flip-flop of its chain
+  and has no defined meaning.
 - ECO 2 used six spare gates of two groups beside the register bank; no
   spare flip-flop or clock gate has been used by an ECO yet.

@@ -21,19 +21,19 @@ rgd_top,bench_cycles,18873
 rgd_top,bench_measure_end_ns,11618
 rgd_top,bench_measure_start_ns,5038
 rgd_top,bench_round_interval_cycles,12
-rgd_top,cell_area_um2,11278.9
+rgd_top,cell_area_um2,11335.2
 rgd_top,core_area_um2,117693
 rgd_top,die_area_um2,119214
 rgd_top,excepted_endpoints,338
 rgd_top,exceptions,13
-rgd_top,hold_slack_ns,0.005126
+rgd_top,hold_slack_ns,0.00841
 rgd_top,max_delays_ns,10.714
 rgd_top,period_ns,0.714
-rgd_top,power_mw,103.111
+rgd_top,power_mw,103.041
 rgd_top,setup_slack_ns,0
-rgd_top,synth_cells,46025
+rgd_top,synth_cells,45863
 rgd_top,timed_endpoints,93638
-rgd_top,wire_length_um,834347
+rgd_top,wire_length_um,817253
 rgd_top_eco2,bench_cube_latency_cycles,68
 rgd_top_eco2,bench_cycles,18873
 rgd_top_eco2,bench_measure_end_ns,11618

@@ -142,9 +142,18 @@ Runs
    * - top_10_release_1_5
      - rgd_top
      - release 1.5: top rebuilt from its RTL with ECO 2 folded in and the LIVE write race and request guard mended; release make signoff at 27f7415 (SIGNOFF FAIL: frozen not run, mutants 24 of 30), release bars by hand in the same clone
-     - 0 (sign-off, SS; +19.1 in func and mbist)
+     - 0 (sign-off, SS; +6.9 in func and mbist, the lockup latches left out)
      - 0
      - +5.1 (sign-off)
      - 32 edges over by one track
      - 0
      - 11,279 um2 top cells
+   * - top_11_release_1_6
+     - rgd_top
+     - release 1.6: release 1.5's RTL laid out again with scan chains ending on flops that the core reset makes known and the layout's port and tile-input margins for flat timing; release make signoff at 0113e17 (top SIGNOFF OPEN, mutants 24 of 30 alone open; flat timing and scan load and reset pass)
+     - 0 (sign-off, SS; +13.4 in func and +20.8 in mbist, the lockup latches left out)
+     - 0
+     - +8.4 (sign-off)
+     - 9 edges over by one track
+     - 0
+     - 11,335 um2 top cells

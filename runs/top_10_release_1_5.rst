@@ -117,7 +117,9 @@ order are release 1.2's (the sign-off frozen table, 4 of 4).
      - 0
    * - sign-off setup at SS, func and mbist; hold at FF
      - +26.2 ps; +7.5 ps
-     - +19.1 ps; +5.1 ps
+     - +6.9 ps (the input port path from ``syn_data[59]``, lockup latches
+       left out; first recorded here as +19.1 ps, which the run's slack
+       tables do not bear out); +5.1 ps
    * - flat timing, setup at SS and hold at FF
      - +13.7 ps; +8.3 ps
      - -2.9 ps; +8.4 ps

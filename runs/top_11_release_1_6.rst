@@ -272,12 +272,41 @@ IR of both levels, the tile model comparison, the endpoint counts, release
 The make's last step, the top's release bars (``signoff run
 signoff/rgd_top.toml --release -j 4``), starts once the top's sign-off has
 ended, so that two top-level sign-off runs do not share the machine's
-memory. When this record was written it had run 73 min and passed 26
-checks, frozen 4 of 4, slack 54 of 54 and gatesim 24 of 24 among them; its
-mutant and DRC checks had not ended. With the mutant row open, the release
-bars cannot pass.
+memory. In this run it was cut short by a restart of the machine, after
+26 checks had passed, frozen 4 of 4, slack 54 of 54 and gatesim 24 of 24
+among them, with its mutant and DRC checks still running.
+
+Second release run
+------------------
+
+``make signoff SIGNOFF_TILE=0`` (no record) in a fresh clone of b92a939,
+whose changes after 0113e17 are documents alone, on a new machine with an
+empty build folder:
+
+- The tile and top layouts were rebuilt to the recorded checksums
+  (0541c22e3399, 0c0328f4c33f), and the same 40 steps passed before the
+  release bars, with the same figures: flat timing SS setup 0.0 ps (exit
+  lockup latches u_lockup_5_8 and u_lockup_7_8), FF hold 7.7 ps; clock
+  insertion 460.5 ps and skew 62.2 ps at SS, tile pin skew 23.1 ps; IR
+  VDD 1.32% and VSS 1.47%; model comparison 5.3 ps largest difference,
+  0.4 ps largest optimism; endpoints 31,148 of 31,190 with 20 ps; the top's
+  scan load and reset passing and its planted fault failing.
+- Top sign-off: 156.7 min, peak 21.8 GiB, SIGNOFF OPEN, 29 passed (the
+  record check 20 of 20 against runs/signoff.csv, frozen 4 of 4, DRC 3 of
+  3), open: mutants, 24 of 30. The check set mutant 31 aside by its rule
+  this time and drew 32 in its place (u_clk_rst.u_gate_record's enable
+  stuck at 1, which only holds a clock gate open), which survived; the
+  other survivors are 6, 13, 16, 23 and 27 as before. The proofs' command files still hold ``prlimit --cpu=20`` (fifteen) and
+  ``prlimit --cpu=76`` (one), and their logs are empty, so the 'tool:' row
+  stands.
+- Release bars: 141.4 min, peak 22.8 GiB, SIGNOFF FAIL, 29 passed (frozen
+  4 of 4, DRC 3 of 3, slack 54 of 54, gatesim 24 of 24), failed: mutants
+  alone, 24 of 30 against the bar of 85%, with release 1.5's survivors
+  (6, 13, 16, 23, 27 and 31).
 
 CI, ``.ci/run`` on a clean clone of aebdb53 with an empty HOME, passed all
-31 steps in 53.4 min beside the release bars run; its release checksum
+31 steps in 53.4 min beside the first release run's release bars, and on a
+clean clone of b92a939 all 31 steps in 53 min beside the second release
+run; the first one's release checksum
 step confirms that the stitch at 7bedcc1, whose messages alone differ from
 0113e17's, builds the same top.

@@ -46,9 +46,18 @@ among them, and the mutant check alone is open; it wrote its figures to
 `runs/signoff.csv`. Every other step of the run passed, flat timing and the
 top's scan load and reset check among them: 40 steps before the release
 bars. The make's last step, the top's release bars (`signoff run --release`),
-started once the top's sign-off had ended and had not ended when this was
-written: 26 checks had passed, frozen 4 of 4 among them, and its mutant and
-DRC checks were still running. With the mutant row open it cannot pass.
+was cut short by a restart of the machine with 26 checks passed.
+
+A second run, `make signoff SIGNOFF_TILE=0` in a fresh clone of b92a939
+(documents alone changed after 0113e17) on a new machine with an empty
+build folder, rebuilt both layouts to the recorded checksums and passed the
+same 40 steps with the same figures. Its top sign-off (156.7 min, peak
+21.8 GiB) gave SIGNOFF OPEN: 29 checks passed, the record check's 20 of 20
+against the first run's figures among them, and the mutant check alone is
+open, at 24 of 30 (the check set mutant 31 aside by its rule and drew 32,
+a clock gate's enable held high, which survived). Its release bars (141.4 min, peak 22.8 GiB) gave SIGNOFF FAIL: 29
+checks passed, frozen 4 of 4 and DRC among them, and the mutant check
+alone failed, on release 1.5's draw (24 of 30, the same survivors).
 
 **What is signed off.** The tile, `rgd_tile`: SIGNOFF PASS, and SIGNOFF
 PASS with `signoff run --release`, in release 1.4's run at 655b826. Its
@@ -79,8 +88,8 @@ the top's mutant check), both levels through detailed routing with their
 layout checks, the tile's early sign-off, routed checks and equivalence,
 the top's routing, antenna and slack checks, its routed
 equivalence and reset check, and the release checksums. `.ci/run` on a
-clean clone of aebdb53 with an empty HOME passed all 31 steps in 53.4 min,
-beside the release bars run on the same machine. It leaves to
+clean clone of b92a939 with an empty HOME passed all 31 steps in 53 min,
+beside the second release run on the same machine. It leaves to
 `make signoff` the whole sign-off runs with the frozen tables, the release bars, release 1.2's
 starts and the port places check, flat timing, the clock tree, the tile
 model comparison, the power tables, IR of both levels, scan shift and scan
@@ -118,7 +127,7 @@ Figures come from release 1.6's run above unless another run is named.
 | request held across a core reset | not performed (interface, Resets) | `make reg-bank-check`: 49 cases pass; fails on the RTL before the mend and on a copy with the synchronizer reset |
 | clock-gate closing | fixed by the specification (Clocks, resets and modes) | stage gates 7 and tile root gates 9 cycles after `rst_n` rises, every gate within 2 cycles of the last frame (`make stage-gate-check`) |
 | mutants | the sign-off command's bars | tile: passes (release 1.4's run); top: 24 of 30 against 85% (open, `signoff/pending`), control logic 17 of 20 against 70% |
-| sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF PASS (release 1.4's run); top: SIGNOFF OPEN, the mutant check alone open (28 passed); the release bars had passed 26 checks and not ended when this was written (above) |
+| sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF PASS (release 1.4's run); top: SIGNOFF OPEN, the mutant check alone open (29 passed, second release run at b92a939); with the release bars SIGNOFF FAIL, the mutant check alone failed (29 passed) |
 
 ## Layout of the repository
 

@@ -448,10 +448,18 @@ for slots 24 to 39, 1 for 16 to 23 and 40 to 47, 2 for 8 to 15 and 48 to
      - 189 to 207, 134.9 to 147.8 ns
    * - under load at the rated rate, ``corr_ready`` high, ``n`` frames
        ahead
-     - at most 185 + ``R`` + 6 ``k`` + 96 (``n`` + 1)
-     - at most 303 + 96 ``n``
+     - at least 175 + ``R`` + 6 ``k``, at most 185 + ``R`` + 6 ``k`` + 96
+       (``n`` + 1)
+     - at least 179 to 197, at most 303 + 96 ``n``
 
-The exact figures hold whatever the window's defects. Above the rated
+The exact figures hold whatever the window's defects. A window whose tile
+load starts while the tiles still run the cube ahead of it can leave up to 3
+cycles sooner than alone, because the tiles are already awake: an idle tile
+takes a load's first beat 3 cycles after it is offered (the offer registered,
+the root clock gate opened, ``ld_ready`` raised), and the alone figures
+contain these cycles. Every window thus takes at least 175 + ``R`` + 6 ``k``
+cycles, and this floor is read from the RTL (``rtl/tile/rgd_tile_control.sv``
+and ``rtl/tile/rgd_tile_load.sv``); no bench run checks it. Above the rated
 rate, or while ``corr_ready`` holds frames back, the latency grows with the
 queue of complete windows (at most 64) and has no bound of its own. The
 rated rate needs rounds of at least three slots in turn; one slot alone is
@@ -463,7 +471,10 @@ at least 39 cycles below the bound of their slot
 (``runs/top_10_release_1_5.rst``). The sign-off bench itself checks six
 windows alone of slots 40 and 41 (``k`` = 1) exactly, in the run
 ``directed``, and every frame of the four runs above between 184 + ``R``
-and 191 + ``R`` + 96 (``n`` + 1).
+and 191 + ``R`` + 96 (``n`` + 1). These two bounds are not the
+specification's: its floor is lower and its upper bound depends on the
+slot, so a frame that the specification allows could fail the bench, and
+no bench case makes a frame below 184 + ``R``.
 
 The idle power figures rest on the clock gates closing (the specification,
 section Clocks, resets and modes): the ten stage root gates close 7 cycles after ``rst_n`` rises and

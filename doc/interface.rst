@@ -173,7 +173,7 @@ radius in ``CTRL``.
    * - any window, with ``corr_ready`` high and the syndrome stream at or
        below its rated rate (one round every 12 cycles on average, from at
        least three slots in turn)
-     - at least 178 + ``R`` + 6 ``k``, at most 185 + ``R`` + 6 ``k`` + 96
+     - at least 175 + ``R`` + 6 ``k``, at most 185 + ``R`` + 6 ``k`` + 96
        (``n`` + 1), where ``n`` is the number of frames of earlier windows
        that have not been taken in whole when this window's last beat is
        taken
@@ -181,9 +181,19 @@ radius in ``CTRL``.
 ``k`` depends on the slot: 0 for slots 24 to 39, 1 for slots 16 to 23 and
 40 to 47, 2 for slots 8 to 15 and 48 to 55, and 3 for slots 0 to 7 and 56
 to 63. It counts the window SRAM pairs between the slot's pair and the
-middle of the band, whose reads return later (plan, Memories). Over all
-slots the latency is thus at least 178 + ``R`` and, under load, at most
-203 + ``R`` + 96 (``n`` + 1).
+middle of the band, whose reads return later (plan, Memories).
+
+An idle tile closes its root clock gate. When the loader offers the first
+beat of a tile load, the tile registers the offer, opens its gate and then
+raises ``ld_ready``, and takes the beat 3 cycles later than an awake tile
+would; the alone figures contain these 3 cycles. A window whose tile load
+starts while the tiles still run the cube ahead of it finds them awake, and
+if its load still ends after that cube, its frame can leave up to 3 cycles
+sooner than alone. Every window thus takes at least 175 + ``R`` + 6 ``k``
+cycles (a later window of its slot at least 182 + ``R`` + 6 ``k``). A
+window at the rated rate can meet the same case, so the table's third row
+has the same floor. Over all slots the latency is at least 175 + ``R``
+and, under load, at most 203 + ``R`` + 96 (``n`` + 1).
 
 "Alone" means that every earlier frame has been taken, no syndrome beat
 arrives until the first beat of this frame, and ``corr_ready`` is high. The

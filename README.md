@@ -122,7 +122,7 @@ Figures come from release 1.6's run above unless another run is named.
 | base for metal-only ECOs | final DEF checksums recorded | release 1.6: tile 0541c22e3399 (release 1.3's), top 0c0328f4c33f; equal in the release run (`make release-check`) |
 | top global routing | no overflow | 9 gcell edges one track over, four of them at the central channel; detailed routing clean (open, `signoff/pending`) |
 | scan load and reset | `scan_out` and every control output known, every reset register at its value, after a scan load and either reset alone | top: random, ones and zeros loads, each with the core reset and with the APB reset, pass (28,974 of 39,542 flip-flops reset by the core reset, 164 by the APB reset, none wrong); tile passes (`make scan-reset`) |
-| frame latency | fixed by the specification (interface, Frame latency) | 178 + R + 6k (first window of a slot) and 185 + R + 6k cycles exactly for a window alone, k = 0 to 3 by the slot's window SRAM pair, by a probe on all 64 slots at R = 1 and 4 (release 1.5's RTL, unchanged); the bench checks six windows alone of slots 40 and 41 (k = 1) exactly and 424 frames of four runs between 184 + R and 191 + R + 96 (n + 1) |
+| frame latency | fixed by the specification (interface, Frame latency) | 178 + R + 6k (first window of a slot) and 185 + R + 6k cycles exactly for a window alone, k = 0 to 3 by the slot's window SRAM pair, by a probe on all 64 slots at R = 1 and 4 (release 1.5's RTL, unchanged); any window at least 175 + R + 6k, since a tile load that starts while the tiles still run the cube ahead finds them awake and can leave up to 3 cycles sooner than alone (read from the tile's RTL; no bench run checks this floor); the bench checks six windows alone of slots 40 and 41 (k = 1) exactly and 424 frames of four runs between 184 + R and 191 + R + 96 (n + 1), bounds that are not the specification's |
 | LIVE write meeting beat 0 of its slot | the round dropped whole or taken whole (interface, Requests that meet) | 27 steps of `live_race`, offsets 0 to 3 dropped and 4 to 8 taken in each of three sweeps; fails on the RTL before the mend (release 1.5) |
 | request held across a core reset | not performed (interface, Resets) | `make reg-bank-check`: 49 cases pass; fails on the RTL before the mend and on a copy with the synchronizer reset |
 | clock-gate closing | fixed by the specification (Clocks, resets and modes) | stage gates 7 and tile root gates 9 cycles after `rst_n` rises, every gate within 2 cycles of the last frame (`make stage-gate-check`) |
